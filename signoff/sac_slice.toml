@@ -1,0 +1,37 @@
+include = "signoff/sac_slice.limits.toml"
+design = "designs/sac_slice.json"
+
+[files]
+synth = "build/sac_slice/synth.v"
+def = "build/sac_slice/final.def"
+gds = "build/sac_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slice_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/slice_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slice_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/slice_capture.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
