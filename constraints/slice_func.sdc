@@ -1,0 +1,19 @@
+set constraints [file dirname [file normalize [info script]]]
+source $constraints/slice_clocks_functional.sdc
+
+# scan off in functional use
+set_case_analysis 0 [get_ports scan_mode]
+# shift off, so only the functional arm of each scan flip-flop is timed
+set_case_analysis 0 [get_ports scan_en]
+# the collars leave the macros to the functional paths
+set_case_analysis 0 [get_ports bist_active]
+
+source $constraints/derates.sdc
+source $constraints/srams_slice.sdc
+source $constraints/electrical.sdc
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+source $constraints/slice_ports.sdc
+source $constraints/slice_ports_scan_functional.sdc

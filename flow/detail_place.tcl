@@ -1,0 +1,41 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+open_stage 4_global_place
+read_constraints $sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# electrical repair on placed wires
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement
+
+# timing at the slow corner, ideal clocks
+check_constraints
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_design_area
+
+# threshold shares, taps and end caps aside
+set flavours {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set total 0
+foreach count [dict values $flavours] {
+  incr total $count
+}
+dict for {flavour count} $flavours {
+  puts [format "threshold %s: %d cells, %.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+
+save_stage 5_detail_place

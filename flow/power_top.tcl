@@ -1,0 +1,77 @@
+source [file join [file dirname [file normalize [info script]]] load.tcl]
+
+open_stage 1_floorplan
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# die grid
+# Rails on M1 and M2 and straps on M5 and M6 feed the band. Upright M7 straps cross the slices
+# and take their M6 supply pins, and M8 and M9 spread the supply from the bumps, which stand
+# 50 um apart on each rail, over the whole die. Nothing below M8 enters the keep-out.
+define_pdn_grid -name die -pins $power_pin_layer
+add_pdn_stripe -grid die -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid die -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid die -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
+add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.62
+add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid die -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
+add_pdn_stripe -grid die -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0
+add_pdn_connect -grid die -layers {M1 M2}
+add_pdn_connect -grid die -layers {M2 M5}
+add_pdn_connect -grid die -layers {M5 M6}
+add_pdn_connect -grid die -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid die -layers {M7 M8}
+add_pdn_connect -grid die -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# Each slice brings its supply up to level M6 straps, which the die grid's M7 straps cross.
+define_pdn_grid -name slices -macro -cells $blocks
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# band srams
+define_pdn_grid -name srams -macro -cells $srams -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+check_supplies
+
+# bumps
+# Bumps sit on the M9 straps (VSS at x = 25 + 50i, VDD at x = 50 + 50i) in rows at
+# y = 25 + 50j, so each rail's bumps are 50 um apart. The VDD bump at (100, 25) falls in the
+# keep-out and is left out. The list serves as the grid's sources for the drop analysis.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign $keep_out keep_left keep_bottom keep_right keep_top
+set bumps [open $results/bumps.csv w]
+puts $bumps "net,layer,x_um,y_um"
+set lost 0
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+    }
+  }
+  foreach x [lsort -real -unique $centres] {
+    for {set y 25.0} {$y < [ord::dbu_to_microns [[$block getDieArea] yMax]]} {set y [expr {$y + $bump_pitch}]} {
+      if {$x >= $keep_left && $x <= $keep_right && $y >= $keep_bottom && $y <= $keep_top} {
+        incr lost
+        continue
+      }
+      puts $bumps [format "%s,M9,%.3f,%.3f" $net_name $x $y]
+    }
+  }
+}
+close $bumps
+puts "bumps: $lost left out in the keep-out"
+
+save_stage 2_power

@@ -1,0 +1,142 @@
+# scan chains
+# Scan flip-flops are taken in placement order, in bands 5.4 um tall that run west to east and
+# back, clock domain by clock domain, and cut into chains whose lengths differ by one at most.
+# At the top, the flip-flops are first split from west to east into one group for each slice,
+# so that the four chains that continue into a slice start in the band below it. Each
+# flip-flop's QN feeds the next one's SI, so every stage inverts. A lockup latch (DLLx1, open
+# while its clock is low) follows the last flip-flop wherever a chain changes clock or leaves
+# the partition.
+
+proc snake_order {insts band} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+proc split_evenly {items parts} {
+  set pieces {}
+  set first 0
+  set count [llength $items]
+  for {set index 0} {$index < $parts} {incr index} {
+    set length [expr {$count / $parts + ($index < $count % $parts)}]
+    lappend pieces [lrange $items $first [expr {$first + $length - 1}]]
+    incr first $length
+  }
+  return $pieces
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+proc cut_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+    }
+  }
+}
+
+proc lockup_latch {after name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
+  [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+  [$latch findITerm D] connect [[$after findITerm QN] getNet]
+  $latch setLocation {*}[$after getLocation]
+  $latch setPlacementStatus PLACED
+  set output [new_net ${name}_q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# One chain: from the net of its scan input through the flip-flops, with a latch at each
+# change of clock, to the net that it must end on.
+proc stitch_chain {index start flops} {
+  set previous ""
+  set net $start
+  set latches 0
+  foreach flop $flops {
+    if {$previous ne "" && [dict get $::scan_domains $previous] ne [dict get $::scan_domains $flop]} {
+      set net [lockup_latch $previous scan_lockup_${index}_[incr latches]]
+    }
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+    set previous $flop
+  }
+  return [list $net $previous]
+}
+
+proc stitch_chains {chains {blocks {}}} {
+  set block [ord::get_db_block]
+  set band [expr {20 * 0.27 * [$block getDbUnitsPerMicron]}]
+  set ::scan_domains {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    dict set ::scan_domains $inst [join [clock_sources [[$inst findITerm CLK] getNet]] +]
+  }
+  set groups [expr {[llength $blocks] ? [llength $blocks] : 1}]
+  set by_x [lsort -integer -index 0 [lmap inst [dict keys $::scan_domains] {list [lindex [$inst getLocation] 0] $inst}]]
+  set chain_flops {}
+  foreach group [split_evenly [lmap item $by_x {lindex $item 1}] $groups] {
+    set by_domain {}
+    foreach inst $group {
+      dict lappend by_domain [dict get $::scan_domains $inst] $inst
+    }
+    set ordered {}
+    foreach domain [lsort [dict keys $by_domain]] {
+      lappend ordered {*}[snake_order [dict get $by_domain $domain] $band]
+    }
+    lappend chain_flops {*}[split_evenly $ordered [expr {$chains / $groups}]]
+  }
+
+  set lengths {}
+  for {set index 0} {$index < $chains} {incr index} {
+    set flops [lindex $chain_flops $index]
+    lappend lengths [llength $flops]
+
+    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    cut_loads $input
+    lassign [stitch_chain $index $input $flops] net last
+
+    # a chain of the top goes on through a slice's own chain
+    if {[llength $blocks]} {
+      set slice [lindex $blocks [expr {$index / 4}]]
+      set pin [$slice findITerm "scan_in\[[expr {$index % 4}]\]"]
+      set net [lockup_latch $last scan_lockup_${index}_exit]
+      $pin disconnect
+      $pin connect $net
+      set slice_out [$slice findITerm "scan_out\[[expr {$index % 4}]\]"]
+      set net [$slice_out getNet]
+      if {$net eq "NULL"} {
+        set net [new_net scan_chain_${index}_slice]
+        $slice_out connect $net
+      }
+    } else {
+      set net [lockup_latch $last scan_lockup_${index}_exit]
+    }
+    set port [$block findBTerm "scan_out\[$index\]"]
+    $port disconnect
+    $port connect $net
+  }
+
+  # tie cells that drove the unstitched scan outputs
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  global_connect
+  puts "scan: [dict size $::scan_domains] flip-flops in $chains chains of [lsort -unique $lengths], clocks [lsort -unique [dict values $::scan_domains]]"
+}

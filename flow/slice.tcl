@@ -1,0 +1,31 @@
+# views
+set srams {fakeram_256x128 fakeram7_64x28}
+set blocks {}
+set sdc constraints/slice_func.sdc
+
+# floorplan
+set utilization 0.54
+set edge_strip 5.13
+set core_height 178.2
+set tag_gap 2.7
+set least_core_width 59.4
+set side_inset 0.216
+set macro_halo 1.08
+set macro_orientations {R0 MY}
+set pin_side bottom
+set pin_layers {M3 M5}
+
+# scan
+set scan_chains 4
+set clock_ports {clk}
+set unscanned_clocks {}
+
+# power
+set power_pin_layer M6
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62

@@ -1,0 +1,31 @@
+# views
+set srams {fakeram_256x64 fakeram7_64x256}
+set blocks {sac_slice}
+set sdc constraints/func.sdc
+
+# floorplan
+set aspect 1.4
+set channel_width 12.0
+set least_band 75.0
+set least_edge_margin 2.7
+set keep_out {80.0 0.0 120.0 40.0}
+set macro_halo 1.08
+set sram_gap 10.8
+set macro_orientations {R0 MY}
+
+# scan
+set scan_chains 16
+set clock_ports {clk pclk tck}
+set unscanned_clocks {tck}
+
+# power
+set power_pin_layer M9
+set bump_pitch 50.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set keep_out_layers {M1 M2 M3 M4 M5 M6 M7}
+
+# placement
+set place_density 0.35
