@@ -1,0 +1,713 @@
+Bilberry-SAC design specification
+==================================
+
+Bilberry-SAC caches security association (SA) contexts for one port of the DPU's
+RDMA transmit pipeline. A lookup names a 20-bit SA ID and a frame length. The
+block returns the full 512-bit context with the transmit counter that the frame
+must use as its nonce, and advances the counters of the cached copy. Contexts
+are fetched from a table of one million entries in host memory over AXI4 and are
+written back when a dirty line is evicted. The design is implemented in ASAP7 at
+1.0 GHz as four hardened slice partitions and a top, with about 114,000 placed
+cells and 26 SRAM macros.
+
+Contexts and host memory
+------------------------
+
+A context is 512 bits wide and is held as four 128-bit lanes. Lane k holds bits
+128k+127 to 128k.
+
+=========  ==========  ====  ===================================
+Bits       Field       Lane  Use
+=========  ==========  ====  ===================================
+255:0      key         0, 1  AES-GCM key
+287:256    salt        2     nonce salt
+319:288    flags       2     bit 288 is valid, the rest are kept
+383:320    tx_counter  2     transmit counter (nonce count)
+447:384    byte_count  3     bytes sent under this SA
+511:448    life_left   3     frames left before the SA expires
+=========  ==========  ====  ===================================
+
+The context of SA s is stored at host address ctx_base + 64 * s, as two 256-bit
+beats. Beat 0 carries bits 255:0 and beat 1 carries bits 511:256. Bits 5:0 of
+ctx_base are taken as zero. The SA ID is split into slice = SA[1:0], set =
+SA[7:2] and tag = SA[19:8].
+
+A served lookup returns the context as it was before the lookup and stores
+tx_counter + 1, byte_count + length (64 bits, modulo 2^64) and life_left - 1. A
+lookup whose context is not valid, or has life_left equal to zero, or
+tx_counter equal to all ones, changes nothing. The all-ones counter value is
+therefore never issued and the counter cannot wrap. The counter gives each
+nonce its temporal uniqueness, as in counter mode encryption (A Survey on
+Security and Privacy of Emerging Non-Volatile Memory, section 2.1). No counter
+value of an SA may therefore be returned twice. The status codes are listed in
+:doc:`interface`.
+
+A dirty context is written back before the same SA is read from host memory
+again. The write must be acknowledged with an AXI write response of OKAY before
+that read is issued. This follows the persist ordering of Non-Volatile Memory
+Renaming for Safe Batteryless Computing, section 2.2.
+
+Levels and units
+----------------
+
+==========  ===========================  =============  ==============================
+Level       Instances                    Planned cells  Macros
+==========  ===========================  =============  ==============================
+sac_slice   u_slice0 to u_slice3         24,000 each    4 fakeram_256x128,
+                                                        2 fakeram7_64x28
+sac_top     one, holding the slices      18,000 own     1 fakeram_256x64,
+                                                        1 fakeram7_64x256
+==========  ===========================  =============  ==============================
+
+The block has 42,000 unique cells and about 114,000 placed cells. The slice is
+hardened once and instantiated four times with no parameter override. WB_DEPTH
+(write-back entries per slice, 1 to 3, default 2) is its only sizing parameter.
+The planned cell counts are restated from the first synthesis.
+
+Each slice serves the SAs whose SA[1:0] equals its index.
+
+================  ============================================================
+Slice unit        Contents
+================  ============================================================
+sac_slice_tag     Two 64x28 tag SRAMs. Each word holds two ways of 14 bits
+                  (a 12-bit tag and two parity bits). Valid, dirty and lock
+                  bits of each line, 3-bit pseudo-LRU state and a poison bit
+                  of each set are flip-flops.
+sac_slice_data    Four 256x128 data SRAMs. SRAM k holds lane k of all lines
+                  at address {set, way}.
+sac_slice_rmw     Counter update and the two forwarding registers, which hold
+                  lanes 2 and 3 of the last two updated lines.
+sac_slice_wb      WB_DEPTH write-back entries, each holding a whole context and
+                  its SA until the AXI write response.
+sac_slice_ctl     The op pipeline, which does not stall, and the outcome report.
+================  ============================================================
+
+================  ============================================================
+Top unit          Contents
+================  ============================================================
+sac_intake        Lookup and doorbell input registers, per-slice lookup
+                  queues, probe, replay and install queues, the maintenance
+                  sequencer, the arrival match, the models of each slice's
+                  SRAM ports, the merge reservation, output credits and the
+                  single dispatch point for slice ops.
+sac_park          24 park entries, 32 fetch slots and the 256x64 park SRAM,
+                  which holds parked requests as linked lists.
+sac_axi           The AXI4 manager (reads and write-backs).
+sac_fill          The 64x256 fill buffer (row {slot, beat}) and the 256-bit
+                  fill bus to the slices.
+sac_merge         The response chain along the band and the output FIFO.
+sac_regs          APB registers in the pclk domain.
+sac_tap           The IEEE 1149.1 TAP, on tck with the asynchronous trst_n.
+sac_mbist         The March C- controller in the clk domain.
+Wrappers          sac_sram_256x128, sac_sram_64x28, sac_sram_256x64 and
+                  sac_sram_64x256 (each with its BIST collar), sac_clock_gate,
+                  sac_clock_mux, sac_sync and sac_reset_sync.
+================  ============================================================
+
+The slice boundary carries these groups. Each slice input goes into a register
+inside the slice, and each output leaves from a register or a small multiplexer
+after one.
+
+==============  =========================================================
+Group           Signals
+==============  =========================================================
+Op              op_valid (one per slice), op_kind, op_set, op_tag, op_len,
+                op_ctag, op_ref, op_lock, op_unlock (54 bits shared)
+Fill            fill_data[255:0], shared by all slices
+Report          rpt_* (64 bits), valid two cycles after the op enters P0
+Response        rsp_valid, rsp_ctag, rsp_sa_high, rsp_status, rsp_data
+                (546 bits)
+Write-back      wb_pending, wb_live, wb_failed, the read, issue, response
+                and retry requests, wb_rd_data[255:0], wb_rd_sa_high
+Cache clear     cache_clear, at the end of MBIST
+MBIST           the broadcast bus in and bist_fail[5:0] out
+Scan            scan_in[3:0], scan_out[3:0], scan_en, scan_mode
+==============  =========================================================
+
+Hit path and rates
+------------------
+
+Edges are counted from the lookup handshake (edge 0). The hit path has no stall
+and no arbitration.
+
+=====  ============================  ===========================================
+Edge   Unit                          Register
+=====  ============================  ===========================================
+0      sac_intake, band centre       lookup input register
+1      sac_intake                    lookup queue entry, with arrival match
+2      sac_intake                    intake op register, drives all slices
+3      slice                         P0, slice input register
+4      slice                         P1, tag read
+5      slice                         P2, outcome
+6      slice                         P3, data read
+7      slice                         P4, update
+8      slice                         P5, response register
+9      sac_merge                     R1 beside slice 1 (slices 0 and 1), or
+                                     R2 at the east end (slices 2 and 3)
+10     sac_merge                     R2 (slices 0 and 1)
+=====  ============================  ===========================================
+
+R2 is the head of the output FIFO, and ctx_valid is set at edge 9 for slices 2
+and 3 and at edge 10 for slices 0 and 1. The requirement is 12 cycles, which
+leaves two for repeater stages that the floorplan may need.
+
+The data SRAMs are single-ported. Lanes 0 and 1 are only read by lookups. Lanes
+2 and 3 are read and written. A lookup that reads its counters from the SRAM
+therefore takes a read slot and a write slot, and a slice does one such
+read-modify-write every two cycles. A lookup of an SA that was dispatched to the
+same slice one or two cycles earlier takes lanes 2 and 3 from a forwarding
+register and needs only the write slot. One hot SA, or two SAs that alternate in
+one slice, can therefore be served every cycle. Four slices give two
+read-modify-writes per cycle over SAs spread across slices, and the lookup port
+limits the block to one lookup per cycle (1,000 Mpps). The requirement is 595
+Mpps.
+
+Slice pipeline
+--------------
+
+An op is registered into P0 at edge t. The slice does not stall, and each op
+reports once, in dispatch order.
+
+=====  =====  ================================================================
+Edge   Stage  Action
+=====  =====  ================================================================
+t      P0     op registered
+t+1    P1     both tag SRAMs read at op_set. Valid, dirty, lock, LRU and
+              poison flops are read, and hit way, victim way, parity and the
+              write-back match are computed in this cycle.
+t+2    P2     outcome registered, rpt_* valid. Flop state is updated and an
+              install writes its tag word at this edge.
+t+3    P3     data SRAMs read at {set, way}
+t+4    P4     update register holds the old context, the status and the new
+              lanes 2 and 3. A victim is captured into its write-back entry.
+t+5    P5     lanes 2 and 3 written (any status of a hit, unchanged values
+              when nothing was served). An install writes all four lanes.
+              rsp_* valid.
+=====  =====  ================================================================
+
+============================  ===================  ===================  ===================
+Op                            Tag SRAMs            Lanes 0 and 1        Lanes 2 and 3
+============================  ===================  ===================  ===================
+LOOKUP, REPLAY                read t+1             read t+3             read t+3, write t+5
+LOOKUP, REPLAY, forwarded     read t+1             read t+3             write t+5
+INSTALL                       read t+1, write t+2  read t+3, write t+5  read t+3, write t+5
+INVAL, FLUSH                  read t+1             read t+3             read t+3
+PROBE                         read t+1
+ERROR_REPLAY                  reserved t+1
+============================  ===================  ===================  ===================
+
+Each lane group and the tag SRAM pair is a single port, with one read or one
+write at an edge. Intake keeps an exact model of this table for each slice and
+dispatches no op that would use a port twice at one edge. In cycle t+3 an op
+that reads lanes 2 and 3 takes them from P4 or P5 when that line was updated
+there by a LOOKUP or REPLAY hit, and from the SRAM otherwise. This applies to
+the victim read of an install and to INVAL and FLUSH as well. A write-back
+therefore always carries the latest counters.
+
+The tag word of a set holds two ways and has no write mask. An install therefore
+rewrites the whole word from a merged copy of both ways. Because the install
+uses the tag port at t+1 and t+2, no op of that slice can read a tag between the
+install's read and its write.
+
+====  ============  ===========================================================
+Kind  Op            Slice action
+====  ============  ===========================================================
+0     LOOKUP        A hit responds and updates. A miss is reported with the
+                    request and the write-back match, without a response.
+1     REPLAY        A parked lookup after its install, handled as LOOKUP. The
+                    last replay of a park entry carries op_unlock, which
+                    clears the lock bit of the line it hits.
+2     PROBE         A doorbell prefetch. A hit touches the LRU state. A miss is
+                    reported with the write-back match.
+3     INSTALL       A fill. If the SA is present, nothing is written and the
+                    report says dropped (the hit line is locked when op_lock
+                    is set). Otherwise the victim is the first invalid way,
+                    else the pseudo-LRU choice among unlocked ways. Tag and all
+                    lanes are written, valid is set, dirty is cleared and lock
+                    takes op_lock. A dirty victim moves to a free write-back
+                    entry.
+4     INVAL         Invalidate one SA. A hit clears valid and moves a dirty
+                    line to a write-back entry.
+5     FLUSH         Flush the line (op_set, op_tag[1:0]). A valid dirty line
+                    moves to a write-back entry. Valid, dirty and lock are
+                    cleared.
+6     ERROR_REPLAY  Respond ERROR with zero data, tag state untouched.
+                    op_unlock acts as for REPLAY.
+====  ============  ===========================================================
+
+A lookup or replay that misses and matches a failed write-back entry of its
+slice is answered ERROR by the slice itself, and its report says dropped so that
+the top does not park it.
+
+Intake and dispatch
+-------------------
+
+All ops enter the slices through the intake op register, at most one op per
+cycle for the whole block. Intake holds these queues:
+
+* a lookup queue of four entries for each slice, in arrival order,
+* a probe queue of four entries for doorbells,
+* a replay queue and an install queue,
+* the maintenance sequencer, which issues one op at a time.
+
+An op is released only when its slice can carry it without a stall. The
+conditions are the SRAM port model above, a free write-back entry for each
+INSTALL, INVAL and FLUSH (counting those dispatched and not yet reported), and
+for each LOOKUP, REPLAY and ERROR_REPLAY a free arrival cycle at R2 and an
+output credit. A LOOKUP also needs enough free park rows, park entries and fetch
+slots for all unresolved lookups to be parked. Those counts are reserved at
+dispatch and released at the report.
+
+Responses of slices 0 and 1 reach R2 eight cycles after the intake op register
+(edge d) and those of slices 2 and 3 seven cycles after it. Intake keeps a
+bitmap of reserved R2 arrival cycles, so responses reach the output FIFO at most
+one per cycle and the merge needs no arbitration. The output FIFO has 12 entries
+including R2. Intake starts with 12 credits, takes one at each responding
+dispatch and gets it back when a context leaves the port, or at the report of a
+lookup that missed without a response. The credit loop is about ten cycles, so
+12 entries keep a hot SA at one lookup per cycle.
+
+A doorbell is accepted whenever the clk domain is out of reset. It is dropped
+and counted when enable is clear, while MBIST is active, when a maintenance
+command holds its SA (every SA during a flush), or when the probe queue is full.
+A doorbell of an SA that is already cached becomes a probe that hits and only
+touches the LRU state.
+
+Replays come first, then installs, then lookups, then probes, then maintenance
+ops. Among the four lookup queues, intake takes the next queue in round-robin
+order whose head can be dispatched in that cycle. A probe or maintenance op that
+has been passed over for 32 cycles in a row is dispatched ahead of lookups
+(still after replays and installs). This keeps steady lookup traffic from
+starving doorbells and maintenance commands.
+
+Misses, parking and ordering
+----------------------------
+
+The rules below keep each SA's lookups in order and keep a fetch from overtaking
+a write-back of the same SA.
+
+1. Each outstanding fetch belongs to one of 32 fetch slots. A slot holds the SA,
+   its state and its AXI read ID. Slot states are WAIT_WB, FETCH, FLIGHT, FILLED
+   and FAILED.
+2. On arrival each lookup is compared with all 24 park entries and all 32 fetch
+   slots. The result is stored with its queue entry and is kept current as
+   entries and slots change.
+3. At the head of its queue, a lookup that matches a park entry whose install is
+   not issued is parked at intake (appended to the entry's list, with no slice
+   op), once no earlier lookup of the same SA is unresolved. A lookup is
+   unresolved from its dispatch until its report is processed.
+4. A lookup that matches a park entry or slot whose install has been issued is
+   held until that entry or slot is freed, and is then dispatched.
+5. A lookup of an SA held by maintenance waits until the command completes.
+6. Any other lookup is dispatched as LOOKUP. This includes a lookup that matches
+   nothing while an earlier lookup of the same SA is unresolved, and a lookup
+   that matches a slot without an entry whose install is not issued. Its miss
+   report joins the entry or slot in order.
+7. A LOOKUP or REPLAY miss report joins the park entry of its SA, or the slot of
+   its SA (allocating an entry linked to it), or allocates a new slot and entry.
+   A miss that matches a live write-back entry puts its new slot in WAIT_WB
+   until that entry is freed. If the entry fails instead, the slot's requests
+   are answered with ERROR_REPLAY and the slot is freed.
+8. A PROBE miss report does nothing when a slot or entry already matches its SA.
+   Otherwise it allocates a slot without an entry, in WAIT_WB when it matches a
+   live write-back entry. It is dropped and counted when no slot is free or when
+   the matching write-back entry has failed.
+9. A FILLED slot queues an INSTALL, with op_lock set and op_ref naming the entry
+   when the slot has one. The slot is freed when the install's report is
+   processed. If the slot then has an entry, its requests are replayed in order.
+   The last replay carries op_unlock when the line was locked, and frees the
+   entry at its report. A replay that misses is handled as a lookup miss.
+10. An INSTALL waits while its set already has four lines that are locked or
+    being locked (park entries with issued installs in that set).
+11. A FAILED slot (read error) answers its entry's requests with ERROR_REPLAY,
+    installs nothing and is freed.
+
+The park SRAM row holds {kind[1:0], sa[19:0], len[13:0], ctag[11:0], next[7:0],
+8'b0}. Each entry owns one reserved empty row as its tail. An append is then a
+single write of the new request with a newly reserved next row. At most 232
+requests are parked at once (256 rows less 24 tails).
+
+Write-back
+----------
+
+A write-back entry is FREE, PENDING (data captured, write not issued), ISSUED or
+FAILED. An eviction takes the lowest free entry at edge t+2, where misses start
+to see it, and its data is captured at t+4. sac_axi issues pending entries as
+AXI writes of two beats with AWID 32 + {slice, entry} to ctx_base + 64 * SA,
+reading the data from the slice over the shared write-back read bus. Pending
+entries of all slices are taken in round-robin order. An OKAY write response
+frees the entry. Any other response marks it FAILED, raises the write error
+interrupt and keeps the data. While an entry is failed, lookups of its SA are
+answered ERROR and no fetch of it is issued. The retry command moves all failed
+entries back to PENDING, and only a later OKAY frees it.
+
+Because a fetch of an SA waits for the write response of its entry, the host
+copy that the fetch reads is always the one written back.
+
+Maintenance
+-----------
+
+Commands come from sac_regs, one at a time. A command written while another is
+busy, or while MBIST runs, is refused at the APB port.
+
+Invalidate SA s
+  From the command on, new lookups of s are held and doorbells of s are dropped
+  and counted. The command waits until every lookup and probe of s that was
+  queued before it has been dispatched and resolved and no park entry or slot
+  matches s. It then dispatches INVAL. If the report shows an eviction, it waits
+  until that entry is freed or failed. It then completes.
+
+Flush all
+  The same as invalidate for all SAs. All new lookups are held and all doorbells
+  are dropped. After the earlier work has drained, FLUSH is dispatched for each
+  slice, set and way (1,024 ops), and the command completes when all write-back
+  entries are free or failed.
+
+Retry failed write-backs
+  wb_retry is pulsed to all slices and the command completes.
+
+Tag parity
+----------
+
+Each 14-bit way holds tag[11:0], bit 12 (XOR of tag bits 10, 8, 6, 4, 2, 0) and
+bit 13 (XOR of tag bits 11, 9, 7, 5, 3, 1). A parity error in any valid way of
+the set that an op reads poisons the set, raises the parity interrupt and
+records the op's SA. On a poisoned set, LOOKUP and REPLAY are answered ERROR,
+PROBE does nothing and INSTALL writes nothing and reports dropped. INVAL of any
+SA of that set, or FLUSH of any of its lines, recovers the set. It clears valid,
+dirty and lock of all four ways and the poison bit, with no write-back, so the
+dirty contexts of that set are lost.
+
+MBIST
+-----
+
+sac_mbist runs March C- on all 26 macros at once at 1.0 GHz: up(w0), up(r0,w1),
+up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0 to 255 with solid
+backgrounds. A collar ignores addresses at or above its depth. A run takes about
+10 x 256 + 20 = 2,580 cycles.
+
+The controller drives a registered broadcast bus (active, chip enable, write
+enable, address, data, compare, expected). Each slice, and sac_park and sac_fill
+at the top, registers the bus once at its boundary. Each collar registers it
+once more and compares the read data in the following cycle. The unit registers
+its fail bits once more at its boundary and the controller registers all 26, so
+all fail bits have the same latency. The controller delays its address by that
+latency and records the first failing cycle's lowest failing macro index and its
+address. The run always completes. While MBIST is active the collars own the
+macros and the functional logic is idle.
+
+MBIST is started by a rising edge of the TAP's start level, synchronized into
+clk. It is accepted only when enable is clear and the block is idle (nothing
+queued, in flight, parked or fetching, no AXI transaction outstanding and no
+live write-back entry). Otherwise the start is refused. A start level that is
+already high when a clk reset ends does not start a run, because the edge
+detector looks only after its synchronizer has refilled. A start edge during a
+run is ignored. At the end the controller pulses mbist_clear, which clears all
+valid, dirty, lock and poison bits, park entries, fetch slots and queues. Dirty
+lines are not counted as work, and MBIST discards them in the same way as a clk
+reset. The result format and the macro index are given in :doc:`interface`.
+
+Scan
+----
+
+Full scan has 16 chains and covers all flip-flops except the TAP's, which have
+the asynchronous trst_n reset. Chain k runs from scan_in[k] through a top
+segment in placement order, then through chain k mod 4 of slice k/4 (integer
+division), to scan_out[k]. Each slice chain ends in a lockup latch inside the
+slice, and each top segment ends in a lockup latch inside the top. A lockup
+latch also sits where a top segment passes between the clk and pclk flip-flops.
+The four chains of a slice are balanced to one flip-flop and the 16 top segments
+likewise. All chains are then equal to within two flip-flops, well inside the 5%
+limit. Scan flip-flops are swapped in after the floorplan and stitched after the
+first global placement. The RTL ties scan_out low.
+
+Clocks, resets and modes
+------------------------
+
+=====  =====  ================================  ===================================
+Clock  Port   Period                            Domain
+=====  =====  ================================  ===================================
+clk    clk    1.0 ns, 10.0 ns in scan modes     everything except sac_regs and
+                                                sac_tap
+pclk   pclk   5.0 ns, asynchronous              sac_regs
+tck    tck    20.0 ns, asynchronous             sac_tap
+=====  =====  ================================  ===================================
+
+=======  =======================  ============================  =======================
+Mode     Constraints              Clocks                        Held by case analysis
+=======  =======================  ============================  =======================
+func     constraints/func.sdc     clk 1.0, pclk 5.0, tck 20.0   scan_mode 0, scan_en 0
+mbist    constraints/mbist.sdc    as func                       scan_mode 0, scan_en 0
+jtag     constraints/jtag.sdc     as func                       scan_mode 0, scan_en 0
+shift    constraints/shift.sdc    clk 10.0, tck 20.0            scan_mode 1, scan_en 1
+capture  constraints/capture.sdc  clk 10.0, tck 20.0            scan_mode 1, scan_en 0
+=======  =======================  ============================  =======================
+
+The collar select is a register of the MBIST controller and cannot be held by
+case analysis. The mbist mode therefore times the same paths as func and differs
+in use, with the collars driving all 26 macros at once. The TAP keeps tck in the
+scan modes and stays outside the chains.
+
+clk enters on the south edge west of the keep-out. The clock tree of the top
+drives the flip-flops in the band and the clk pin of each slice on its south
+edge. Each slice has a tree of its own, whose insertion delay is part of the
+slice timing view, and the top tree balances the band flip-flops against it.
+pclk and tck enter beside clk and drive only the APB registers and the TAP.
+
+In scan modes sac_clock_mux gives the pclk domain the clk port, and the reset
+synchronizers are bypassed (rst follows rst_n). Setup uncertainty is 30 ps and
+hold uncertainty 8 ps in all modes, with 5% OCV derates. Timing closes at SS,
+0.63 V, 100 C for setup and hold, and at FF for hold.
+
+The port budgets come from the requirements. The first or last flip-flop of each
+top port sits in the band with only wire and buffers to the pin.
+
+=======================  =========  ======================  ==============================
+Interface                Side       External delay          Left inside (1.0 ns, 30 ps)
+=======================  =========  ======================  ==============================
+Lookup, doorbell         west       400 ps                  570 ps to the band centre
+Context out              east       450 ps                  520 ps
+AXI4                     north      550 ps                  420 ps across a slice on M7
+APB                      south      2.5 ns of 5.0 ns        2.47 ns
+TAP                      south      8 ns of 20 ns           11.97 ns in, 1.97 ns for TDO
+Scan                     south      4 ns of 10 ns           5.97 ns
+=======================  =========  ======================  ==============================
+
+The slice has no budgets of its own. Its constraints give each port the top's
+share of the cycle, which is the clock to output of the top register, the
+repeated wire from the band and the capturing setup:
+
+=========================================  =====================================
+Slice ports                                External delay
+=========================================  =====================================
+op, report, write-back, MBIST, rst         400 ps
+fill_data                                  550 ps, driven by the fill buffer's
+                                           read data without a register
+rsp_* (to the merge register beside it)    300 ps
+=========================================  =====================================
+
+All four SRAM types have typical timing views only. The macro delays take a 10%
+derate, and timing figures that rest on them are estimates. The SRAM power
+figures below are the requirements' values, not measured ones.
+
+Every flip-flop outside the TAP has a synchronous reset or none, because no
+ASAP7 scan flip-flop has an asynchronous reset. Each domain has a separate reset
+input and a two-stage synchronizer, and the slices take the synchronized clk
+reset as rst. Crossings are request and acknowledge handshakes through sac_sync,
+and their flip-flops on both sides are reset by both domains' synchronized
+resets. The MBIST start from the TAP is a level. MBIST status reaches the TAP as
+a synchronized done and running level, and the other fields are stable while
+done is set.
+
+Each reset acts alone as follows. The port behaviour during and after each one
+is given in :doc:`interface`.
+
+rst_n (clk domain and AXI interface)
+  rst_n must be low for at least 8 cycles of a running clk. It clears the cache
+  state (valid, dirty, lock, poison and LRU bits), the write-back entries, the
+  park table and free bitmap, the fetch slots, all queues, the merge FIFO, the
+  credits (to 12), the MBIST controller and its result, and the clk-domain
+  registers (enable and ctx_base to 0). Cached contexts are discarded, dirty
+  ones included. The pclk side records the reset in clk_reset_seen. The TAP is
+  not affected.
+
+presetn (pclk domain)
+  presetn must be low for at least 4 cycles of pclk while clk runs. It resets
+  the APB interface and the pclk halves of the crossings, and it sets
+  clk_reset_seen, because the pclk side cannot tell whether the clk domain was
+  reset while the pclk side was itself in reset. The clk-domain registers, the
+  cache and all traffic are not affected.
+
+trst_n (tck domain)
+  trst_n resets the TAP asynchronously to Test-Logic-Reset with IDCODE selected
+  and the MBIST start level at 0. A running MBIST continues and its result stays
+  readable. The clk and pclk domains are not affected.
+
+rst_n is also the reset of the AXI interface. AXI has one reset for both ends of
+an interface, so the integrator resets the AXI subordinate with rst_n and both
+ends forget all outstanding transactions. Without this, a read that was
+outstanding at the reset could complete into a reused read ID and install an old
+context. The AXI valid and ready outputs come from registers reset by the
+synchronized reset. They fall within three clk cycles after rst_n falls and stay
+low until after rst_n rises. The subordinate is held in reset by the same rst_n
+during those cycles and ignores them. rst_n must be released synchronously to
+clk, as AXI requires of its reset.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle with the wide side north. The four slices stand in
+a row along the north edge, placed R0 with their pins on the south edge, and are
+separated by three vertical channels. The logic of the top, both top SRAMs and
+the thermal keep-out share a band along the south edge. The floorplan scripts
+derive the outline from the synthesized netlists. The slice width and the edge
+margins below are therefore estimates from the planned cell counts, restated by
+the first synthesis. The die size does not depend on them while the slice is
+narrower than 78.3 um.
+
+Slice
+  The data SRAMs (fakeram_256x128, 16.72 x 84.00 um, signal pins on the west
+  edge) stand in two columns on the west and east edges, and their pins face a
+  central logic column. The west column is therefore mirrored (MY). Lanes 0 and 1 are
+  at the north end and lanes 2 and 3, which hold the counters, at the south end
+  nearest the update logic and the pins. Both tag SRAMs (fakeram7_64x28, 14.63 x
+  6.00 um) stand one above the other at the centre of the logic column, halfway
+  up, because they are read at one address and feed one compare. The height is
+  two data SRAMs and a strip of about 5.1 um at each edge, 178.20 um (660 rows).
+  The width gives 54% utilization over the core less the SRAMs, with flip-flops
+  counted at the area of their scan versions. The macros take 5,793 um2. The
+  planned 24,000 cells at about 0.18 um2 take 4,320 um2, which need 8,000 um2 at
+  54%. The core is then 13,793 um2 and 77.38 um wide (1,433 sites). Signals
+  route on M2 to M6. The 1,246 ports sit on the south edge, one to a track of M3
+  or M5.
+
+Band
+  The band must hold the keep-out and a routing passage above it. The signals
+  of slice 0 and of the west region, about 1,400 in all, pass east over the
+  keep-out. The horizontal layers give
+  27.8 (M2), 20.8 (M4) and 15.6 (M6) tracks per um, 64.2 in all. A passage of 35
+  um gives about 2,250 tracks, of which the crossing signals use 62%. The band
+  is therefore at least 40 + 35 = 75 um high. The passage holds no cells. The
+  band height is checked against the count of the top global route at this cut
+  and beside each top SRAM.
+
+Die
+  At 1.4:1 the band and the slice row give a height of 178.20 + 75 = 253.20 um
+  and a width of 354.48 um. The die is a whole number of units of 0.378 x 0.27
+  um (1.4 times the row height by the row height). It is rounded up to 938
+  units, 354.564 x 253.260 um, which leaves a band of 75.06 um. The slice row
+  needs 4 x 77.38 + 3 x 11.99 + 2 x 2.7 = 350.9 um, which fits. The band
+  therefore sets the die. The channels are 11.99 um (222 sites), within the 12
+  um limit. The slices are centred, with edge margins of 4.54 um.
+
+Keep-out
+  The keep-out is 40 x 40 um on the south edge from x = 80 to 120 um. It has
+  routing obstructions on M1 to M7 and no bump. A placement blockage covers the
+  keep-out and the passage above it up to the slice row, and no rows are made
+  there.
+
+======================  ========================================================
+Band region             Contents
+======================  ========================================================
+west of the keep-out    slice 0's interface registers, APB, TAP, MBIST
+                        controller, reset synchronizers, south pins
+above the keep-out      routing only
+centre                  lookup and doorbell input registers, intake, park table
+                        and park SRAM, fetch slots, AXI manager, fill buffer
+along the band          the merge chain, R1 beside slice 1
+east end                R2, output FIFO and context output registers
+======================  ========================================================
+
+The park SRAM (16.72 x 42.00 um) and the fill buffer (33.25 x 46.80 um) stand on
+the south edge of the band, 10.8 um each side of the centre line of the die,
+with their pins facing each other across the intake logic. The park SRAM is
+mirrored (MY) to face east and the fill buffer is R0. Above the fill buffer 28
+um of the band remain, plus M5 and M6 over the macro, for the merge chain, the
+fill bus and the slice buses that pass it. Responses travel east on one chain
+and are joined beside each slice, rather than as four buses side by side.
+
+=================================  ======  ============================================
+Pins                               Side    Placement
+=================================  ======  ============================================
+Lookup, doorbell                   west    within the band's height, M4 and M6
+Context out                        east    within the band's height, M4 and M6
+AXI4                               north   M7, one stretch of 738 pins at 0.128 um,
+                                           centred above the middle channel
+APB, TAP, scan, clocks and resets  south   west of the keep-out, M5
+=================================  ======  ============================================
+
+Because the slices route only to M6, AXI signals run south on M7 over slices 1
+and 2 and through the middle channel to the AXI manager and the fill buffer. All
+east-west top signals run inside the band. The top routes signals on M2 to M7.
+
+Power grid and IR drop
+----------------------
+
+Power reaches the top from bumps on a 50 um pitch through M9 (vertical) and M8
+(horizontal) straps. Bump sites are taken centred on the die, 7 by 5. The site
+at x = 77.28 um, y = 26.63 um lies 2.72 um west of the keep-out, so its bump
+would overlap the keep-out, and it is left out. 34 sites remain.
+
+Each slice has its own grid of M1 and M2 rails with M5 and M6 straps at a 5.4 um
+pitch, and its power pins are its M6 straps. The top joins them with M7 straps
+over the slices, and the M7 straps also feed the rows of the band.
+
+The static drop limit is 3% per rail at 1.25 times the MBIST power with all
+macros active. Static drop scales with current, so the limit is 2.4% at the
+MBIST power itself. It is shared as 0.6% inside the slice (from its M6 pins) and
+1.8% at the top (from the bumps to the slice pins and the band's cells). The
+drops of the two levels add, which is why the limit is shared. The MBIST run
+(test=mbist) is the power workload, with 5 mW added to each 256x128, 4 mW to the
+64x256, 3 mW to the 256x64 and 1 mW to each 64x28. The macros alone draw 22 mW
+in each slice and 7 mW at the top, 95 mW in all. The IR-drop analysis of the top
+loads each slice instance with the power from the run of the slice itself,
+because the slice current flows through the grid of the top.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from the specification by an
+engineer other than the author of the RTL. Its scoreboard holds a model of host
+memory and checks every response, counter uniqueness and per-SA order against
+the reference model in model/. The reference model takes the lookups of each SA
+in acceptance order and gives the expected status and context. The runs are:
+
+=================  ==============================================================
+Run                Content
+=================  ==============================================================
+test=workload      Steady lookups over 1,024 SAs that fill the cache (four per
+                   set of each slice) after a warm-up, with a few lookups of
+                   SAs outside them that miss while the hits go on. Prints
+                   FIGURE lookup_mpps and FIGURE hit_latency_cycles, and gives
+                   the activity for power.
+test=mbist         MBIST from the TAP on all 26 macros, all passing. A
+                   start while enabled is refused, and doorbells during the run
+                   are dropped. The power workload.
+test=hot           One SA at one lookup per cycle, with ctx_ready held high and
+                   with ctx_ready toggling.
+test=alternate     Two SAs of one slice alternating at one lookup per cycle.
+test=evict         Misses beyond the cache, back-to-back installs to one set
+                   with a lookup of the victim, dirty write-back before refetch,
+                   and five parked SAs in one set.
+test=race          Doorbells racing lookups of one SA, invalidate racing a
+                   prefetch and queued lookups, flush under traffic.
+test=errors        SLVERR on reads and on writes, the retry command, and a tag
+                   fault injected through the SRAM model.
+test=resets        rst_n alone (with the host memory model reset alike),
+                   presetn alone and trst_n alone in mid-traffic, each followed
+                   by an access in the first cycle after the reset ends.
+test=regs          The APB register map and the TAP instructions.
+test=bist_fault    MBIST with a fault injected into one macro, checking the
+                   failing macro index and address at the TAP and at APB.
+=================  ==============================================================
+
+The bench runs on RTL and on the final netlists. test=mbist and test=bist_fault
+also show MBIST on each level's final netlist. Scan is checked by a shift
+simulation through each chain on the final netlist.
+
+Two Murphi models check the miss and write-back rules and run under make model
+(rumur, C compiled with -O2 -mcx16, idle fields undefined). A model that runs
+past five minutes is cut down, and what each model leaves out is stated below. A
+counterexample becomes a bench case in tests/cases/.
+
+sac_messages
+  The messages lookup, doorbell, probe, miss, fetch, fill, install, replay,
+  eviction, write, write response, read error, write error, retry and
+  invalidate, for two SAs in one set of one way, with two fetch slots, two park
+  entries, two park rows, one write-back entry, counters up to 2 and up to three
+  lookups outstanding, and AXI responses in any order. A message that a state
+  does not expect is an error. It leaves out timing, the other slices, flush,
+  MBIST and tag parity.
+
+sac_pipeline
+  Intake and one slice cycle by cycle: the queues, the arrival match, the
+  dispatch conditions, stages P0 to P5 with both forwarding registers, the tag
+  port interlock, the park table and the fetch slots, for three SAs over two
+  sets of two ways. It includes only the stalls and bypasses stated above. It
+  leaves out the merge credits (responses drain at once), the AXI write path
+  beyond its response, MBIST and the crossings.
+
+Both models check that no counter value of an SA is returned twice, that each
+SA's responses follow its lookup order, that no fetch of an SA is issued while a
+write-back of it is outstanding, and that every request is answered (no
+deadlock).
