@@ -63,14 +63,15 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   output [19:0]             err_sa
 );
 
-  localparam [2:0] W_IDLE  = 3'd0;
-  localparam [2:0] W_READ0 = 3'd1;
-  localparam [2:0] W_DATA0 = 3'd2;
-  localparam [2:0] W_ADDR  = 3'd3;
-  localparam [2:0] W_SEND0 = 3'd4;
-  localparam [2:0] W_READ1 = 3'd5;
-  localparam [2:0] W_DATA1 = 3'd6;
-  localparam [2:0] W_SEND1 = 3'd7;
+  // write sequence states, one bit each
+  localparam W_IDLE  = 0;
+  localparam W_READ0 = 1;
+  localparam W_DATA0 = 2;
+  localparam W_ADDR  = 3;
+  localparam W_SEND0 = 4;
+  localparam W_READ1 = 5;
+  localparam W_DATA1 = 6;
+  localparam W_SEND1 = 7;
 
   integer i;
 
@@ -97,6 +98,8 @@ module sac_axi #(parameter WB_DEPTH = 2) (
 
   // the address register loads only while empty, so arready drives ar_valid alone.
   // an AR every second cycle still keeps up with the two R beats of a burst.
+  // a fetch offer is held until it is taken and its slot has no read in flight, so
+  // slot_sa is written whenever one is offered. the queue then stays out of its enable.
   wire fetch_take = fetch_valid & !queue1_valid;
   wire queue_pop = queue0_valid & !ar_valid;
 
@@ -122,7 +125,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
       queue1_slot <= fetch_slot;
       queue1_sa <= fetch_sa;
     end
-    if (fetch_take) begin
+    if (fetch_valid) begin
       slot_sa[fetch_slot] <= fetch_sa;
     end
   end
@@ -247,17 +250,28 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   end
 
   // round-robin write-back pick
+  // the pending bits come from all four slices across the band and are registered
+  // first. in_flight masks an entry until its response, which covers the added cycle.
   localparam [1:0] DEPTH = WB_DEPTH;
 
+  reg [15:0] pending_map;
   reg [15:0] pending_all;
   reg [15:0] in_flight;
   reg [3:0]  pick_index;
   reg [3:0]  last_pick;
 
   always @(*) begin
-    pending_all = 16'd0;
+    pending_map = 16'd0;
     for (i = 0; i < 4 * WB_DEPTH; i = i + 1) begin
-      pending_all[4 * (i / WB_DEPTH) + (i % WB_DEPTH)] = wb_pending[i];
+      pending_map[4 * (i / WB_DEPTH) + (i % WB_DEPTH)] = wb_pending[i];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pending_all <= 16'd0;
+    end else begin
+      pending_all <= pending_map;
     end
   end
 
@@ -277,11 +291,10 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   end
 
   // write sequence
-  reg [2:0]   write_state;
+  reg [7:0]   write_state;
   reg [1:0]   write_slice;
   reg [1:0]   write_entry;
-  reg [3:0]   rd_valid;
-  reg         rd_beat_out;
+  reg [3:0]   rd_first;
   reg [17:0]  write_sa_high;
   reg         aw_valid;
   reg [63:0]  aw_addr;
@@ -296,88 +309,58 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   wire [17:0]  rd_sa_or = wb_rd_sa_high[17:0] | wb_rd_sa_high[35:18] | wb_rd_sa_high[53:36] | wb_rd_sa_high[71:54];
   wire [63:0]  write_addr = ctx_base + {38'd0, write_sa_high, write_slice, 6'd0};
   wire [3:0]   slice_select = 4'b0001 << write_slice;
-  wire         aw_take = aw_valid & axi_awready;
-  wire         w_take = w_valid & axi_wready;
+
+  // the ready inputs arrive late from the north edge and steer only the last gate of
+  // a few registers. the states follow the W channel alone (w_valid is always set in
+  // W_SEND0 and W_SEND1), and a new pick waits until the address is taken.
+  wire pick_go = write_state[W_IDLE] & pick_found & !aw_valid;
 
   always @(posedge clk) begin
     if (rst) begin
-      write_state <= W_IDLE;
+      write_state <= 8'd1 << W_IDLE;
       write_slice <= 2'd0;
       write_entry <= 2'd0;
       last_pick <= 4'd15;
-      rd_valid <= 4'd0;
-      rd_beat_out <= 1'b0;
+      rd_first <= 4'd0;
       aw_valid <= 1'b0;
       w_valid <= 1'b0;
       w_last <= 1'b0;
       issue_valid <= 4'd0;
       issue_entry <= 2'd0;
     end else begin
-      rd_valid <= 4'd0;
-      issue_valid <= 4'd0;
-      if (aw_take) begin
-        aw_valid <= 1'b0;
-        issue_valid <= slice_select;
-        issue_entry <= write_entry;
+      write_state[W_IDLE] <= (write_state[W_IDLE] & !pick_go) | (write_state[W_SEND1] & axi_wready);
+      write_state[W_READ0] <= pick_go;
+      write_state[W_DATA0] <= write_state[W_READ0];
+      write_state[W_ADDR] <= write_state[W_DATA0];
+      write_state[W_SEND0] <= write_state[W_ADDR] | (write_state[W_SEND0] & !axi_wready);
+      write_state[W_READ1] <= write_state[W_SEND0] & axi_wready;
+      write_state[W_DATA1] <= write_state[W_READ1];
+      write_state[W_SEND1] <= write_state[W_DATA1] | (write_state[W_SEND1] & !axi_wready);
+      if (pick_go) begin
+        write_slice <= pick_index[3:2];
+        write_entry <= pick_index[1:0];
+        last_pick <= pick_index;
       end
-      if (w_take) begin
-        w_valid <= 1'b0;
-        w_last <= 1'b0;
-      end
-      case (write_state)
-        W_IDLE: begin
-          if (pick_found) begin
-            write_state <= W_READ0;
-            write_slice <= pick_index[3:2];
-            write_entry <= pick_index[1:0];
-            last_pick <= pick_index;
-            rd_valid <= 4'b0001 << pick_index[3:2];
-            rd_beat_out <= 1'b0;
-          end
-        end
-        W_READ0: begin
-          write_state <= W_DATA0;
-        end
-        W_DATA0: begin
-          write_state <= W_ADDR;
-        end
-        W_ADDR: begin
-          write_state <= W_SEND0;
-          aw_valid <= 1'b1;
-          w_valid <= 1'b1;
-        end
-        W_SEND0: begin
-          if (w_take) begin
-            write_state <= W_READ1;
-            rd_valid <= slice_select;
-            rd_beat_out <= 1'b1;
-          end
-        end
-        W_READ1: begin
-          write_state <= W_DATA1;
-        end
-        W_DATA1: begin
-          write_state <= W_SEND1;
-          w_valid <= 1'b1;
-          w_last <= 1'b1;
-        end
-        default: begin
-          if ((w_take | !w_valid) & (aw_take | !aw_valid)) begin
-            write_state <= W_IDLE;
-          end
-        end
-      endcase
+
+      rd_first <= {4{pick_go}} & (4'b0001 << pick_index[3:2]);
+
+      // axi write channels
+      aw_valid <= write_state[W_ADDR] | (aw_valid & !axi_awready);
+      w_valid <= write_state[W_ADDR] | write_state[W_DATA1] | (w_valid & !axi_wready);
+      w_last <= write_state[W_DATA1] | (w_last & !axi_wready);
+      issue_valid <= {4{aw_valid & axi_awready}} & slice_select;
+      issue_entry <= write_entry;
     end
   end
 
   always @(posedge clk) begin
-    if (write_state == W_DATA0 || write_state == W_DATA1) begin
+    if (write_state[W_DATA0] | write_state[W_DATA1]) begin
       w_data <= rd_data_or;
     end
-    if (write_state == W_DATA0) begin
+    if (write_state[W_DATA0]) begin
       write_sa_high <= rd_sa_or;
     end
-    if (write_state == W_ADDR) begin
+    if (write_state[W_ADDR]) begin
       aw_addr <= write_addr;
     end
   end
@@ -389,7 +372,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
       if (entry % 4 < WB_DEPTH) begin : g_used
         reg [19:0] sa;
         always @(posedge clk) begin
-          if (write_state == W_ADDR && {write_slice, write_entry} == entry) begin
+          if (write_state[W_ADDR] && {write_slice, write_entry} == entry) begin
             sa <= {write_sa_high, write_slice};
           end
         end
@@ -400,9 +383,10 @@ module sac_axi #(parameter WB_DEPTH = 2) (
     end
   endgenerate
 
-  assign wb_rd_valid = rd_valid;
+  // slice read requests, beat 0 after the pick and beat 1 in W_READ1
+  assign wb_rd_valid = rd_first | ({4{write_state[W_READ1]}} & slice_select);
   assign wb_rd_entry = write_entry;
-  assign wb_rd_beat = rd_beat_out;
+  assign wb_rd_beat = write_state[W_READ1];
   assign wb_issue_valid = issue_valid;
   assign wb_issue_entry = issue_entry;
   assign axi_awvalid = aw_valid;
@@ -444,7 +428,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
 
   // an entry stays masked until its response has reached the slice, so a pending
   // bit that the slice has not yet dropped after wb_issue is never picked again
-  wire [15:0] flight_set = (write_state == W_IDLE) ? pick_onehot : 16'd0;
+  wire [15:0] flight_set = pick_go ? pick_onehot : 16'd0;
   wire [15:0] flight_clear = (|resp_valid) ? (16'd1 << resp_index) : 16'd0;
 
   always @(posedge clk) begin
@@ -492,7 +476,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
     if (rst) begin
       busy_out <= 1'b0;
     end else begin
-      busy_out <= (reads_open != 6'd0) | (|in_flight) | (write_state != W_IDLE) | (|resp_valid);
+      busy_out <= (reads_open != 6'd0) | (|in_flight) | !write_state[W_IDLE] | (|resp_valid);
     end
   end
 
