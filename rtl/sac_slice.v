@@ -62,6 +62,15 @@ module sac_slice #(
   input                 scan_mode
 );
 
+  // reset register
+  // rst is registered once here, so the top's reset net ends on one flip-flop. the
+  // slice enters and leaves reset one cycle after rst.
+  reg rst_q;
+
+  always @(posedge clk) begin
+    rst_q <= rst;
+  end
+
   // mbist broadcast, one register stage each way
   reg       bist_active_q;
   reg       bist_ce_q;
@@ -75,7 +84,7 @@ module sac_slice #(
   wire [5:0] collar_fail;
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (rst_q) begin
       bist_active_q <= 1'b0;
       bist_ce_q <= 1'b0;
       bist_we_q <= 1'b0;
@@ -135,7 +144,6 @@ module sac_slice #(
   wire [1:0]  wb_capture_entry;
   wire        wb_match_valid;
   wire [1:0]  wb_match_entry;
-  wire        wb_match_failed;
 
   // data srams and update
   wire         group_a_ce;
@@ -156,7 +164,7 @@ module sac_slice #(
 
   sac_slice_ctl u_ctl (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (rst_q),
     .op_valid         (op_valid),
     .op_kind          (op_kind),
     .op_set           (op_set),
@@ -215,7 +223,6 @@ module sac_slice #(
     .wb_capture_entry (wb_capture_entry),
     .wb_match_valid   (wb_match_valid),
     .wb_match_entry   (wb_match_entry),
-    .wb_match_failed  (wb_match_failed),
     .group_a_ce       (group_a_ce),
     .group_a_we       (group_a_we),
     .group_a_addr     (group_a_addr),
@@ -232,7 +239,7 @@ module sac_slice #(
 
   sac_slice_tag u_tag (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q),
     .next_set       (op_set),
     .read_valid     (tag_read_valid),
     .read_set       (tag_read_set),
@@ -293,7 +300,7 @@ module sac_slice #(
 
   sac_slice_rmw u_rmw (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q),
     .lane_data      (lane_data),
     .forward_recent (forward_recent),
     .forward_older  (forward_older),
@@ -310,7 +317,7 @@ module sac_slice #(
     .WB_DEPTH (WB_DEPTH)
   ) u_wb (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst_q),
     .alloc_valid    (wb_alloc_valid),
     .alloc_sa       (wb_alloc_sa),
     .alloc_entry    (wb_alloc_entry),
@@ -320,7 +327,6 @@ module sac_slice #(
     .match_sa       ({lookup_tag, lookup_set}),
     .match_valid    (wb_match_valid),
     .match_entry    (wb_match_entry),
-    .match_failed   (wb_match_failed),
     .wb_pending     (wb_pending),
     .wb_live        (wb_live),
     .wb_failed      (wb_failed),

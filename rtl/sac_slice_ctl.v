@@ -59,7 +59,6 @@ module sac_slice_ctl (
   output [1:0]  wb_capture_entry,
   input         wb_match_valid,
   input  [1:0]  wb_match_entry,
-  input         wb_match_failed,
   output        group_a_ce,
   output        group_a_we,
   output [7:0]  group_a_addr,
@@ -181,7 +180,6 @@ module sac_slice_ctl (
   wire [1:0] flush_way;
   wire       flush_present;
   wire       miss_match;
-  wire       answered_miss;
   wire       install_go;
   wire [1:0] data_way;
   wire       way_dirty;
@@ -195,7 +193,6 @@ module sac_slice_ctl (
   assign flush_way = p1_tag[1:0];
   assign flush_present = line_valid[flush_way];
   assign miss_match = ~hit & ~poisoned & wb_match_valid;
-  assign answered_miss = kind_lookup & miss_match & wb_match_failed;
   assign install_go = kind_install & ~hit & ~poisoned & victim_found;
 
   assign data_way = kind_flush ? flush_way : ((kind_install & ~hit) ? victim_way : hit_way);
@@ -203,8 +200,8 @@ module sac_slice_ctl (
   assign evict = way_dirty & (install_go | (kind_inval & clean_hit) | (kind_flush & ~poisoned));
 
   assign lookup_write = kind_lookup & clean_hit;
-  assign respond = kind_error_replay | (kind_lookup & (hit | poisoned | answered_miss));
-  assign force_error = kind_error_replay | poisoned | answered_miss;
+  assign respond = kind_error_replay | (kind_lookup & (hit | poisoned));
+  assign force_error = kind_error_replay | poisoned;
 
   // line state of the set after this op
   wire [3:0] hit_bit;
@@ -323,7 +320,7 @@ module sac_slice_ctl (
     end else begin
       p2_valid <= p1_valid;
       p2_hit <= kind_flush ? (flush_present & ~poisoned) : clean_hit;
-      p2_dropped <= (kind_lookup & (poisoned | answered_miss)) | (kind_probe & poisoned) | (kind_install & ~install_go);
+      p2_dropped <= (kind_lookup & poisoned) | (kind_probe & poisoned) | (kind_install & ~install_go);
       p2_parity <= poisoned;
       p2_evict <= evict;
       p2_wb_match <= (kind_lookup | kind_probe) & miss_match;

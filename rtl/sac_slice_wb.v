@@ -12,7 +12,6 @@ module sac_slice_wb #(
   input  [17:0]         match_sa,
   output                match_valid,
   output [1:0]          match_entry,
-  output                match_failed,
   output [WB_DEPTH-1:0] wb_pending,
   output [WB_DEPTH-1:0] wb_live,
   output [WB_DEPTH-1:0] wb_failed,
@@ -46,7 +45,6 @@ module sac_slice_wb #(
   reg [1:0] free_entry;
   reg       match_found;
   reg [1:0] match_index;
-  reg       match_bad;
 
   integer i;
 
@@ -62,12 +60,10 @@ module sac_slice_wb #(
   always @(*) begin
     match_found = 1'b0;
     match_index = 2'd0;
-    match_bad = 1'b0;
     for (i = WB_DEPTH - 1; i >= 0; i = i - 1) begin
       if (state[i] != FREE && entry_sa[i] == match_sa) begin
         match_found = 1'b1;
         match_index = i[1:0];
-        match_bad = state[i] == FAILED;
       end
     end
   end
@@ -75,7 +71,6 @@ module sac_slice_wb #(
   assign alloc_entry = free_entry;
   assign match_valid = match_found;
   assign match_entry = match_index;
-  assign match_failed = match_bad;
 
   // entry state
   always @(posedge clk) begin
