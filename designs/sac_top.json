@@ -1,21 +1,90 @@
 {
   "top": "sac_top",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-             {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0},
-             {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false},
-                  {"port": "trst_n", "active": "low", "sync": false}],
-  "bench": {"top": "sac_tb", "files": ["model/sac_model.sv", "tb/sac_tb*.sv"], "inc": [], "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=mbist"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sac_tb",
+    "files": [
+      "model/sac_model.sv",
+      "tb/sac_tb*.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=hot",
+      "+test=evict",
+      "+test=race",
+      "+test=slverr",
+      "+test=reset_clk",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=regs",
+      "+test=bistfault +sram_fault=u_slice3 +sram_fault_addr=200"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/sac_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeram_256x64", "fakeram7_64x256", "sac_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28",
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "sac_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lookup_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Survey on Security and Privacy of Emerging Non-Volatile Memory, section 2.1",
-                                            "Non-Volatile Memory Renaming for Safe Batteryless Computing, section 2.2"]}
+  "flow": {
+    "config": "flow/top.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Survey on Security and Privacy of Emerging Non-Volatile Memory, section 2.1",
+      "Non-Volatile Memory Renaming for Safe Batteryless Computing, section 2.2"
+    ]
+  }
 }

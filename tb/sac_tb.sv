@@ -1,0 +1,1464 @@
+`timescale 1ns/1ps
+
+module sac_tb;
+  import sac_model_pkg::*;
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_BASE_LO     = 12'h008;
+  localparam logic [11:0] REG_BASE_HI     = 12'h00C;
+  localparam logic [11:0] REG_CMD         = 12'h010;
+  localparam logic [11:0] REG_CMD_SA      = 12'h014;
+  localparam logic [11:0] REG_STATUS      = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h01C;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h020;
+  localparam logic [11:0] REG_ERR_SA      = 12'h024;
+  localparam logic [11:0] REG_BIST_RESULT = 12'h028;
+  localparam logic [11:0] REG_LOOKUPS     = 12'h030;
+  localparam logic [11:0] REG_MISSES      = 12'h034;
+  localparam logic [11:0] REG_DB_DROPPED  = 12'h038;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5AC0_0100;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15AC_0E6F;
+  localparam logic [3:0]  IR_IDCODE    = 4'b0001;
+  localparam logic [3:0]  IR_BYPASS    = 4'b1111;
+  localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
+
+  localparam logic [63:0] CONTEXT_BASE = 64'h0000_0040_8000_0000;
+
+  // clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = !clk;
+  end
+
+  initial begin
+    #1.3;
+    forever #2.5 pclk = !pclk;
+  end
+
+  initial begin
+    #3.7;
+    forever #10.0 tck = !tck;
+  end
+
+  // ports
+  logic lkp_valid = 1'b0;
+  logic lkp_ready;
+  logic [19:0] lkp_sa = '0;
+  logic [13:0] lkp_len = '0;
+  logic [11:0] lkp_tag = '0;
+  logic db_valid = 1'b0;
+  logic db_ready;
+  logic [19:0] db_sa = '0;
+  logic ctx_valid;
+  logic ctx_ready = 1'b0;
+  logic [11:0] ctx_tag;
+  logic [19:0] ctx_sa;
+  logic [2:0] ctx_status;
+  logic [511:0] ctx_data;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [5:0] axi_arid;
+  logic [63:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [5:0] axi_rid;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [5:0] axi_awid;
+  logic [63:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [5:0] axi_bid;
+  logic [1:0] axi_bresp;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic jtag_tms = 1'b1;
+  logic jtag_tdi = 1'b0;
+  logic jtag_tdo;
+  logic [15:0] scan_out;
+
+  sac_top dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn), .tck(tck), .trst_n(trst_n),
+    .lkp_valid(lkp_valid), .lkp_ready(lkp_ready), .lkp_sa(lkp_sa), .lkp_len(lkp_len), .lkp_tag(lkp_tag),
+    .db_valid(db_valid), .db_ready(db_ready), .db_sa(db_sa),
+    .ctx_valid(ctx_valid), .ctx_ready(ctx_ready), .ctx_tag(ctx_tag), .ctx_sa(ctx_sa),
+    .ctx_status(ctx_status), .ctx_data(ctx_data),
+    .axi_arvalid(axi_arvalid), .axi_arready(axi_arready), .axi_arid(axi_arid), .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen), .axi_arsize(axi_arsize), .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rid(axi_rid), .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp), .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awid(axi_awid), .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen), .axi_awsize(axi_awsize), .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid), .axi_bready(axi_bready), .axi_bid(axi_bid), .axi_bresp(axi_bresp),
+    .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite), .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .jtag_tms(jtag_tms), .jtag_tdi(jtag_tdi), .jtag_tdo(jtag_tdo),
+    .scan_in(16'd0), .scan_out(scan_out), .scan_en(1'b0), .scan_mode(1'b0)
+  );
+
+  sac_tb_axi u_host (
+    .clk(clk), .rst_n(rst_n),
+    .axi_arvalid(axi_arvalid), .axi_arready(axi_arready), .axi_arid(axi_arid), .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen), .axi_arsize(axi_arsize), .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rid(axi_rid), .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp), .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awid(axi_awid), .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen), .axi_awsize(axi_awsize), .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid), .axi_bready(axi_bready), .axi_bid(axi_bid), .axi_bresp(axi_bresp)
+  );
+
+  // scoreboard state
+  typedef struct {
+    logic [19:0] sa;
+    logic [13:0] len;
+    int expect_status;
+  } request_t;
+
+  sac_model model;
+  sac_random random;
+  string test;
+  longint cycle = 0;
+  longint seed = 0;
+  bit finishing = 0;
+
+  request_t lookup_queue[$];
+  logic [19:0] doorbell_queue[$];
+  int lookup_expect = 0;
+  int next_tag = 0;
+  int lookup_gap_percent = 0;
+  longint lookups_accepted = 0;
+  longint doorbells_accepted = 0;
+
+  // feeder modes (1 random pick, 2 in order)
+  int feed_mode = 0;
+  int feed_remaining = 0;
+  int feed_index = 0;
+  int feed_doorbell_percent = 0;
+  logic [19:0] feed_sas[$];
+
+  // ctx_ready modes (0 high, 1 random, 2 alternating)
+  int ready_mode = 0;
+  int ready_percent = 0;
+
+  // enable clear
+  bit lookup_forbidden = 0;
+  longint lookup_forbidden_cycle = 0;
+
+  bit apb_aborted = 0;
+  int register_checks = 0;
+  longint last_response_cycle = 0;
+  bit reset_acted = 0;
+  int clk_reset_edges = 0;
+  int clk_release_edges = 0;
+  int apb_reset_edges = 0;
+  int apb_release_edges = 0;
+
+  // drivers
+  always @(posedge clk) begin
+    request_t request;
+    bit holding;
+    bit db_holding;
+
+    cycle++;
+
+    holding = lkp_valid;
+    if (lkp_valid && lkp_ready) begin
+      model.lookup_accepted(lkp_sa, lkp_len, lkp_tag, cycle, lookup_expect);
+      lookups_accepted++;
+      holding = 0;
+    end
+    if (!holding) begin
+      if (lookup_queue.size() > 0 && !random.percent(lookup_gap_percent)) begin
+        request = lookup_queue.pop_front();
+        lkp_valid <= 1'b1;
+        lkp_sa <= request.sa;
+        lkp_len <= request.len;
+        lkp_tag <= 12'(next_tag);
+        lookup_expect = request.expect_status;
+        next_tag++;
+      end
+      else begin
+        lkp_valid <= 1'b0;
+      end
+    end
+
+    db_holding = db_valid;
+    if (db_valid && db_ready) begin
+      doorbells_accepted++;
+      db_holding = 0;
+    end
+    if (!db_holding) begin
+      if (doorbell_queue.size() > 0) begin
+        db_valid <= 1'b1;
+        db_sa <= doorbell_queue.pop_front();
+      end
+      else begin
+        db_valid <= 1'b0;
+      end
+    end
+
+    // feeder
+    if (feed_mode != 0 && feed_remaining > 0 && lookup_queue.size() < 4) begin
+      if (feed_mode == 1)
+        request.sa = feed_sas[random.range(0, feed_sas.size() - 1)];
+      else
+        request.sa = feed_sas[feed_index % feed_sas.size()];
+      request.len = 14'(random.range(0, 16383));
+      request.expect_status = -1;
+      lookup_queue.push_back(request);
+      feed_index++;
+      feed_remaining--;
+    end
+    if (feed_mode != 0 && feed_remaining > 0 && random.percent(feed_doorbell_percent) && doorbell_queue.size() < 2)
+      doorbell_queue.push_back(feed_sas[random.range(0, feed_sas.size() - 1)]);
+
+    case (reset_acted ? ready_mode : -1)
+      -1: ctx_ready <= 1'b0;
+      0: ctx_ready <= 1'b1;
+      1: ctx_ready <= random.percent(ready_percent);
+      default: ctx_ready <= !ctx_ready;
+    endcase
+  end
+
+  // response monitor
+  logic response_stalled = 1'b0;
+  logic [546:0] response_held = '0;
+
+  always @(posedge clk) begin
+    if (clk_reset_edges >= 3)
+      reset_acted = 1;
+    if (rst_n && response_stalled && (!ctx_valid || {ctx_tag, ctx_sa, ctx_status, ctx_data} != response_held))
+      model.fail($sformatf("ctx output changed or dropped before ctx_ready (cycle %0d)", cycle));
+    response_stalled = reset_acted && rst_n && ctx_valid && !ctx_ready;
+    response_held = {ctx_tag, ctx_sa, ctx_status, ctx_data};
+    if (reset_acted && ctx_valid && ctx_ready) begin
+      model.response(ctx_sa, ctx_tag, ctx_status, ctx_data, cycle);
+      last_response_cycle = cycle;
+    end
+    if (model.outstanding == 0)
+      last_response_cycle = cycle;
+    if (cycle - last_response_cycle > 4000 && !finishing) begin
+      model.fail($sformatf("no response for 4000 cycles with %0d lookups outstanding", model.outstanding));
+      last_response_cycle = cycle;
+    end
+  end
+
+  // readies in reset
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clk_reset_edges++;
+      clk_release_edges = 0;
+    end
+    else begin
+      clk_release_edges++;
+    end
+    if ((!rst_n && clk_reset_edges >= 4) || (rst_n && clk_release_edges <= 1 && clk_reset_edges >= 4)) begin
+      if (lkp_ready || db_ready || axi_rready || axi_bready)
+        model.fail($sformatf("ready high in clk reset: lkp %0d db %0d r %0d b %0d (cycle %0d)",
+                             lkp_ready, db_ready, axi_rready, axi_bready, cycle));
+      if (ctx_valid || axi_arvalid || axi_awvalid || axi_wvalid)
+        model.fail($sformatf("valid high in clk reset: ctx %0d ar %0d aw %0d w %0d (cycle %0d)",
+                             ctx_valid, axi_arvalid, axi_awvalid, axi_wvalid, cycle));
+    end
+    if (rst_n && clk_release_edges > 1)
+      clk_reset_edges = 0;
+    if (lookup_forbidden && cycle >= lookup_forbidden_cycle && lkp_ready)
+      model.fail($sformatf("lkp_ready high while enable is clear (cycle %0d)", cycle));
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges++;
+      apb_release_edges = 0;
+    end
+    else begin
+      apb_release_edges++;
+    end
+    if (((!presetn && apb_reset_edges >= 3) || (presetn && apb_release_edges <= 1 && apb_reset_edges >= 3))
+        && apb_pready)
+      model.fail($sformatf("apb_pready high in APB reset (%0t)", $realtime));
+    if (presetn && apb_release_edges > 1)
+      apb_reset_edges = 0;
+  end
+
+  // test control
+  task automatic finish_run();
+    finishing = 1;
+    $display("lookups %0d, responses checked %0d, register and TAP checks %0d", model.lookups_accepted,
+             model.responses_checked, register_checks);
+    $display("reads %0d, writes %0d (%0d failed), read errors %0d, refetches right after a write-back %0d",
+             model.reads_issued, model.writes_acknowledged, model.write_errors, model.read_errors, model.refetches);
+    $display("FIGURE cycles %0d", cycle);
+    if (model.failures > 0)
+      $display("BENCH FAIL %0d checks failed in test %s", model.failures, test);
+    else if (model.responses_checked == 0)
+      $display("BENCH FAIL no response was checked in test %s", test);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin : stop_on_failure
+    @(posedge clk);
+    while (model.failures == 0)
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    finish_run();
+  end
+
+  task automatic step(input string name);
+    $display("step %s at cycle %0d", name, cycle);
+  endtask
+
+  task automatic check(input bit condition, input string what);
+    if (!condition)
+      model.fail(what);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic lookup(input logic [19:0] sa, input int expect_status = -1);
+    request_t request;
+    request.sa = sa;
+    request.len = 14'(random.range(0, 16383));
+    request.expect_status = expect_status;
+    lookup_queue.push_back(request);
+  endtask
+
+  task automatic doorbell(input logic [19:0] sa);
+    doorbell_queue.push_back(sa);
+  endtask
+
+  task automatic feed(input int mode, input int count);
+    feed_index = 0;
+    feed_remaining = count;
+    feed_mode = mode;
+  endtask
+
+  task automatic wait_drained(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (feed_remaining > 0 || lookup_queue.size() > 0 || lkp_valid || doorbell_queue.size() > 0 || db_valid
+           || model.outstanding > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        model.fail($sformatf("traffic not drained after %0d cycles: %0d queued, %0d outstanding",
+                             limit, lookup_queue.size(), model.outstanding));
+        return;
+      end
+    end
+    feed_mode = 0;
+  endtask
+
+  // apb manager
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+    int waited;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    rdata = '0;
+    error = 1'b0;
+    apb_aborted = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_aborted = 1;
+        return;
+      end
+      if (apb_pready)
+        break;
+      waited++;
+      if (waited > 3000) begin
+        model.fail($sformatf("APB access to %h got no pready", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, unused, error);
+    if (error != expect_error && !apb_aborted)
+      model.fail($sformatf("APB write of %h to %h: pslverr %0d, expected %0d", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    bit error;
+    apb_transfer(1'b0, address, '0, data, error);
+    if (error != expect_error && !apb_aborted)
+      model.fail($sformatf("APB read of %h: pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    apb_read(address, data);
+    register_checks++;
+    if ((data & mask) != (value & mask))
+      model.fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic set_enable(input bit enable);
+    if (enable)
+      lookup_forbidden = 0;
+    apb_write(REG_CTRL, {31'd0, enable});
+    if (!enable) begin
+      lookup_forbidden = 1;
+      lookup_forbidden_cycle = cycle + 6;
+    end
+  endtask
+
+  task automatic configure();
+    apb_write(REG_BASE_LO, CONTEXT_BASE[31:0] | 32'h2A);
+    apb_write(REG_BASE_HI, CONTEXT_BASE[63:32]);
+    model.context_base = CONTEXT_BASE;
+    apb_write(REG_IRQ_ENABLE, 32'h1F);
+    set_enable(1);
+  endtask
+
+  task automatic command(input logic [1:0] op, input logic [19:0] sa = '0);
+    if (op == 2'd3)
+      model.retries++;
+    if (op == 2'd1)
+      apb_write(REG_CMD_SA, {12'd0, sa});
+    apb_write(REG_CMD, {30'd0, op});
+  endtask
+
+  task automatic wait_command(input int limit = 400);
+    logic [31:0] status;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(REG_STATUS, status);
+      if (!status[0])
+        return;
+      repeat (10) @(posedge pclk);
+    end
+    model.fail("maintenance command did not complete");
+  endtask
+
+  // tap
+  task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
+    @(negedge tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge tck);
+    tdo = jtag_tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    register_checks++;
+    if (captured[1:0] != 2'b01)
+      model.fail($sformatf("TAP instruction register captured %b, low bits must be 01", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++)
+      tap_step(i == length - 1, data_in[i], data_out[i]);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_expect_idcode(input string what);
+    logic [63:0] data;
+    tap_dr(32, 64'h0, data);
+    register_checks++;
+    if (data[31:0] != IDCODE_VALUE)
+      model.fail($sformatf("%s: IDCODE reads %h", what, data[31:0]));
+  endtask
+
+  task automatic tap_mbist_status(output logic [15:0] status);
+    logic [63:0] data;
+    tap_dr(16, 64'h0, data);
+    status = data[15:0];
+  endtask
+
+  // mbist through the tap
+  task automatic run_mbist(input bit expect_fail, input int expect_macro, input int expect_address);
+    logic [63:0] unused;
+    logic [15:0] status;
+    logic [31:0] result;
+    bit running_seen;
+    int polls;
+    realtime start_ns;
+
+    tap_instruction(IR_MBIST_CTRL);
+    start_ns = $realtime;
+    tap_dr(1, 64'h1, unused);
+    tap_instruction(IR_MBIST_STATUS);
+    running_seen = 0;
+    polls = 0;
+    do begin
+      tap_mbist_status(status);
+      if (status[2])
+        running_seen = 1;
+      polls++;
+    end while (!status[0] && polls < 40);
+    $display("FIGURE mbist_start_ns %0.0f", start_ns);
+    $display("FIGURE mbist_end_ns %0.0f", $realtime);
+    register_checks++;
+    check(status[0], "MBIST did not finish");
+    check(running_seen, "MBIST_STATUS never showed running");
+    check(!status[2], "MBIST_STATUS shows running and done together");
+    check(status[1] == expect_fail, $sformatf("MBIST fail bit %0d, expected %0d (status %h)", status[1], expect_fail, status));
+    if (expect_fail) begin
+      check(status[7:3] == 5'(expect_macro),
+            $sformatf("MBIST_STATUS failing macro %0d, expected %0d", status[7:3], expect_macro));
+      check(status[15:8] == 8'(expect_address),
+            $sformatf("MBIST_STATUS failing address %0d, expected %0d", status[15:8], expect_address));
+    end
+
+    apb_read(REG_BIST_RESULT, result);
+    register_checks++;
+    check(result[0] && result[1] == expect_fail, $sformatf("BIST_RESULT %h after MBIST", result));
+    if (expect_fail) begin
+      check(result[8:4] == 5'(expect_macro), $sformatf("BIST_RESULT failing macro %0d, expected %0d",
+                                                       result[8:4], expect_macro));
+      check(result[23:16] == 8'(expect_address), $sformatf("BIST_RESULT failing address %0d, expected %0d",
+                                                           result[23:16], expect_address));
+    end
+    apb_expect(REG_STATUS, 32'h1C, {27'd0, expect_fail, 1'b1, 1'b0, 2'd0}, "STATUS after MBIST");
+    apb_expect(REG_IRQ_STATUS, 32'h10, 32'h10, "IRQ_STATUS mbist done");
+    apb_write(REG_IRQ_STATUS, 32'h10);
+    apb_expect(REG_IRQ_STATUS, 32'h10, 32'h0, "IRQ_STATUS mbist done cleared");
+
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, unused);
+    model.cache_discarded();
+  endtask
+
+  // resets
+  task automatic power_on();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    trst_n = 1'b0;
+    #40;
+    trst_n = 1'b1;
+    #10.3;
+    presetn = 1'b1;
+    #20.6;
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+    repeat (10) @(posedge clk);
+    tap_reset();
+  endtask
+
+  task automatic clk_reset(input int low_cycles);
+    lookup_forbidden = 1;
+    lookup_forbidden_cycle = cycle + 4;
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * 0.37);
+    model.clk_reset();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_flushed();
+    void'(model.flushed());
+    $display("flush: %0d associations compared with host memory", model.flush_compared);
+  endtask
+
+  // context helpers
+  function automatic logic [19:0] sa_of(input int slice, input int set, input int tag);
+    return {12'(tag), 6'(set), 2'(slice)};
+  endfunction
+
+  function automatic logic [511:0] context_with(input logic [19:0] sa, input bit valid,
+                                                input logic [63:0] counter, input logic [63:0] life);
+    logic [511:0] ctx;
+    ctx = model.memory_read(sa);
+    ctx[288] = valid;
+    ctx[383:320] = counter;
+    ctx[511:448] = life;
+    return ctx;
+  endfunction
+
+  task automatic wait_reads(input longint count, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (model.reads_issued < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(model.reads_issued >= count, $sformatf("only %0d of %0d reads issued", model.reads_issued, count));
+  endtask
+
+  task automatic wait_writes_idle(input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (model.writes_outstanding_total() > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic real rate_of(input longint accepted, input longint cycles);
+    return real'(accepted) / real'(cycles);
+  endfunction
+
+  task automatic measure(input int cycles, output real rate);
+    longint first;
+    first = lookups_accepted;
+    wait_cycles(cycles);
+    rate = rate_of(lookups_accepted - first, cycles);
+  endtask
+
+  function automatic real mpps(input real rate);
+    return rate * 1000.0 / period_ns;
+  endfunction
+
+  // workload
+  task automatic test_workload();
+    real rate;
+    int latency;
+    int worst;
+    logic [19:0] sa;
+
+    configure();
+    step("warm-up of 1024 associations");
+    for (int i = 0; i < 1024; i++)
+      lookup(20'(i));
+    wait_drained(60000);
+
+    for (int i = 0; i < 1024; i++)
+      feed_sas.push_back(20'(i));
+    step("steady traffic");
+    feed(1, 9000);
+    wait_cycles(400);
+    measure(6000, rate);
+    $display("FIGURE lookup_mpps %0.1f", mpps(rate));
+    wait_drained();
+
+    step("uncontended hits");
+    worst = 0;
+    for (int i = 0; i < 32; i++) begin
+      sa = 20'(random.range(0, 255) * 4 + i % 4);
+      wait_cycles(3);
+      lookup(sa);
+      wait_drained();
+      latency = model.last_latency;
+      if (model.last_status == STATUS_OK && latency > worst)
+        worst = latency;
+      check(latency <= 12, $sformatf("hit of SA %h took %0d cycles", sa, latency));
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    apb_expect(REG_LOOKUPS, 32'hFFFF_FFFF, 32'(model.lookups_accepted), "STAT_LOOKUPS after workload");
+  endtask
+
+  // mbist as the power workload
+  task automatic test_mbist();
+    logic [63:0] data;
+    tap_expect_idcode("IDCODE after reset");
+    apb_write(REG_IRQ_ENABLE, 32'h10);
+    run_mbist(1'b0, 0, 0);
+    check(apb_irq == 1'b0, "apb_irq high after its status bit was cleared");
+    configure();
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(i % 4, i, 1));
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(i % 4, i, 1));
+    wait_drained();
+  endtask
+
+  task automatic test_bistfault();
+    string text;
+    int slice;
+    int address;
+    int macro;
+
+    if (!$value$plusargs("sram_fault=%s", text))
+      text = "";
+    if (!$value$plusargs("sram_fault_addr=%d", address))
+      address = 0;
+    slice = -1;
+    for (int i = 0; i + 8 <= text.len(); i++)
+      if (text.substr(i, i + 6) == "u_slice")
+        slice = int'(text.getc(i + 7)) - 48;
+    if (!$value$plusargs("bist_macro=%d", macro))
+      macro = address < 64 ? 6 * slice : 6 * slice + 2;
+    check(macro >= 0 && macro < 26, $sformatf("no expected macro for fault %s", text));
+
+    run_mbist(1'b1, macro, address);
+    configure();
+    for (int i = 0; i < 24; i++)
+      if (i % 4 != slice)
+        lookup(sa_of(i % 4, i, 2));
+    wait_drained();
+  endtask
+
+  // one hot association, then ctx_ready toggling, then two in one slice
+  task automatic test_hot();
+    real rate;
+    logic [19:0] hot;
+    logic [19:0] first;
+    logic [19:0] second;
+
+    configure();
+    hot = sa_of(3, 17, 5);
+    model.software_write(hot, context_with(hot, 1'b1, 64'h100, 64'd1200));
+    step("hot association at line rate");
+    feed_sas = {hot};
+    feed(2, 1600);
+    wait_cycles(300);
+    measure(1000, rate);
+    $display("FIGURE hot_sa_mpps %0.1f", mpps(rate));
+    check(rate >= 0.95, $sformatf("hot SA ran at %0.3f lookups per cycle", rate));
+    wait_drained();
+
+    hot = sa_of(2, 40, 9);
+    step("hot association with ctx_ready toggling");
+    feed_sas = {hot};
+    ready_mode = 1;
+    ready_percent = 50;
+    feed(2, 1000);
+    wait_drained();
+    ready_mode = 2;
+    feed(2, 600);
+    wait_drained();
+    ready_mode = 0;
+
+    first = sa_of(0, 2, 16);
+    second = sa_of(0, 4, 32);
+    model.software_write(first, context_with(first, 1'b1, 64'hFFFF_FFFF_FFFF_FFFF - 64'd700, 64'd50000));
+    lookup(first);
+    lookup(second);
+    wait_drained();
+    step("two associations alternating in one slice");
+    feed_sas = {first, second};
+    feed(2, 2000);
+    wait_cycles(300);
+    measure(1200, rate);
+    $display("FIGURE alternating_mpps %0.1f", mpps(rate));
+    check(rate >= 0.595, $sformatf("two associations in one slice ran at %0.3f lookups per cycle", rate));
+    wait_drained();
+
+    first = sa_of(1, 9, 3);
+    second = sa_of(1, 9, 7);
+    step("three associations mixed in one slice");
+    feed_sas = {first, second, sa_of(1, 30, 3), first, sa_of(2, 9, 3)};
+    ready_mode = 1;
+    ready_percent = 80;
+    feed(1, 1500);
+    wait_drained();
+
+    step("one hot association per slice");
+    ready_mode = 0;
+    feed_sas = {sa_of(0, 1, 1), sa_of(1, 1, 1), sa_of(2, 1, 1), sa_of(3, 1, 1)};
+    feed(2, 1000);
+    wait_drained();
+  endtask
+
+  // misses, dirty evictions, refetches and locked sets
+  task automatic test_evict();
+    logic [19:0] victims[$];
+    logic [19:0] newcomers[$];
+
+    configure();
+    model.read_interleave = 1;
+    model.read_latency_min = 10;
+    model.read_latency_max = 150;
+    model.write_latency_min = 10;
+    model.write_latency_max = 150;
+    model.ar_ready_percent = 70;
+    model.aw_ready_percent = 70;
+    model.w_ready_percent = 70;
+
+    model.software_write(sa_of(1, 3, 2), context_with(sa_of(1, 3, 2), 1'b0, 64'd7, 64'd100));
+    model.software_write(sa_of(1, 3, 3), context_with(sa_of(1, 3, 3), 1'b1, 64'd7, 64'd0));
+    model.software_write(sa_of(1, 4, 4), context_with(sa_of(1, 4, 4), 1'b1, '1, 64'd100));
+    model.software_write(sa_of(2, 7, 1), context_with(sa_of(2, 7, 1), 1'b1, 64'd99, 64'd3));
+
+    for (int tag = 0; tag < 10; tag++) begin
+      feed_sas.push_back(sa_of(1, 3, tag));
+      feed_sas.push_back(sa_of(1, 4, tag));
+    end
+    for (int tag = 0; tag < 6; tag++)
+      feed_sas.push_back(sa_of(2, 7, tag));
+    for (int i = 0; i < 8; i++)
+      feed_sas.push_back(20'(random.next()));
+    step("random misses and dirty evictions");
+    lookup_gap_percent = 30;
+    feed_doorbell_percent = 3;
+    ready_mode = 1;
+    ready_percent = 85;
+    feed(1, 2500);
+    wait_drained(60000);
+    lookup_gap_percent = 0;
+    feed_doorbell_percent = 0;
+    ready_mode = 0;
+
+    step("four dirty lines of one set, five newcomers and the victims");
+    model.read_interleave = 0;
+    model.read_latency_min = 40;
+    model.read_latency_max = 40;
+    model.write_latency_min = 200;
+    model.write_latency_max = 200;
+    model.ar_ready_percent = 100;
+    model.aw_ready_percent = 100;
+    model.w_ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      victims.delete();
+      newcomers.delete();
+      for (int tag = 0; tag < 4; tag++)
+        victims.push_back(sa_of(3, 9 + round, 16 * round + tag));
+      for (int tag = 4; tag < 9; tag++)
+        newcomers.push_back(sa_of(3, 9 + round, 16 * round + tag));
+      foreach (victims[i]) begin
+        lookup(victims[i]);
+        lookup(victims[i]);
+      end
+      wait_drained();
+      foreach (newcomers[i])
+        lookup(newcomers[i]);
+      foreach (newcomers[i])
+        lookup(newcomers[i]);
+      foreach (victims[i])
+        lookup(victims[i]);
+      wait_drained(10000);
+      model.write_latency_min = 5;
+      model.write_latency_max = 300;
+    end
+
+    step("flush all");
+    command(2'd2);
+    wait_command();
+    wait_drained();
+    check_flushed();
+    apb_expect(REG_STATUS, 32'h21, 32'h0, "STATUS after flush");
+  endtask
+
+  // doorbells and maintenance racing lookups
+  task automatic test_race();
+    logic [31:0] dropped;
+    logic [31:0] status;
+    logic [19:0] sa;
+    logic [511:0] fresh;
+    longint reads_before;
+    int offset;
+
+    apb_write(REG_BASE_LO, CONTEXT_BASE[31:0]);
+    apb_write(REG_BASE_HI, CONTEXT_BASE[63:32]);
+    model.context_base = CONTEXT_BASE;
+    step("doorbells with enable clear");
+    apb_read(REG_DB_DROPPED, dropped);
+    for (int i = 0; i < 5; i++)
+      doorbell(sa_of(i % 4, 50, 1));
+    wait_drained();
+    wait_cycles(100);
+    apb_expect(REG_DB_DROPPED, 32'hFFFF_FFFF, dropped + 5, "doorbells while enable is clear");
+    check(model.reads_issued == 0, "a doorbell with enable clear issued a read");
+    configure();
+
+    step("doorbell and lookups at every offset around the fetch");
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    for (int i = 0; i < 24; i++) begin
+      sa = sa_of(i % 4, 20 + i / 4, 3);
+      offset = i < 12 ? i : 12 + 4 * (i - 12);
+      if (i % 6 == 5) begin
+        lookup(sa);
+        wait_cycles(i / 6);
+        doorbell(sa);
+      end
+      else begin
+        doorbell(sa);
+        wait_cycles(offset);
+        lookup(sa);
+        lookup(sa);
+      end
+      wait_cycles(i % 3);
+      lookup(sa);
+      doorbell(sa);
+      lookup(sa);
+    end
+    wait_drained();
+
+    step("doorbells of cached associations");
+    for (int i = 0; i < 8; i++) begin
+      doorbell(sa_of(i % 4, 20, 3));
+      lookup(sa_of(i % 4, 20, 3));
+    end
+    wait_drained();
+
+    step("invalidate racing a prefetch after host memory was rewritten");
+    for (int i = 0; i < 3; i++) begin
+      sa = sa_of(i, 44, 6);
+      model.read_latency_min = 300;
+      model.read_latency_max = 300;
+      reads_before = model.reads_issued;
+      doorbell(sa);
+      wait_reads(reads_before + 1);
+      fresh = context_with(sa, 1'b1, 64'h7000 + 64'(i), 64'd900);
+      fresh[255:0] = ~fresh[255:0];
+      model.software_write(sa, fresh);
+      command(2'd1, sa);
+      apb_read(REG_STATUS, status);
+      check(status[0], "invalidate finished while a prefetch of its SA was in flight");
+      lookup(sa);
+      lookup(sa);
+      wait_command();
+      model.read_latency_min = 30;
+      model.read_latency_max = 30;
+      wait_drained();
+      lookup(sa);
+      wait_drained();
+    end
+
+    step("invalidate of a dirty line, then of a clean one");
+    sa = sa_of(2, 45, 1);
+    lookup(sa);
+    lookup(sa);
+    wait_drained();
+    command(2'd1, sa);
+    wait_command();
+    wait_writes_idle();
+    model.invalidated(sa, 0);
+    lookup(sa);
+    wait_drained();
+    sa = sa_of(3, 45, 1);
+    doorbell(sa);
+    wait_cycles(200);
+    command(2'd1, sa);
+    wait_command();
+    model.invalidated(sa, 0);
+    lookup(sa);
+    wait_drained();
+    apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done interrupt");
+
+    step("flush all with lookups arriving");
+    for (int i = 0; i < 16; i++)
+      feed_sas.push_back(sa_of(i % 4, 20 + i / 4, 3));
+    feed(1, 300);
+    wait_cycles(150);
+    command(2'd2);
+    wait_command();
+    wait_drained();
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  // read and write errors, then the retry command
+  task automatic test_slverr();
+    logic [19:0] failing;
+    logic [19:0] sa;
+    logic [31:0] status;
+    longint errors_before;
+
+    configure();
+
+    step("read errors on both beats, on the last beat and on a prefetch");
+    sa = sa_of(1, 12, 5);
+    model.read_error_sa[int'(sa)] = 1;
+    for (int i = 0; i < 3; i++)
+      lookup(sa, STATUS_ERROR);
+    wait_drained();
+    apb_expect(REG_ERR_SA, 32'hF_FFFF, {12'd0, sa}, "ERR_SA after a read error");
+    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "read error interrupt");
+    check(apb_irq, "apb_irq low with a read error enabled");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+
+    sa = sa_of(2, 12, 5);
+    model.read_error_sa[int'(sa)] = 1;
+    model.read_error_last_beat_only[int'(sa)] = 1;
+    lookup(sa, STATUS_ERROR);
+    lookup(sa, STATUS_ERROR);
+    wait_drained();
+
+    sa = sa_of(3, 12, 5);
+    model.read_error_sa[int'(sa)] = 1;
+    model.read_latency_min = 60;
+    model.read_latency_max = 60;
+    doorbell(sa);
+    wait_cycles(20);
+    lookup(sa, STATUS_ERROR);
+    wait_drained();
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+
+    model.read_error_sa.delete();
+    model.read_error_last_beat_only.delete();
+    for (int slice = 1; slice < 4; slice++) begin
+      lookup(sa_of(slice, 12, 5), STATUS_OK);
+      lookup(sa_of(slice, 12, 5), STATUS_OK);
+    end
+    wait_drained();
+
+    step("failing write-back of a dirty line");
+    failing = sa_of(0, 5, 1);
+    lookup(failing);
+    lookup(failing);
+    lookup(failing);
+    wait_drained();
+    model.write_error_sa[int'(failing)] = 1;
+    errors_before = model.write_errors;
+    for (int tag = 2; tag < 10; tag++)
+      lookup(sa_of(0, 5, tag));
+    wait_drained();
+    for (int i = 0; i < 2000 && model.write_errors == errors_before; i++)
+      @(posedge clk);
+    check(model.write_errors > errors_before, "the failing write-back never happened");
+    wait_cycles(20);
+    lookup(failing, STATUS_ERROR);
+    lookup(failing, STATUS_ERROR);
+    doorbell(failing);
+    lookup(sa_of(1, 5, 1));
+    wait_drained();
+    apb_expect(REG_STATUS, 32'h20, 32'h20, "STATUS wb_failed");
+    apb_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "write error interrupt");
+    apb_expect(REG_ERR_SA, 32'hF_FFFF, {12'd0, failing}, "ERR_SA after a write error");
+
+    model.write_error_sa.delete();
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    command(2'd3);
+    wait_command();
+    wait_writes_idle();
+    apb_expect(REG_STATUS, 32'h20, 32'h0, "STATUS wb_failed after retry");
+    lookup(failing, STATUS_OK);
+    lookup(failing, STATUS_OK);
+    wait_drained();
+
+    step("failing write-backs under traffic and retry");
+    for (int round = 0; round < 4; round++) begin
+      feed_sas.delete();
+      for (int tag = 0; tag < 8; tag++)
+        feed_sas.push_back(sa_of(2, 6 + round, tag));
+      model.write_error_sa[int'(sa_of(2, 6 + round, round))] = 1;
+      model.write_error_sa[int'(sa_of(2, 6 + round, 3 + round))] = 1;
+      errors_before = model.write_errors;
+      feed(1, 600);
+      for (int i = 0; i < 4000 && model.write_errors == errors_before; i++)
+        @(posedge clk);
+      check(model.write_errors > errors_before, "no write-back failed under traffic");
+      wait_cycles(100 + 50 * round);
+      model.write_error_sa.delete();
+      command(2'd3);
+      wait_command();
+      wait_drained(20000);
+      wait_writes_idle();
+      command(2'd3);
+      wait_command();
+      feed(1, 100);
+      wait_drained();
+    end
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  // background traffic for the reset runs
+  task automatic start_traffic();
+    model.read_latency_min = 10;
+    model.read_latency_max = 80;
+    model.write_latency_min = 10;
+    model.write_latency_max = 80;
+    feed_sas.delete();
+    for (int tag = 0; tag < 6; tag++)
+      for (int slice = 0; slice < 4; slice++)
+        feed_sas.push_back(sa_of(slice, 33, tag));
+    for (int i = 0; i < 8; i++)
+      feed_sas.push_back(sa_of(i % 4, i, 0));
+    feed_doorbell_percent = 2;
+    lookup_gap_percent = 20;
+    feed(1, 1_000_000);
+  endtask
+
+  task automatic stop_traffic();
+    feed_remaining = 0;
+    feed_doorbell_percent = 0;
+    lookup_gap_percent = 0;
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    longint doorbells_before;
+    request_t request;
+
+    configure();
+    start_traffic();
+    wait_cycles(1500);
+
+    // An APB access to a clk register during the reset must fail at once. A lookup and a
+    // doorbell are left waiting at the ports so that they are present in the first cycle after it.
+    step("rst_n alone");
+    fork
+      clk_reset(100);
+      begin
+        wait (clk_reset_edges >= 6);
+        stop_traffic();
+        lookup_queue.delete();
+        doorbell_queue.delete();
+        apb_write(REG_CTRL, 32'h1, 1'b1);
+        apb_read(REG_CTRL, data, 1'b1);
+        request.sa = sa_of(1, 33, 0);
+        request.len = 14'd64;
+        request.expect_status = -1;
+        lookup_queue.push_back(request);
+        doorbell_queue.push_back(sa_of(2, 33, 0));
+      end
+    join
+    doorbells_before = doorbells_accepted;
+    check(lkp_valid && db_valid, "no lookup and doorbell waiting when the clk reset ended");
+    wait_cycles(40);
+    check(model.outstanding == 0, "lookup accepted after the clk reset with enable clear");
+    check(doorbells_accepted > doorbells_before, "doorbell not accepted after the clk reset");
+
+    apb_expect(REG_CTRL, 32'h1, 32'h0, "enable after clk reset");
+    apb_expect(REG_STATUS, 32'h2, 32'h2, "clk_reset_seen");
+    apb_write(REG_STATUS, 32'h2);
+    apb_expect(REG_STATUS, 32'h2, 32'h0, "clk_reset_seen cleared");
+    apb_expect(REG_DB_DROPPED, 32'hFFFF_FFFF, 32'(doorbells_accepted - doorbells_before),
+               "doorbells after the clk reset dropped");
+    apb_expect(REG_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "STAT_LOOKUPS after the clk reset");
+
+    configure();
+    wait_drained();
+    start_traffic();
+    wait_cycles(1500);
+    stop_traffic();
+    wait_drained();
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] lookups_before;
+    int waited;
+
+    configure();
+    start_traffic();
+    wait_cycles(800);
+    apb_read(REG_LOOKUPS, lookups_before);
+
+    // access cut by presetn, then one held across it
+    step("presetn alone");
+    fork
+      apb_read(REG_LOOKUPS, data);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        @(posedge pclk);
+        #1.1;
+        presetn = 1'b0;
+      end
+    join
+    repeat (3) @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_ID;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    repeat (6) @(posedge pclk);
+    #0.9;
+    presetn = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!apb_pready && waited < 100);
+    register_checks++;
+    check(apb_pready && apb_prdata == ID_VALUE && !apb_pslverr,
+          $sformatf("APB access held across presetn: pready %0d prdata %h pslverr %0d",
+                    apb_pready, apb_prdata, apb_pslverr));
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+
+    // clk domain untouched
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "enable after presetn");
+    apb_expect(REG_BASE_LO, 32'hFFFF_FFFF, CONTEXT_BASE[31:0], "CTX_BASE_LO after presetn");
+    apb_expect(REG_BASE_HI, 32'hFFFF_FFFF, CONTEXT_BASE[63:32], "CTX_BASE_HI after presetn");
+    apb_read(REG_LOOKUPS, data);
+    check(data != lookups_before, $sformatf("STAT_LOOKUPS %0d after presetn, %0d before", data, lookups_before));
+    apb_write(REG_IRQ_ENABLE, 32'h9);
+    apb_expect(REG_IRQ_ENABLE, 32'h1F, 32'h9, "IRQ_ENABLE written after presetn");
+    wait_cycles(1000);
+    stop_traffic();
+    wait_drained();
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+    apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done after presetn");
+  endtask
+
+  task automatic test_reset_tap();
+    logic [63:0] data;
+    logic [15:0] status;
+    bit unused;
+
+    configure();
+    start_traffic();
+    wait_cycles(300);
+
+    // refused start, then trst_n inside a shift
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, data);
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b0, 1'b0, unused);
+    step("trst_n alone");
+    #3.1;
+    trst_n = 1'b0;
+    #47.3;
+    trst_n = 1'b1;
+
+    // scan from the first edge after trst_n
+    tap_step(1'b0, 1'b0, unused);
+    tap_expect_idcode("IDCODE right after trst_n");
+    tap_instruction(IR_MBIST_STATUS);
+    tap_mbist_status(status);
+    register_checks++;
+    check(status[2:0] == 3'b000, $sformatf("MBIST_STATUS %h after trst_n with enable set", status));
+    apb_expect(REG_STATUS, 32'h1C, 32'h0, "no MBIST after trst_n");
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("IDCODE instruction after trst_n");
+    wait_cycles(500);
+    stop_traffic();
+    wait_drained();
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  // registers, counters, interrupt and TAP
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [63:0] shifted;
+    logic [19:0] sa;
+    longint reads_before;
+    bit unused;
+
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    apb_expect(REG_STATUS, 32'h3F, 32'h2, "STATUS after power-on");
+    apb_write(REG_STATUS, 32'h2);
+    apb_expect(REG_STATUS, 32'h2, 32'h0, "clk_reset_seen cleared");
+    apb_expect(REG_CTRL, 32'h1, 32'h0, "enable after reset");
+    apb_expect(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after reset");
+    apb_expect(REG_LOOKUPS, 32'hFFFF_FFFF, 32'h0, "STAT_LOOKUPS after reset");
+    apb_expect(REG_MISSES, 32'hFFFF_FFFF, 32'h0, "STAT_MISSES after reset");
+    apb_expect(REG_IRQ_STATUS, 32'h1F, 32'h0, "IRQ_STATUS after reset");
+    check(!apb_irq, "apb_irq high after reset");
+
+    apb_write(REG_BASE_LO, 32'h89AB_CDEF);
+    apb_expect(REG_BASE_LO, 32'hFFFF_FFFF, 32'h89AB_CDC0, "CTX_BASE_LO low bits");
+    apb_write(REG_BASE_HI, 32'h0000_0123);
+    apb_expect(REG_BASE_HI, 32'hFFFF_FFFF, 32'h0000_0123, "CTX_BASE_HI");
+    apb_write(REG_CMD_SA, 32'hFFFF_FFFF);
+    apb_expect(REG_CMD_SA, 32'hF_FFFF, 32'hF_FFFF, "CMD_SA");
+    apb_write(REG_IRQ_ENABLE, 32'h15);
+    apb_expect(REG_IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE");
+    set_enable(1);
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "enable set");
+    set_enable(0);
+    apb_expect(REG_CTRL, 32'h1, 32'h0, "enable cleared");
+    apb_read(12'h02C, data, 1'b1);
+    apb_read(12'h03C, data, 1'b1);
+    apb_write(12'h100, 32'h1, 1'b1);
+    apb_read(12'hFFC, data, 1'b1);
+
+    step("doorbells with enable clear");
+    for (int i = 0; i < 6; i++)
+      doorbell(sa_of(i % 4, 60, 2));
+    wait_drained();
+    wait_cycles(60);
+    apb_expect(REG_DB_DROPPED, 32'hFFFF_FFFF, 32'd6, "doorbells while enable is clear");
+    check(model.reads_issued == 0, "a dropped doorbell issued a read");
+
+    step("statistics counters");
+    configure();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 61, i));
+    wait_drained();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 61, i));
+    wait_drained();
+    apb_expect(REG_LOOKUPS, 32'hFFFF_FFFF, 32'd16, "STAT_LOOKUPS");
+    apb_expect(REG_MISSES, 32'hFFFF_FFFF, 32'd8, "STAT_MISSES");
+
+    step("command while busy and command-done interrupt");
+    apb_write(REG_IRQ_ENABLE, 32'h8);
+    sa = sa_of(1, 62, 1);
+    model.read_latency_min = 400;
+    model.read_latency_max = 400;
+    reads_before = model.reads_issued;
+    doorbell(sa);
+    wait_reads(reads_before + 1);
+    command(2'd1, sa);
+    apb_write(REG_CMD, 32'h1, 1'b1);
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "cmd_busy");
+    check(!apb_irq, "apb_irq high before the command finished");
+    wait_command();
+    model.invalidated(sa, 0);
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+    apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done");
+    repeat (8) @(posedge pclk);
+    check(apb_irq, "apb_irq low with command done enabled");
+    apb_write(REG_IRQ_STATUS, 32'h8);
+    apb_expect(REG_IRQ_STATUS, 32'h8, 32'h0, "command done cleared");
+    repeat (8) @(posedge pclk);
+    check(!apb_irq, "apb_irq high after clearing");
+    lookup(sa);
+    wait_drained();
+
+    step("TAP IDCODE, BYPASS and an unused instruction");
+    tap_reset();
+    tap_expect_idcode("IDCODE after test-logic-reset");
+    tap_instruction(IR_BYPASS);
+    tap_dr(10, 64'b1011001110, shifted);
+    register_checks++;
+    check(shifted[9:0] == {9'b011001110, 1'b0}, $sformatf("BYPASS shifted out %b", shifted[9:0]));
+    tap_instruction(4'b0101);
+    tap_dr(10, 64'b0110100101, shifted);
+    check(shifted[9:0] == {9'b110100101, 1'b0}, $sformatf("unused instruction shifted out %b, not BYPASS",
+                                                          shifted[9:0]));
+    tap_instruction(IR_IDCODE);
+    tap_expect_idcode("IDCODE instruction");
+
+    step("MBIST start refused while enabled");
+    tap_instruction(IR_MBIST_STATUS);
+    tap_mbist_status(shifted[15:0]);
+    check(shifted[15:0] == 16'h0, $sformatf("MBIST_STATUS %h before any run", shifted[15:0]));
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, shifted);
+    wait_cycles(300);
+    tap_instruction(IR_MBIST_STATUS);
+    tap_mbist_status(shifted[15:0]);
+    check(shifted[2:0] == 3'b000, $sformatf("MBIST_STATUS %h after a start while enabled", shifted[15:0]));
+    apb_expect(REG_BIST_RESULT, 32'hFFFF_FFFF, 32'h0, "BIST_RESULT after a refused start");
+    apb_expect(REG_STATUS, 32'h1C, 32'h0, "STATUS after a refused start");
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, shifted);
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 61, i));
+    wait_drained();
+  endtask
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new(64'(seed) * 64'h1_0000_0001 + 64'h5AC);
+    random = new(64'(seed) ^ 64'hB1B1);
+    u_host.model = model;
+    lookup_expect = -1;
+    lookup_forbidden = 1;
+    lookup_forbidden_cycle = 8;
+    power_on();
+
+    case (test)
+      "workload":  test_workload();
+      "mbist":     test_mbist();
+      "bistfault": test_bistfault();
+      "hot":       test_hot();
+      "evict":     test_evict();
+      "race":      test_race();
+      "slverr":    test_slverr();
+      "reset_clk": test_reset_clk();
+      "reset_apb": test_reset_apb();
+      "reset_tap": test_reset_tap();
+      "regs":      test_regs();
+      default:     model.fail($sformatf("unknown test %s", test));
+    endcase
+    wait_drained();
+    finish_run();
+  end
+
+  initial begin : watchdog
+    #300_000;
+    model.fail("watchdog: the run did not finish in 300 us");
+    finish_run();
+  end
+
+endmodule
