@@ -15,7 +15,7 @@ TOP = $(BUILD)/sac_top
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/load.tcl flow/slice.tcl flow/top.tcl
 
-.PHONY: all slice top ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top
+.PHONY: all slice top ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -26,20 +26,43 @@ slice: $(SLICE)/5_detail_place.odb $(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.
 
 top: $(TOP)/5_detail_place.odb
 
-# the continuous-integration part: the slice through global placement, its floorplan check
-# and the equivalence of its placed netlist
-ci: slice-ci check-floorplan equivalence
+# continuous integration, every step with its verdict
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) bash tests/ci.sh
 
 slice-ci: $(SLICE)/4_global_place.odb
 
+# content sums
+# Each step depends on a sum of its source files, which is rewritten only when their content
+# changes. A fresh checkout, whose files all have new dates, then rebuilds nothing unchanged.
+SUMS = $(BUILD)/sums
+
+define content
+$(SUMS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content,slice_synth,$(SLICE_RTL) $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call content,top_synth,$(TOP_RTL) rtl/sac_slice.v $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call content,floorplan_slice,flow/floorplan_slice.tcl flow/pins_slice.tcl $(FLOW_COMMON)))
+$(eval $(call content,floorplan_top,flow/floorplan_top.tcl flow/pins_top.tcl $(FLOW_COMMON)))
+$(eval $(call content,power_slice,flow/power_slice.tcl $(FLOW_COMMON)))
+$(eval $(call content,power_top,flow/power_top.tcl $(FLOW_COMMON)))
+$(eval $(call content,scan,flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call content,global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins_slice.tcl flow/pins_top.tcl $(FLOW_COMMON)))
+$(eval $(call content,detail_place,flow/detail_place.tcl $(FLOW_COMMON)))
+$(eval $(call content,abstract,flow/abstract.tcl $(FLOW_COMMON)))
+
 # synthesis
-$(SLICE)/synth.v: $(SLICE_RTL) $(CONSTRAINTS) tools/synth.tcl
+$(SLICE)/synth.v: $(SUMS)/slice_synth.md5
 	mkdir -p $(@D)
 	$(SYNTHESIZE) sac_slice constraints/slice_func.sdc $(@D) "" $(SLICE_RTL) > $(@D)/synth.log 2>&1 \
 	  || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
 
-$(TOP)/synth.v: $(TOP_RTL) rtl/sac_slice.v $(CONSTRAINTS) tools/synth.tcl $(SLICE)/sac_slice_SS.lib
+$(TOP)/synth.v: $(SUMS)/top_synth.md5 $(SLICE)/sac_slice_SS.lib
 	mkdir -p $(@D)
 	BLOCK_VIEWS=$(SLICE) $(SYNTHESIZE) sac_top constraints/func.sdc $(@D) sac_slice $(TOP_RTL) rtl/sac_slice.v \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -57,31 +80,29 @@ define stage
 	$(LAYOUT) $(1) > $(@D)/$(basename $(@F)).log 2>&1 || (tail -20 $(@D)/$(basename $(@F)).log; exit 1)
 endef
 
-$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v flow/floorplan_slice.tcl flow/pins_slice.tcl $(FLOW_COMMON)
+$(SLICE)/1_floorplan.odb: $(SLICE)/synth.v $(SUMS)/floorplan_slice.md5
 	$(call stage,flow/floorplan_slice.tcl)
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v flow/floorplan_top.tcl flow/pins_top.tcl $(FLOW_COMMON) \
-  $(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(SUMS)/floorplan_top.md5 $(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib
 	$(call stage,flow/floorplan_top.tcl)
 
-$(SLICE)/2_power.odb: $(SLICE)/1_floorplan.odb flow/power_slice.tcl $(FLOW_COMMON)
+$(SLICE)/2_power.odb: $(SLICE)/1_floorplan.odb $(SUMS)/power_slice.md5
 	$(call stage,flow/power_slice.tcl)
-$(TOP)/2_power.odb: $(TOP)/1_floorplan.odb flow/power_top.tcl $(FLOW_COMMON)
+$(TOP)/2_power.odb: $(TOP)/1_floorplan.odb $(SUMS)/power_top.md5
 	$(call stage,flow/power_top.tcl)
 
-$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_power.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_power.odb $(SUMS)/scan.md5
 	$(call stage,flow/scan_swap.tcl)
-$(BUILD)/%/4_global_place.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_stitch.tcl \
-  flow/pins_slice.tcl flow/pins_top.tcl $(FLOW_COMMON)
+$(BUILD)/%/4_global_place.odb: $(BUILD)/%/3_scan.odb $(SUMS)/global_place.md5
 	$(call stage,flow/global_place.tcl)
-$(BUILD)/%/5_detail_place.odb: $(BUILD)/%/4_global_place.odb flow/detail_place.tcl $(FLOW_COMMON)
+$(BUILD)/%/5_detail_place.odb: $(BUILD)/%/4_global_place.odb $(SUMS)/detail_place.md5
 	$(call stage,flow/detail_place.tcl)
 	grep -E "^(worst slack|tns)" $(@D)/5_detail_place.log
 
 # slice views for the top, one corner a session
-$(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib &: $(SLICE)/5_detail_place.odb flow/abstract.tcl
+$(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib &: $(SLICE)/5_detail_place.odb $(SUMS)/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=SS $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_SS.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_SS.log; exit 1)
-$(SLICE)/sac_slice_TT.lib $(SLICE)/sac_slice_FF.lib: $(SLICE)/sac_slice_%.lib: $(SLICE)/5_detail_place.odb flow/abstract.tcl
+$(SLICE)/sac_slice_TT.lib $(SLICE)/sac_slice_FF.lib: $(SLICE)/sac_slice_%.lib: $(SLICE)/5_detail_place.odb $(SUMS)/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=$* $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_$*.log; exit 1)
 

@@ -7,6 +7,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # electrical repair on placed wires
 estimate_parasitics -placement
 repair_design
+# setup repair on placed wires, with a small margin for the clock tree
+repair_timing -setup -setup_margin 10 -max_passes 6
 detailed_placement
 optimize_mirroring
 check_placement

@@ -6,7 +6,10 @@ set sdc constraints/func.sdc
 # floorplan
 set aspect 1.4
 set channel_width 12.0
-set least_band 75.0
+# the passage above the keep-out carries every signal from the west region east: at a 75 um
+# band the global route overflowed 189,224 times, most of it at the passage mouths, and at
+# 100 um 20,042 (run 03)
+set least_band 100.0
 set least_edge_margin 2.7
 set keep_out {80.0 0.0 120.0 40.0}
 set macro_halo 1.08
