@@ -35,3 +35,32 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# slice port budgets, derived from the top: every slice input comes from a top
+# register across the band and every output goes to a top register
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst", "op_*", "cache_clear", "rpt_*", "wb_*", "bist_*", "scan_*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["fill_data*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -59,3 +59,14 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "constant_output"
 names = ["axi_arlen*", "axi_arsize*", "axi_arburst*", "axi_awlen*", "axi_awsize*", "axi_awburst*", "axi_wstrb*"]
 reason = "every AXI burst is two full 256-bit INCR beats, so the burst attributes and write strobes are fixed"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "mbist", "jtag"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
