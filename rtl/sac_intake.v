@@ -1,4 +1,6 @@
-module sac_intake (
+module sac_intake #(
+  parameter WB_DEPTH = 2
+) (
   input             clk,
   input             rst,
   input             enable,
@@ -40,9 +42,9 @@ module sac_intake (
   input      [3:0]  rpt_wb_match,
   input      [7:0]  rpt_wb_entry,
 
-  // write-back state, two entries per slice
-  input      [7:0]  wb_live,
-  input      [7:0]  wb_failed,
+  // write-back state, WB_DEPTH entries per slice
+  input      [4*WB_DEPTH-1:0] wb_live,
+  input      [4*WB_DEPTH-1:0] wb_failed,
   output            wb_retry,
 
   // output credits
@@ -115,8 +117,8 @@ module sac_intake (
   output     [1:0]  proc_wb_entry,
   input             proc_miss_event,
   input             probe_drop,
-  output     [7:0]  wb_live_seen,
-  output     [7:0]  wb_failed_seen,
+  output     [4*WB_DEPTH-1:0] wb_live_seen,
+  output     [4*WB_DEPTH-1:0] wb_failed_seen,
   input             park_inst_ready,
   input             park_inst_fail,
   input      [4:0]  park_inst_slot,
@@ -161,6 +163,8 @@ module sac_intake (
   // park rows kept back: two for the rows on offer and two for the free count, which lags one cycle
   localparam [9:0] ROW_MARGIN = 10'd6;
 
+  localparam [1:0] WB_FREE_RESET = WB_DEPTH;
+
   wire clear = rst | mbist_clear;
 
   // tracker: {park hit, park entry, slot hit, slot}, kept current by every table change
@@ -199,15 +203,15 @@ module sac_intake (
                               ev_slot_free, ev_slot_free_idx, ev_entry_free, ev_entry_free_idx};
 
   // write-back state seen one cycle late
-  reg [7:0] wb_live_q;
-  reg [7:0] wb_live_qq;
-  reg [7:0] wb_failed_q;
+  reg [4*WB_DEPTH-1:0] wb_live_q;
+  reg [4*WB_DEPTH-1:0] wb_live_qq;
+  reg [4*WB_DEPTH-1:0] wb_failed_q;
 
   always @(posedge clk) begin
     if (rst) begin
-      wb_live_q <= 8'd0;
-      wb_live_qq <= 8'd0;
-      wb_failed_q <= 8'd0;
+      wb_live_q <= {4*WB_DEPTH{1'b0}};
+      wb_live_qq <= {4*WB_DEPTH{1'b0}};
+      wb_failed_q <= {4*WB_DEPTH{1'b0}};
     end else begin
       wb_live_q <= wb_live;
       wb_live_qq <= wb_live_q;
@@ -217,6 +221,23 @@ module sac_intake (
 
   assign wb_live_seen = wb_live_q;
   assign wb_failed_seen = wb_failed_q;
+
+  // the same bits at {slice, entry}, four places per slice
+  function [15:0] wb_map;
+    input [4*WB_DEPTH-1:0] vector;
+    integer k;
+    begin
+      wb_map = 16'd0;
+      for (k = 0; k < 4 * WB_DEPTH; k = k + 1) begin
+        wb_map[4 * (k / WB_DEPTH) + k % WB_DEPTH] = vector[k];
+      end
+    end
+  endfunction
+
+  wire [15:0] live_map = wb_map(wb_live_q);
+  wire [15:0] live_map_old = wb_map(wb_live_qq);
+  wire [15:0] failed_map = wb_map(wb_failed_q);
+  wire [15:0] freed_map = live_map_old & ~live_map;
 
   // maintenance state used at intake
   reg [2:0] maint_state;
@@ -732,7 +753,7 @@ module sac_intake (
         tag_busy[s] <= 4'd0;
         group_a_busy[s] <= 7'd0;
         group_b_busy[s] <= 7'd0;
-        wb_free[s] <= 2'd2;
+        wb_free[s] <= WB_FREE_RESET;
       end
       arrival_busy <= 10'd0;
       credits <= 4'd12;
@@ -749,8 +770,10 @@ module sac_intake (
         wb_free[s] <= wb_free[s]
                     - {1'b0, n_wb_user & (n_slice == s[1:0])}
                     + {1'b0, p_wb_user & ~rpt_q_evict & (w_sa[4][1:0] == s[1:0])}
-                    + {1'b0, wb_live_qq[2*s] & ~wb_live_q[2*s]}
-                    + {1'b0, wb_live_qq[2*s+1] & ~wb_live_q[2*s+1]};
+                    + {1'b0, freed_map[4*s]}
+                    + {1'b0, freed_map[4*s+1]}
+                    + {1'b0, freed_map[4*s+2]}
+                    + {1'b0, freed_map[4*s+3]};
       end
       arrival_busy <= {1'b0, arrival_busy[9:1]}
                     | ({10{n_responds}} & (n_slice[1] ? 10'b0010000000 : 10'b0100000000));
@@ -941,7 +964,7 @@ module sac_intake (
   reg old_left;
   reg retry_q;
   reg cmd_done_q;
-  reg [2:0] maint_wb_index;
+  reg [3:0] maint_wb_index;
 
   always @* begin : old_scan
     integer i;
@@ -973,7 +996,7 @@ module sac_intake (
       maint_track <= 12'd0;
       maint_track_valid <= 1'b0;
       maint_waited <= 1'b0;
-      maint_wb_index <= 3'd0;
+      maint_wb_index <= 4'd0;
       flush_index <= 10'd0;
       retry_q <= 1'b0;
       cmd_done_q <= 1'b0;
@@ -1020,12 +1043,12 @@ module sac_intake (
         end
         MAINT_REPORT: begin
           if (p_inval) begin
-            maint_wb_index <= {w_sa[4][1:0], 1'b0} + {1'b0, rpt_q_evict_entry};
+            maint_wb_index <= {w_sa[4][1:0], rpt_q_evict_entry};
             maint_state <= rpt_q_evict ? MAINT_WB : MAINT_DONE;
           end
         end
         MAINT_WB: begin
-          if (~wb_live_q[maint_wb_index] | wb_failed_q[maint_wb_index]) begin
+          if (~live_map[maint_wb_index] | failed_map[maint_wb_index]) begin
             maint_state <= MAINT_DONE;
           end
         end

@@ -1,4 +1,6 @@
-module sac_park (
+module sac_park #(
+  parameter WB_DEPTH = 2
+) (
   input             clk,
   input             rst,
   input             mbist_clear,
@@ -59,8 +61,8 @@ module sac_park (
   output            probe_drop,
 
   // write-back state of the slices
-  input      [7:0]  wb_live,
-  input      [7:0]  wb_failed,
+  input      [4*WB_DEPTH-1:0] wb_live,
+  input      [4*WB_DEPTH-1:0] wb_failed,
 
   // install queue head
   output            inst_ready,
@@ -178,6 +180,20 @@ module sac_park (
       end
     end
   endfunction
+
+  // write-back bits at {slice, entry}, four places per slice
+  reg [15:0] live_map;
+  reg [15:0] failed_map;
+
+  always @* begin : wb_maps
+    integer k;
+    live_map = 16'd0;
+    failed_map = 16'd0;
+    for (k = 0; k < 4 * WB_DEPTH; k = k + 1) begin
+      live_map[4 * (k / WB_DEPTH) + k % WB_DEPTH] = wb_live[k];
+      failed_map[4 * (k / WB_DEPTH) + k % WB_DEPTH] = wb_failed[k];
+    end
+  end
 
   // entry table
   reg [ENTRIES-1:0] entry_valid;
@@ -314,8 +330,8 @@ module sac_park (
 
   // slot allocations keep one slot per unresolved lookup, plus one for the lookup dispatched this cycle
   wire slot_spare = slot_free_count > ({3'd0, unresolved_lookups} + 6'd1);
-  wire [1:0] proc_wb_index_live = {wb_live[{proc_slice, 1'b1}], wb_live[{proc_slice, 1'b0}]};
-  wire probe_wb_clear = proc_wb_match | (proc_wb_index_live == 2'b00);
+  wire [3:0] proc_slice_live = live_map[{proc_slice, 2'b00} +: 4];
+  wire probe_wb_clear = proc_wb_match | (proc_slice_live == 4'd0);
 
   wire join_entry = (lookup_miss & track_park_hit) | is_park;
   wire new_entry = lookup_miss & ~track_park_hit;
@@ -502,7 +518,6 @@ module sac_park (
 
   // install queue head
   reg inst_valid_q;
-  reg inst_fail_q;
   reg [4:0] inst_slot_q;
   reg [19:0] inst_sa_q;
   reg lock_room_q;
@@ -519,17 +534,27 @@ module sac_park (
     end
   end
 
-  // failed fetches pass the install queue too, so that ops dispatched before them are processed first
-  wire [SLOTS-1:0] slot_done_fetch = slot_filled | slot_failed;
-  wire inst_load = (~inst_valid_q | inst_take) & (|slot_done_fetch);
-  wire [4:0] inst_pick = first32(slot_done_fetch);
+  // failed slots pass the dispatch point too, so that ops dispatched before them are processed first.
+  // they have their own head, because an install held for a write-back entry must not delay their
+  // error answers until after a retry has cleared the failed entry.
+  reg fail_valid_q;
+  reg [4:0] fail_slot_q;
+  reg [19:0] fail_sa_q;
 
-  assign inst_ready = inst_valid_q & (inst_fail_q | (lock_room_q & lock_fresh_q));
-  assign inst_fail = inst_fail_q;
-  assign inst_slot = inst_slot_q;
-  assign inst_sa = inst_sa_q;
-  assign inst_lock = slot_linked[inst_slot_q];
-  assign inst_entry = slot_entry[inst_slot_q];
+  wire fail_take = inst_take & fail_valid_q;
+  wire install_take = inst_take & ~fail_valid_q;
+  wire inst_load = (~inst_valid_q | install_take) & (|slot_filled);
+  wire [4:0] inst_pick = first32(slot_filled);
+  wire fail_load = (~fail_valid_q | fail_take) & (|slot_failed);
+  wire [4:0] fail_pick = first32(slot_failed);
+  wire [4:0] head_slot = fail_valid_q ? fail_slot_q : inst_slot_q;
+
+  assign inst_ready = fail_valid_q | (inst_valid_q & lock_room_q & lock_fresh_q);
+  assign inst_fail = fail_valid_q;
+  assign inst_slot = head_slot;
+  assign inst_sa = fail_valid_q ? fail_sa_q : inst_sa_q;
+  assign inst_lock = slot_linked[head_slot];
+  assign inst_entry = slot_entry[head_slot];
 
   // fetch request register
   reg fetch_valid_q;
@@ -554,9 +579,9 @@ module sac_park (
       for (i = 0; i < SLOTS; i = i + 1) begin
         case (slot_state[i])
           SLOT_WAIT_WB: begin
-            if (wb_failed[{slot_sa[i][1:0], slot_wb_entry[i][0]}]) begin
+            if (failed_map[{slot_sa[i][1:0], slot_wb_entry[i]}]) begin
               slot_state[i] <= SLOT_FAILED;
-            end else if (~wb_live[{slot_sa[i][1:0], slot_wb_entry[i][0]}]) begin
+            end else if (~live_map[{slot_sa[i][1:0], slot_wb_entry[i]}]) begin
               slot_state[i] <= SLOT_FETCH;
             end
           end
@@ -570,13 +595,18 @@ module sac_park (
               slot_state[i] <= fill_done_err ? SLOT_FAILED : SLOT_FILLED;
             end
           end
-          SLOT_FILLED, SLOT_FAILED: begin
+          SLOT_FILLED: begin
             if (inst_load & (inst_pick == i[4:0])) begin
               slot_state[i] <= SLOT_QUEUED;
             end
           end
+          SLOT_FAILED: begin
+            if (fail_load & (fail_pick == i[4:0])) begin
+              slot_state[i] <= SLOT_QUEUED;
+            end
+          end
           SLOT_QUEUED: begin
-            if (inst_take & (inst_slot_q == i[4:0])) begin
+            if (inst_take & (head_slot == i[4:0])) begin
               slot_state[i] <= SLOT_ISSUED;
             end
           end
@@ -632,7 +662,7 @@ module sac_park (
           entry_valid[i] <= 1'b1;
           entry_sa[i] <= proc_sa;
           entry_replay[i] <= 1'b0;
-          entry_issued[i] <= track_slot_hit & ((slot_state[track_slot_idx] == SLOT_ISSUED) | (inst_take & (inst_slot_q == track_slot_idx)));
+          entry_issued[i] <= track_slot_hit & ((slot_state[track_slot_idx] == SLOT_ISSUED) | (inst_take & (head_slot == track_slot_idx)));
           entry_locked[i] <= 1'b0;
           entry_error[i] <= 1'b0;
           entry_started[i] <= 1'b0;
@@ -649,9 +679,9 @@ module sac_park (
         end
 
         // install issued
-        if (inst_take & slot_linked[inst_slot_q] & (slot_entry[inst_slot_q] == i[4:0])) begin
+        if (inst_take & slot_linked[head_slot] & (slot_entry[head_slot] == i[4:0])) begin
           entry_issued[i] <= 1'b1;
-          entry_locked[i] <= ~inst_fail_q;
+          entry_locked[i] <= ~fail_valid_q;
         end
 
         // install reported: replay the parked requests
@@ -863,26 +893,34 @@ module sac_park (
   assign replay_epoch = queue_epoch[0];
   assign replay_unlock = queue_unlock[0];
 
-  // install head and its lock check
+  // install and failure heads, and the lock check
   always @(posedge clk) begin
     if (clear) begin
       inst_valid_q <= 1'b0;
-      inst_fail_q <= 1'b0;
       inst_slot_q <= 5'd0;
       inst_sa_q <= 20'd0;
+      fail_valid_q <= 1'b0;
+      fail_slot_q <= 5'd0;
+      fail_sa_q <= 20'd0;
       lock_room_q <= 1'b0;
       lock_fresh_q <= 1'b0;
     end else begin
       if (inst_load) begin
         inst_valid_q <= 1'b1;
-        inst_fail_q <= slot_failed[inst_pick];
         inst_slot_q <= inst_pick;
         inst_sa_q <= slot_sa[inst_pick];
-      end else if (inst_take) begin
+      end else if (install_take) begin
         inst_valid_q <= 1'b0;
       end
+      if (fail_load) begin
+        fail_valid_q <= 1'b1;
+        fail_slot_q <= fail_pick;
+        fail_sa_q <= slot_sa[fail_pick];
+      end else if (fail_take) begin
+        fail_valid_q <= 1'b0;
+      end
       lock_room_q <= lock_count < 5'd4;
-      lock_fresh_q <= inst_valid_q & ~inst_take;
+      lock_fresh_q <= inst_valid_q & ~install_take;
     end
   end
 

@@ -1,5 +1,5 @@
 module sac_slice #(
-  parameter WB_DEPTH = 2
+  parameter WB_DEPTH = 3
 ) (
   input                 clk,
   input                 rst,

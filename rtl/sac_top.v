@@ -73,6 +73,9 @@ module sac_top (
   input          scan_mode
 );
 
+  // write-back entries per slice, the default of sac_slice
+  localparam WB_DEPTH = 3;
+
   wire axi_busy;
   wire [19:0] axi_err_sa;
   wire bist_active;
@@ -216,14 +219,14 @@ module sac_top (
   wire [31:0] slot_hold;
   wire tap_bist_start;
   wire [2:0] unresolved_lookups;
-  wire [7:0] wb_failed;
+  wire [4*WB_DEPTH-1:0] wb_failed;
   wire wb_failed_any;
-  wire [7:0] wb_failed_seen;
+  wire [4*WB_DEPTH-1:0] wb_failed_seen;
   wire [1:0] wb_issue_entry;
   wire [3:0] wb_issue_valid;
-  wire [7:0] wb_live;
-  wire [7:0] wb_live_seen;
-  wire [7:0] wb_pending;
+  wire [4*WB_DEPTH-1:0] wb_live;
+  wire [4*WB_DEPTH-1:0] wb_live_seen;
+  wire [4*WB_DEPTH-1:0] wb_pending;
   wire wb_rd_beat;
   wire [1023:0] wb_rd_data;
   wire [1:0] wb_rd_entry;
@@ -270,7 +273,9 @@ module sac_top (
   // scan is stitched in layout
   assign scan_out = 16'h0000;
 
-  sac_intake u_intake (
+  sac_intake #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_intake (
     .clk                (clk),
     .rst                (rst),
     .enable             (enable),
@@ -387,7 +392,9 @@ module sac_top (
     .replay_take        (replay_take)
   );
 
-  sac_park u_park (
+  sac_park #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_park (
     .clk                (clk),
     .rst                (rst),
     .mbist_clear        (mbist_clear),
@@ -475,7 +482,9 @@ module sac_top (
     .bist_fail          (bist_fail[24])
   );
 
-  sac_axi u_axi (
+  sac_axi #(
+    .WB_DEPTH (WB_DEPTH)
+  ) u_axi (
     .clk            (clk),
     .rst            (rst),
     .ctx_base       (ctx_base),
@@ -685,9 +694,9 @@ module sac_top (
     .rsp_sa_high     (rsp_sa_high[17:0]),
     .rsp_status      (rsp_status[2:0]),
     .rsp_data        (rsp_data[511:0]),
-    .wb_pending      (wb_pending[1:0]),
-    .wb_live         (wb_live[1:0]),
-    .wb_failed       (wb_failed[1:0]),
+    .wb_pending      (wb_pending[0 +: WB_DEPTH]),
+    .wb_live         (wb_live[0 +: WB_DEPTH]),
+    .wb_failed       (wb_failed[0 +: WB_DEPTH]),
     .wb_rd_valid     (wb_rd_valid[0]),
     .wb_rd_entry     (wb_rd_entry),
     .wb_rd_beat      (wb_rd_beat),
@@ -747,9 +756,9 @@ module sac_top (
     .rsp_sa_high     (rsp_sa_high[35:18]),
     .rsp_status      (rsp_status[5:3]),
     .rsp_data        (rsp_data[1023:512]),
-    .wb_pending      (wb_pending[3:2]),
-    .wb_live         (wb_live[3:2]),
-    .wb_failed       (wb_failed[3:2]),
+    .wb_pending      (wb_pending[WB_DEPTH +: WB_DEPTH]),
+    .wb_live         (wb_live[WB_DEPTH +: WB_DEPTH]),
+    .wb_failed       (wb_failed[WB_DEPTH +: WB_DEPTH]),
     .wb_rd_valid     (wb_rd_valid[1]),
     .wb_rd_entry     (wb_rd_entry),
     .wb_rd_beat      (wb_rd_beat),
@@ -809,9 +818,9 @@ module sac_top (
     .rsp_sa_high     (rsp_sa_high[53:36]),
     .rsp_status      (rsp_status[8:6]),
     .rsp_data        (rsp_data[1535:1024]),
-    .wb_pending      (wb_pending[5:4]),
-    .wb_live         (wb_live[5:4]),
-    .wb_failed       (wb_failed[5:4]),
+    .wb_pending      (wb_pending[2*WB_DEPTH +: WB_DEPTH]),
+    .wb_live         (wb_live[2*WB_DEPTH +: WB_DEPTH]),
+    .wb_failed       (wb_failed[2*WB_DEPTH +: WB_DEPTH]),
     .wb_rd_valid     (wb_rd_valid[2]),
     .wb_rd_entry     (wb_rd_entry),
     .wb_rd_beat      (wb_rd_beat),
@@ -871,9 +880,9 @@ module sac_top (
     .rsp_sa_high     (rsp_sa_high[71:54]),
     .rsp_status      (rsp_status[11:9]),
     .rsp_data        (rsp_data[2047:1536]),
-    .wb_pending      (wb_pending[7:6]),
-    .wb_live         (wb_live[7:6]),
-    .wb_failed       (wb_failed[7:6]),
+    .wb_pending      (wb_pending[3*WB_DEPTH +: WB_DEPTH]),
+    .wb_live         (wb_live[3*WB_DEPTH +: WB_DEPTH]),
+    .wb_failed       (wb_failed[3*WB_DEPTH +: WB_DEPTH]),
     .wb_rd_valid     (wb_rd_valid[3]),
     .wb_rd_entry     (wb_rd_entry),
     .wb_rd_beat      (wb_rd_beat),
