@@ -1006,6 +1006,9 @@ module sac_intake #(
       maint_inject <= 1'b0;
       maint_waited <= maint_ready & ~pick_maint;
       maint_track <= track_next(maint_track, maint_sa == ev_alloc_sa, table_events);
+      if (cmd_valid & (cmd_op == CMD_RETRY)) begin
+        retry_q <= 1'b1;
+      end
       if (lkp_q_valid & lkp_q_inject) begin
         maint_track <= arrival_track;
         maint_track_valid <= 1'b1;
@@ -1018,7 +1021,6 @@ module sac_intake #(
             maint_track_valid <= 1'b0;
             flush_index <= 10'd0;
             if (cmd_op == CMD_RETRY) begin
-              retry_q <= 1'b1;
               maint_state <= MAINT_DONE;
             end else if ((cmd_op == CMD_INVAL) | (cmd_op == CMD_FLUSH)) begin
               maint_inject <= cmd_op == CMD_INVAL;

@@ -238,7 +238,8 @@ module sac_regs (
   reg [31:0] db_dropped;
   reg        irq_c;
 
-  wire        cmd_refused = cmd_busy | cmd_valid_q;
+  // a retry is taken while another command is busy, since that command may wait on a failed entry
+  wire        cmd_refused = cmd_valid_q | (cmd_busy & (req_wdata[1:0] != 2'd3));
   wire [4:0]  irq_events = {ev_mbist_done, ev_cmd_done, ev_parity, ev_read_err, ev_wb_err};
   wire [4:0]  irq_clear = (do_write && req_index == REG_IRQ_STATUS) ? req_wdata[4:0] : 5'd0;
   reg  [31:0] read_value;
