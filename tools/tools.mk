@@ -13,3 +13,6 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
 # equivalence of a placed netlist: the netlist without scan outputs, then the check
 EQUIVALENCE_NETLIST = $(LAYPNR) -exit tools/equivalence_netlist.tcl
 EQUIVALENCE = THREADS=$(THREADS) sh tools/equivalence.sh
+
+# simulation: compiles and runs the bench at once, in four states
+SIMULATE = poppy sim --top sac_tb --seed $(SEED)
