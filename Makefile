@@ -15,7 +15,12 @@ TOP = $(BUILD)/sac_top
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/load.tcl flow/slice.tcl flow/top.tcl
 
-.PHONY: all slice top ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top FORCE
+# bench runs and the protocol models
+SEED ?= 1
+TEST ?= workload
+SIM_FILES = model/sac_model.sv $(wildcard tb/sac_tb*.sv) $(wildcard rtl/*.v) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v)
+
+.PHONY: sim model route-trial all slice top ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -126,6 +131,18 @@ equivalence: $(SLICE)/4_global_place.odb
 early: $(SLICE)/4_global_place.odb $(TOP)/4_global_place.odb
 	signoff run signoff/sac_slice.toml --early $(SLICE)/4_global_place.def
 	signoff run signoff/sac_top.toml --early $(TOP)/4_global_place.def
+
+sim:
+	$(SIMULATE) $(SIM_FILES) +test=$(TEST) $(PLUSARGS) +period_ns=1.0
+
+model:
+	$(MAKE) -C model/murphi
+
+# the top's global route, a trial before the clock tree
+$(TOP)/6_global_route.odb: $(TOP)/5_detail_place.odb flow/global_route.tcl $(FLOW_COMMON)
+	$(call stage,flow/global_route.tcl)
+
+route-trial: $(TOP)/6_global_route.odb
 
 clean-slice:
 	rm -rf $(SLICE)

@@ -1,47 +1,73 @@
 import os
+import re
 import pya
 
-# layout picture of a placed or routed DEF, for the README and run records
+# layout picture of a placed or routed DEF: standard cells, SRAMs, slices and placement blockages
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-lefs = [platform + "/lef/asap7_tech_1x_201209.lef"]
-lefs += [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
+lefs = [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % vt for vt in ("R", "L", "SL")]
 lefs += [platform + "/lef/%s.lef" % sram for sram in ("fakeram_256x128", "fakeram7_64x28", "fakeram_256x64", "fakeram7_64x256")]
 lefs += [path for path in os.environ.get("EXTRA_LEF", "").split() if path]
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.cell_outline_layer = "OUTLINE (100/0)"
-layout = pya.Layout()
-layout.read(os.environ["DEF"], options)
+sizes = {}
+for lef in lefs:
+    text = open(lef).read()
+    for name, width, height in re.findall(r"^MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S):
+        sizes[name] = (float(width), float(height))
+
+text = open(os.environ["DEF"]).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+blockages = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")] if "\nBLOCKAGES" in text else ""
+
+picture = pya.Layout()
+picture.dbu = 0.001
+canvas = picture.create_cell("picture")
+kinds = {
+    "die": (picture.layer(1, 0), 0xffffff, 0x000000),
+    "blockage": (picture.layer(5, 0), 0xf4b0b0, 0xa02020),
+    "slices": (picture.layer(4, 0), 0xe4e4e4, 0x404040),
+    "cells": (picture.layer(2, 0), 0x4f7fb8, 0x4f7fb8),
+    "srams": (picture.layer(3, 0), 0xe0a040, 0x805010),
+}
+
+
+def box(x0, y0, x1, y1):
+    return pya.DBox(x0, y0, x1, y1)
+
+
+canvas.shapes(kinds["die"][0]).insert(box(*die))
+for master, x, y, orient in re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components):
+    if master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x = float(x) / units
+    y = float(y) / units
+    kind = "srams" if master.startswith("fakeram") else "slices" if master.startswith("sac_") else "cells"
+    canvas.shapes(kinds[kind][0]).insert(box(x, y, x + width, y + height))
+for x0, y0, x1, y1 in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages, re.S):
+    canvas.shapes(kinds["blockage"][0]).insert(box(float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
 
 view = pya.LayoutView()
 index = view.create_layout(False)
-view.cellview(index).layout().assign(layout)
-view.cellview(index).cell = layout.top_cell()
+view.cellview(index).layout().assign(picture)
+view.cellview(index).cell = picture.cell("picture")
 view.set_config("background-color", "#ffffff")
-view.max_hier()
-
-# cell outlines and the upper signal layers only, so that macros and the cell spread show
-shown = os.environ.get("LAYERS", "OUTLINE M6 M7").split()
-colours = {"OUTLINE": 0xb8b8b8, "M6": 0x2f7fd0, "M7": 0xd04040, "M5": 0x30a030, "M4": 0xc0a000}
-for layer_index in layout.layer_indexes():
-    info = layout.get_info(layer_index)
-    name = info.name or ""
-    if not any(name == wanted or name.startswith(wanted + ".") for wanted in shown):
-        continue
-    if "PIN" in name.upper() or "LABEL" in name.upper():
-        continue
+view.set_config("grid-visible", "false")
+for kind in ("die", "blockage", "slices", "cells", "srams"):
+    layer, fill, frame = kinds[kind]
+    info = picture.get_info(layer)
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/%d@%d" % (info.layer, info.datatype, index + 1)
-    base = name.split(".")[0]
-    properties.frame_color = colours.get(base, 0x808080)
-    properties.fill_color = colours.get(base, 0x808080)
-    properties.dither_pattern = 0 if base == "OUTLINE" else 5
-    properties.width = 0
+    properties.fill_color = fill
+    properties.frame_color = frame
+    properties.dither_pattern = 0
+    properties.width = 0 if kind == "cells" else 1
     view.insert_layer(view.end_layers(), properties)
-
+view.max_hier()
 view.zoom_fit()
 width = int(os.environ.get("WIDTH", "900"))
-view.save_image(os.environ["PNG"], width, int(width * 0.72))
+height = int(width * (die[3] - die[1]) / (die[2] - die[0])) + 12
+view.save_image(os.environ["PNG"], width, height)
