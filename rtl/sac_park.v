@@ -331,7 +331,8 @@ module sac_park #(
   // slot allocations keep one slot per unresolved lookup, plus one for the lookup dispatched this cycle
   wire slot_spare = slot_free_count > ({3'd0, unresolved_lookups} + 6'd1);
   wire [3:0] proc_slice_live = live_map[{proc_slice, 2'b00} +: 4];
-  wire probe_wb_clear = proc_wb_match | (proc_slice_live == 4'd0);
+  // a prefetch never waits on a write-back: with any live entry in its slice it is dropped
+  wire probe_wb_clear = ~proc_wb_match & (proc_slice_live == 4'd0);
 
   wire join_entry = (lookup_miss & track_park_hit) | is_park;
   wire new_entry = lookup_miss & ~track_park_hit;
