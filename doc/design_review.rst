@@ -19,12 +19,12 @@ covers it.
      - Installs of B1 and B2 into one set, two cycles apart, each read the two-way tag word before the other writes it. B2's write erases B1's tag while B1's data stays, and a refetch of B1 reissues its counter.
      - blocker
      - An install rewrites the whole tag word from a merged copy of both ways, and no op reaches the slice's tag SRAMs between the install's read and its write.
-     - test=evict, sac_pipeline
+     - test=evict, pipeline, pipeline_dr1, pipeline_dr1_data
    * - DR-2
      - A lookup held behind an unresolved lookup keeps its match to a doorbell's fetch slot. The install frees the slot, and the lookup parks on it and waits forever, or replays against another SA's context once the entry is reused.
      - blocker
      - The arrival match is kept current. A lookup parks only on an entry whose install is not issued, and one that matches an issued install is held until the entry or slot is freed.
-     - test=race, sac_messages, sac_pipeline
+     - test=race, messages, pipeline, messages_dr2, pipeline_dr2
    * - DR-3
      - With a missing SA A and a cached SA B in one slice, each A waits for the B dispatched a few cycles earlier, and the port runs at about 0.5 lookups per cycle for the whole fetch.
      - major
@@ -39,31 +39,31 @@ covers it.
      - Two SAs of one slice alternating at line rate miss the single update register, so each lookup takes a read slot and a write slot and the pair runs at 500 Mpps.
      - major
      - Two forwarding registers hold lanes 2 and 3 of the last two updated lines.
-     - test=alternate
+     - test=hot
    * - DR-6
      - After rst_n alone, read ID 0 of an old fetch is still outstanding and a new miss that reuses ID 0 installs the old context. A half-sent write burst is completed by the next write's data.
      - blocker
      - rst_n is the AXI interface reset and also resets the subordinate. enable resets to 0, clk_reset_seen records the reset, and an unflushed clk reset is specified to discard cached counters.
-     - test=resets
+     - test=reset_clk
    * - DR-7
      - An evicted SA with counter 1000 gets SLVERR on its write while host memory holds 900. The entry is freed, the waiting miss fetches 900, and 900 to 999 are issued again. A read error installs a garbage context.
      - blocker
      - A failed write keeps its entry, raises the interrupt and answers the SA's lookups ERROR with no fetch. A read error answers the parked lookups ERROR and installs nothing.
-     - test=errors, sac_messages
+     - test=slverr, messages, messages_dr7
    * - DR-8
      - presetn alone resets ctx_base in a way that reaches the clk side, and the next write-back goes to the wrong address. A toggle crossing reset on one side makes or loses events, and a synchronous TRST leaves a TAP that can start MBIST on a live chip.
      - blocker
      - ctx_base and enable live in the clk domain, reset by rst_n alone. Handshake flip-flops on both sides are reset by both domains' resets. The TAP has the asynchronous trst_n and is outside the chains, and the MBIST start is a level.
-     - test=resets
+     - test=reset_apb, test=reset_tap
    * - DR-9
      - Software rewrites X and invalidates it while a prefetch of X is in flight. The invalidate finds X absent and completes, and the old fill then installs. MBIST started under traffic leaves valid and dirty bits, and a zeroed line is written back over another SA.
      - major
      - Maintenance waits while an entry or slot matches, holds the SA's lookups and completes after its write response. MBIST starts only with enable clear and the block idle, and clears all cache, park and slot state at its end.
-     - test=race, test=mbist, sac_messages
+     - test=race, test=mbist, test=regs, messages
    * - DR-10
      - Slice 0 ends west of x = 103 um, and its signals and the west region's, 1,100 to 1,400, must pass above the keep-out, where a 10 um passage has about 640 tracks.
      - blocker
-     - A routing-only passage of 35 um above the keep-out makes the band 75 um high, and the outline is derived from it.
+     - A routing-only passage above the keep-out, first sized at 35 um for a band of 75 um. The top's global route overflowed 189,224 times at 75 um and 20,042 times at 100 um (run 03), so the band is at least 100 um high, and the outline is derived from it.
      - top global route
    * - DR-11
      - East of slice 2, three 515-bit response buses and slice 3's signals make about 1,850 signals against about 1,400 tracks, and beside the fill buffer only M6 and a few microns remain.
@@ -84,33 +84,36 @@ covers it.
      - A doorbell taken while enable is clear fetches from an unprogrammed ctx_base, and one taken during MBIST installs into macros that the march rewrites, and wrong contexts are served.
      - blocker
      - Doorbells are dropped and counted while enable is clear or MBIST is active, and MBIST starts only with no AXI transaction outstanding.
-     - test=resets, test=mbist
+     - test=race, test=regs, test=reset_clk
    * - DR-15
      - An invalidate of S completes while an earlier queued or unresolved doorbell or lookup of S has still to fetch, and that fetch brings back the old context after software has replaced it.
      - blocker
      - The invalidate waits until every earlier lookup and probe of S has resolved, and doorbells of S are dropped from the command to its completion.
-     - test=race, sac_messages
+     - test=race, messages
    * - DR-16
      - Five SAs of one set each have parked lookups. After four installs every way is locked, and the fifth install has no victim.
      - major
      - An install waits while its set has four locked or locking lines. Replays never wait and always release their lines.
-     - test=evict, sac_pipeline
+     - test=evict, pipeline
    * - DR-17
      - Clearing a failed write-back entry, as first planned, discards the only current copy of its counters, and the next fetch reissues them.
      - blocker
      - The software command is a retry that returns failed entries to pending. Only an OKAY response frees an entry.
-     - test=errors, sac_messages
+     - test=slverr, messages
    * - DR-18
      - The top's IR-drop analysis counts only the top's own cells and macros while the slices draw their current through the top's grid, so the top's figure is optimistic.
      - major
-     - Each slice instance loads the top's grid with the power of the slice's own run.
+     - Each slice instance loads the top's grid with the power of the slice's own run. The top's drop analysis has not been run.
      - open
    * - DR-19
      - A tag parity error has no defined outcome, so a lookup can hit another SA's line and return its key and counter.
      - major
      - A parity error answers ERROR, raises the interrupt and poisons the set until an invalidate of an SA of that set, or a flush, recovers it.
-     - test=errors
+     - open
 
 Rows DR-14 to DR-19 come from a second reading of the plan as first fixed. A
-cover is a testbench run (test=...), a Murphi model run by make model, or a flow
-run. A row marked open has no cover yet.
+cover is a testbench run (test=...), a run of the protocol models (make check or
+make faults in model/murphi), or a flow run. A fault run of the models restores
+the failing case and must stop on it. A row marked open has no cover yet. No
+bench run injects a tag parity error, and the models leave parity out, so DR-19
+is open.

@@ -21,7 +21,7 @@ aligned to 64 bytes. Software writes each context into host memory before its SA
 is first looked up.
 
 The subordinate must accept 6-bit IDs, up to 32 outstanding reads and 4 x
-WB_DEPTH (8) outstanding writes, and bursts of two 32-byte beats. Read data of
+WB_DEPTH (12) outstanding writes, and bursts of two 32-byte beats. Read data of
 different IDs may be interleaved. The block relies on the write response for
 ordering. A write response must therefore be given only where a later read of
 the same address by this manager returns the written data, and the cache and
@@ -85,7 +85,8 @@ Write errors
   The write error interrupt is raised and ERR_SA names the SA, whose lookups are
   answered ERROR. The entry keeps the only current copy of the counters, so
   there is no command that discards it. After correcting the memory path,
-  software writes CMD = 3 (retry). The entry is freed only by an OKAY response.
+  software writes CMD = 3 (retry), which is taken even while an invalidate or
+  flush is busy. The entry is freed only by an OKAY response.
 
 Read errors
   The read error interrupt is raised and ERR_SA names the SA. The lookups that
@@ -194,7 +195,9 @@ Hardened slice views
 --------------------
 
 The slice is built once and its views serve all four instances, with no
-parameter override.
+parameter override. Its LEF abstract and its Liberty models at SS, TT and FF
+are written after its detailed placement (make slice), and the top is
+synthesized and placed on them.
 
 ==============  ==============================================================
 View            Use at the top
@@ -203,34 +206,58 @@ LEF abstract    Outline, pins on the south edge (M3 and M5), obstructions on
                 M1 to M6 and power pins on M6. The top places the four
                 instances R0 in a row along its north edge and routes over
                 them on M7 only.
-Liberty         Timing models at the SS and FF corners, written from the
-                slice layout with the slice constraints and without port
-                drivers. The top times its side of each slice path against
-                them. The slice constraints take 400 ps of external delay for
-                ops, reports, write-back and MBIST ports, 550 ps for
-                fill_data and 300 ps for responses, and the top must meet
-                them.
+Liberty         Timing models at SS, TT and FF, written from the placed slice
+                with the slice constraints and without port drivers. The top
+                times its side of each slice path against them. The slice
+                constraints take 400 ps of external delay for ops, reports,
+                write-back and MBIST ports, 550 ps for fill_data and 300 ps
+                for responses, and the top must meet them.
 Netlist, SPEF   Flat timing across the hierarchy, with the parasitics of each
                 slice read under its instance path, and gate-level simulation.
-Power           The power from the MBIST run of the slice loads each instance
-                in the IR-drop analysis of the top, because the slices draw
-                their current through the top grid. The slice keeps 0.6% of
-                the drop and the top 1.8%.
+Power           The power from the MBIST run of the slice is to load each
+                instance in the IR-drop analysis of the top, because the
+                slices draw their current through the top grid. The slice
+                keeps 0.6% of the drop and the top 1.8%.
 GDS             Merged into the GDS of the top.
 ==============  ==============================================================
 
-Hand-off views
---------------
+Build targets
+-------------
 
-The Makefile builds these views for each level from a clean checkout with the
-installed tools.
+===============================  ===============================================
+Target                           Result
+===============================  ===============================================
+make slice                       the slice through detailed placement, and its
+                                 LEF and Liberty views
+make top                         the top through detailed placement, on the
+                                 slice views
+make ci                          the sign-off command's lock, design and bench
+                                 checks on both levels, the slice through
+                                 global placement with its floorplan check and
+                                 equivalence, the top through detailed
+                                 placement with its floorplan check, and the
+                                 early constraint checks of both levels
+make check-floorplan             the floorplan and scan check of the slice
+                                 after global placement
+make check-floorplan-top         the floorplan and scan check of the top after
+                                 detailed placement
+make equivalence                 the slice netlist after global placement against
+                                 the RTL
+make early                       the early constraint checks of both placed
+                                 levels
+make check, make faults          the protocol models' passing runs and their
+(in model/murphi)                counterexamples
+===============================  ===============================================
+
+The hand-off views (GDS, routed netlist and SPEF of each level) are not built
+yet. The hand-off is to contain the following.
 
 =========  ==================================================================
 View       Content
 =========  ==================================================================
 GDS        sac_slice, and sac_top with the four slices merged
 LEF        abstracts of sac_slice and sac_top
-Liberty    timing models of sac_slice and sac_top at SS and FF
+Liberty    timing models of sac_slice at SS, TT and FF and of sac_top at SS and FF
 Netlist    Verilog netlists with the scan chains stitched
 SPEF       extracted parasitics of each level at SS and FF
 SDC        the constraints of each mode, for each level

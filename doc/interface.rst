@@ -213,12 +213,15 @@ Latency and rate
 ----------------
 
 Counting the lookup's handshake edge as edge 0, a hit without contention sets
-ctx_valid at edge 9 when SA[1:0] is 2 or 3, and at edge 10 when it is 0 or 1.
-The requirement is 12 cycles (FIGURE hit_latency_cycles). Lookups are accepted
-at up to one per cycle. One SA, or two SAs that alternate within a slice, are
-served at one per cycle. Three or more SAs that rotate within one slice are
-served at one every two cycles in that slice. Traffic spread across slices runs
-at the port rate. The requirement is 595 Mpps (FIGURE lookup_mpps).
+ctx_valid at edge 9 when SA[1:0] is 2 or 3, and at edge 10 when it is 0 or 1,
+and the response can be taken at the following edge. The requirement is 12
+cycles to the edge at which the response is taken (FIGURE hit_latency_cycles).
+
+Lookups are accepted at up to one per cycle. One SA, or two SAs that alternate
+within a slice, are served at one per cycle. Three or more SAs that rotate
+within one slice are served at one every two cycles in that slice. Traffic
+spread across slices runs at the port rate. The requirement is 595 Mpps (FIGURE
+lookup_mpps).
 
 Where requests meet
 -------------------
@@ -245,7 +248,7 @@ listed for two requests of different SAs, their order is free.
    * - Lookup of an SA whose line an install is evicting
      - Served from the line if it reached the slice before the install, and its counter update goes into the write-back. Otherwise it misses and its fetch waits for the write response.
    * - Lookup of an SA with a failed write-back
-     - Answered ERROR until a retry gets OKAY. Lookups accepted after that fetch the SA again.
+     - Answered ERROR until a retry gets OKAY, in order with the other lookups of the SA. Lookups accepted after that fetch the SA again.
    * - Lookups waiting for a write-back that fails
      - Answered ERROR in order.
    * - Install to a set with four lines locked by parked requests
@@ -257,9 +260,9 @@ listed for two requests of different SAs, their order is free.
    * - Doorbell of an SA whose fetch is in flight or which has parked lookups
      - No effect.
    * - Doorbell of an SA whose dirty line is being written back
-     - Its fetch waits for the write response.
+     - Dropped, with no fetch.
    * - Doorbell that is dropped
-     - Counted in STAT_DB_DROPPED, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free, or when the SA has a failed write-back.
+     - Counted in STAT_DB_DROPPED, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free beyond those that unresolved lookups may need, or while the SA's slice holds a live or failed write-back entry.
    * - Invalidate of S and lookups of S
      - Lookups accepted before the CMD write starts are answered first, from the old context. Lookups accepted after it completes are held and answered after the command, from a new fetch. Lookups in between fall on either side.
    * - Invalidate of S and a prefetch of S in flight
@@ -271,7 +274,9 @@ listed for two requests of different SAs, their order is free.
    * - Flush and any traffic
      - Work accepted before the command finishes first. Lookups accepted later are held until it completes, and doorbells are dropped. It completes when all write-backs are freed or failed, with the cache empty.
    * - Two maintenance commands
-     - Do not overlap. A CMD write while a command is busy completes with apb_pslverr and is ignored. Commands therefore run in the order of their accepted writes.
+     - Invalidate and flush do not overlap. A CMD write of either while a command is busy completes with apb_pslverr and is ignored, so they run in the order of their accepted writes.
+   * - Retry while another command is busy
+     - Taken. An invalidate or flush that waits for a failed write-back entry then completes once the repeated write gets OKAY.
    * - Retry and lookups of the failed SA
      - ERROR until the repeated write gets OKAY, then fetched again.
    * - Command during MBIST
@@ -295,6 +300,13 @@ listed for two requests of different SAs, their order is free.
    * - W1C of an interrupt bit and a new event of that bit in the same cycle
      - The bit stays set.
 
+ERROR answers have two bounds in time. A lookup accepted up to 64 cycles after a
+read error or a write error of its SA may be answered ERROR, because it can join
+the failing fetch before the slot is released. A lookup accepted up to 16 cycles
+after the OKAY write response that clears a failed write-back may still be
+answered ERROR, because clearing the failure takes a few cycles. Outside these
+windows the outcomes above apply.
+
 AXI4 transactions
 -----------------
 
@@ -302,7 +314,7 @@ AXI4 transactions
 Transaction   ID                Address                Outstanding
 ============  ================  =====================  ===========================
 Fetch         fetch slot, 0-31  ctx_base + 64 * SA     up to 32
-Write-back    32 + 4 * slice    ctx_base + 64 * SA     up to 4 * WB_DEPTH (8)
+Write-back    32 + 4 * slice    ctx_base + 64 * SA     up to 4 * WB_DEPTH (12)
               + entry
 ============  ================  =====================  ===========================
 

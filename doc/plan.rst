@@ -7,8 +7,7 @@ block returns the full 512-bit context with the transmit counter that the frame
 must use as its nonce, and advances the counters of the cached copy. Contexts
 are fetched from a table of one million entries in host memory over AXI4 and are
 written back when a dirty line is evicted. The design is implemented in ASAP7 at
-1.0 GHz as four hardened slice partitions and a top, with about 114,000 placed
-cells and 26 SRAM macros.
+1.0 GHz as four hardened slice partitions and a top, with 26 SRAM macros.
 
 Contexts and host memory
 ------------------------
@@ -50,19 +49,28 @@ Renaming for Safe Batteryless Computing, section 2.2.
 Levels and units
 ----------------
 
-==========  ===========================  =============  ==============================
-Level       Instances                    Planned cells  Macros
-==========  ===========================  =============  ==============================
-sac_slice   u_slice0 to u_slice3         24,000 each    4 fakeram_256x128,
-                                                        2 fakeram7_64x28
-sac_top     one, holding the slices      18,000 own     1 fakeram_256x64,
-                                                        1 fakeram7_64x256
-==========  ===========================  =============  ==============================
+==========  =======================  ===========  ===========  ==========================
+Level       Instances                Cells        Flip-flops   Macros
+==========  =======================  ===========  ===========  ==========================
+sac_slice   u_slice0 to u_slice3     17,700 each  5,383 each   4 fakeram_256x128,
+                                                               2 fakeram7_64x28
+sac_top     one, holding the slices  55,000 own   15,000 own   1 fakeram_256x64,
+                                                               1 fakeram7_64x256
+==========  =======================  ===========  ===========  ==========================
 
-The block has 42,000 unique cells and about 114,000 placed cells. The slice is
-hardened once and instantiated four times with no parameter override. WB_DEPTH
-(write-back entries per slice, 1 to 3, default 2) is its only sizing parameter.
-The planned cell counts are restated from the first synthesis.
+The cell counts are those of synthesis, about 73,000 unique cells and about
+126,000 in the block. The plan first sized the slice at 24,000 cells and the
+top's own logic at 18,000, and both are restated from synthesis. The slice holds
+little state, because the contexts live in its SRAMs and its logic is the
+pipeline and the write-back entries. The top holds the 12-entry output FIFO of
+547-bit words, the arrival match (56 comparators of 20 bits, once for lookups
+and once for doorbells), the 256-bit free-row bitmap of the park SRAM and the
+per-slice queues.
+
+The slice is hardened once and instantiated four times with no parameter
+override. WB_DEPTH (write-back entries per slice, from 1 to 3, default 3) is
+its only sizing parameter. Depth 3 was chosen because it comes nearest the planned
+slice size (run 01).
 
 Each slice serves the SAs whose SA[1:0] equals its index.
 
@@ -147,9 +155,10 @@ Edge   Unit                          Register
 10     sac_merge                     R2 (slices 0 and 1)
 =====  ============================  ===========================================
 
-R2 is the head of the output FIFO, and ctx_valid is set at edge 9 for slices 2
-and 3 and at edge 10 for slices 0 and 1. The requirement is 12 cycles, which
-leaves two for repeater stages that the floorplan may need.
+R2 is the head of the output FIFO, so ctx_valid is set at edge 9 for slices 2
+and 3 and at edge 10 for slices 0 and 1, and the response can be taken at the
+following edge. The requirement of 12 cycles leaves one cycle for a repeater
+stage that the floorplan may need.
 
 The data SRAMs are single-ported. Lanes 0 and 1 are only read by lookups. Lanes
 2 and 3 are read and written. A lookup that reads its counters from the SRAM
@@ -213,7 +222,8 @@ install's read and its write.
 Kind  Op            Slice action
 ====  ============  ===========================================================
 0     LOOKUP        A hit responds and updates. A miss is reported with the
-                    request and the write-back match, without a response.
+                    request and the write-back match, without a response,
+                    also when the matching write-back entry has failed.
 1     REPLAY        A parked lookup after its install, handled as LOOKUP. The
                     last replay of a park entry carries op_unlock, which
                     clears the lock bit of the line it hits.
@@ -235,9 +245,11 @@ Kind  Op            Slice action
                     op_unlock acts as for REPLAY.
 ====  ============  ===========================================================
 
-A lookup or replay that misses and matches a failed write-back entry of its
-slice is answered ERROR by the slice itself, and its report says dropped so that
-the top does not park it.
+The slice never answers a miss. A lookup or replay that misses on a failed
+write-back entry is reported as an ordinary miss with its write-back match, and
+the top answers it ERROR in order with the other requests of its SA (rules 7 and
+11 below). An answer from the slice would overtake earlier lookups of the same
+SA whose reports are still on their way.
 
 Intake and dispatch
 -------------------
@@ -273,12 +285,17 @@ command holds its SA (every SA during a flush), or when the probe queue is full.
 A doorbell of an SA that is already cached becomes a probe that hits and only
 touches the LRU state.
 
-Replays come first, then installs, then lookups, then probes, then maintenance
-ops. Among the four lookup queues, intake takes the next queue in round-robin
-order whose head can be dispatched in that cycle. A probe or maintenance op that
-has been passed over for 32 cycles in a row is dispatched ahead of lookups
-(still after replays and installs). This keeps steady lookup traffic from
-starving doorbells and maintenance commands.
+Replays come first, then the ERROR_REPLAY answers of failed fetch slots, then
+installs, then lookups, then probes, then maintenance ops. Failed slots have a
+head of their own, because an install that waits for a write-back entry or a
+locked set must not hold back their answers until a retry has cleared the
+failure. Intake takes the first op in this order that its port check allows, so
+an op that the check stops does not hold back the others. Among the four lookup
+queues, intake takes the next queue in round-robin order whose head can be
+dispatched in that cycle. A probe or maintenance op that has been passed over
+for 32 cycles in a row is dispatched ahead of lookups (still after replays and
+installs). This keeps steady lookup traffic from starving doorbells and
+maintenance commands.
 
 Misses, parking and ordering
 ----------------------------
@@ -295,7 +312,10 @@ a write-back of the same SA.
 3. At the head of its queue, a lookup that matches a park entry whose install is
    not issued is parked at intake (appended to the entry's list, with no slice
    op), once no earlier lookup of the same SA is unresolved. A lookup is
-   unresolved from its dispatch until its report is processed.
+   unresolved from its dispatch until its report is processed. Each unresolved
+   lookup reserves a park row for its possible miss, and a lookup is parked at
+   intake only while the used rows and the reserved rows together leave one row
+   free.
 4. A lookup that matches a park entry or slot whose install has been issued is
    held until that entry or slot is freed, and is then dispatched.
 5. A lookup of an SA held by maintenance waits until the command completes.
@@ -305,13 +325,17 @@ a write-back of the same SA.
    report joins the entry or slot in order.
 7. A LOOKUP or REPLAY miss report joins the park entry of its SA, or the slot of
    its SA (allocating an entry linked to it), or allocates a new slot and entry.
-   A miss that matches a live write-back entry puts its new slot in WAIT_WB
-   until that entry is freed. If the entry fails instead, the slot's requests
-   are answered with ERROR_REPLAY and the slot is freed.
+   A miss that matches a live or failed write-back entry puts its new slot in
+   WAIT_WB. The slot fetches once that entry is freed. If the entry has failed or
+   fails later, the slot becomes FAILED (rule 11).
 8. A PROBE miss report does nothing when a slot or entry already matches its SA.
-   Otherwise it allocates a slot without an entry, in WAIT_WB when it matches a
-   live write-back entry. It is dropped and counted when no slot is free or when
-   the matching write-back entry has failed.
+   It is dropped and counted, with no fetch, while its slice holds any live or
+   failed write-back entry, whether or not that entry is of its SA, because a
+   prefetch never waits on a write-back. Otherwise it allocates a slot without
+   an entry, but only
+   while more slots are free than are reserved by unresolved lookups, counting
+   a lookup dispatched at the same edge. It is dropped and counted when no such
+   slot is free.
 9. A FILLED slot queues an INSTALL, with op_lock set and op_ref naming the entry
    when the slot has one. The slot is freed when the install's report is
    processed. If the slot then has an entry, its requests are replayed in order.
@@ -319,8 +343,9 @@ a write-back of the same SA.
    entry at its report. A replay that misses is handled as a lookup miss.
 10. An INSTALL waits while its set already has four lines that are locked or
     being locked (park entries with issued installs in that set).
-11. A FAILED slot (read error) answers its entry's requests with ERROR_REPLAY,
-    installs nothing and is freed.
+11. A FAILED slot (read error, or a write-back entry of its SA that has failed)
+    answers its entry's requests with ERROR_REPLAY in order, installs nothing
+    and is freed.
 
 The park SRAM row holds {kind[1:0], sa[19:0], len[13:0], ctag[11:0], next[7:0],
 8'b0}. Each entry owns one reserved empty row as its tail. An append is then a
@@ -337,9 +362,9 @@ AXI writes of two beats with AWID 32 + {slice, entry} to ctx_base + 64 * SA,
 reading the data from the slice over the shared write-back read bus. Pending
 entries of all slices are taken in round-robin order. An OKAY write response
 frees the entry. Any other response marks it FAILED, raises the write error
-interrupt and keeps the data. While an entry is failed, lookups of its SA are
-answered ERROR and no fetch of it is issued. The retry command moves all failed
-entries back to PENDING, and only a later OKAY frees it.
+interrupt and keeps the data. While an entry is failed, the top answers lookups
+of its SA with ERROR and issues no fetch of it. The retry command moves all
+failed entries back to PENDING, and only a later OKAY frees an entry.
 
 Because a fetch of an SA waits for the write response of its entry, the host
 copy that the fetch reads is always the one written back.
@@ -347,8 +372,11 @@ copy that the fetch reads is always the one written back.
 Maintenance
 -----------
 
-Commands come from sac_regs, one at a time. A command written while another is
-busy, or while MBIST runs, is refused at the APB port.
+Commands come from sac_regs, one at a time. A retry is taken even while another
+command is busy, because an invalidate or a flush can wait for a write-back
+entry that only a successful retry frees. Any other command written while one is
+busy, and any command written while MBIST runs, is refused at the APB port with
+apb_pslverr.
 
 Invalidate SA s
   From the command on, new lookups of s are held and doorbells of s are dropped
@@ -540,45 +568,45 @@ The die is a 1.4:1 rectangle with the wide side north. The four slices stand in
 a row along the north edge, placed R0 with their pins on the south edge, and are
 separated by three vertical channels. The logic of the top, both top SRAMs and
 the thermal keep-out share a band along the south edge. The floorplan scripts
-derive the outline from the synthesized netlists. The slice width and the edge
-margins below are therefore estimates from the planned cell counts, restated by
-the first synthesis. The die size does not depend on them while the slice is
-narrower than 78.3 um.
+derive the outline from the synthesized netlists, and the figures below are
+those of the current netlists.
 
 Slice
   The data SRAMs (fakeram_256x128, 16.72 x 84.00 um, signal pins on the west
   edge) stand in two columns on the west and east edges, and their pins face a
-  central logic column. The west column is therefore mirrored (MY). Lanes 0 and 1 are
-  at the north end and lanes 2 and 3, which hold the counters, at the south end
-  nearest the update logic and the pins. Both tag SRAMs (fakeram7_64x28, 14.63 x
-  6.00 um) stand one above the other at the centre of the logic column, halfway
-  up, because they are read at one address and feed one compare. The height is
-  two data SRAMs and a strip of about 5.1 um at each edge, 178.20 um (660 rows).
-  The width gives 54% utilization over the core less the SRAMs, with flip-flops
-  counted at the area of their scan versions. The macros take 5,793 um2. The
-  planned 24,000 cells at about 0.18 um2 take 4,320 um2, which need 8,000 um2 at
-  54%. The core is then 13,793 um2 and 77.38 um wide (1,433 sites). Signals
-  route on M2 to M6. The 1,246 ports sit on the south edge, one to a track of M3
-  or M5.
+  central logic column. The west column is therefore mirrored (MY). Lanes 0 and
+  1 are at the north end and lanes 2 and 3, which hold the counters, at the
+  south end nearest the update logic and the pins. Both tag SRAMs
+  (fakeram7_64x28, 14.63 x 6.00 um) stand one above the other at the centre of
+  the logic column, halfway up, because they are read at one address and feed
+  one compare. The height is two data SRAMs and a strip of about 5.1 um at each
+  edge, 178.20 um (660 rows). The width gives 54% utilization over the core less
+  the SRAMs, with flip-flops counted at the area of their scan versions. The
+  synthesized cells take 3,049 um2 on that count, which need 5,647 um2 at 54%,
+  and the macros take 5,793.5 um2. The core is then 11,440 um2 and 64.206 um
+  wide (1,189 sites). The rows stop 0.216 um short of the west and east edges,
+  so the slice is 64.638 x 178.2 um. Signals route on M2 to M6. The 1,246 ports
+  sit on the south edge, one to a track of M3 or M5.
 
 Band
-  The band must hold the keep-out and a routing passage above it. The signals
-  of slice 0 and of the west region, about 1,400 in all, pass east over the
-  keep-out. The horizontal layers give
-  27.8 (M2), 20.8 (M4) and 15.6 (M6) tracks per um, 64.2 in all. A passage of 35
-  um gives about 2,250 tracks, of which the crossing signals use 62%. The band
-  is therefore at least 40 + 35 = 75 um high. The passage holds no cells. The
-  band height is checked against the count of the top global route at this cut
-  and beside each top SRAM.
+  The band must hold the keep-out and a routing passage above it, which carries
+  the signals of slice 0 and of the west region east. The first estimate took
+  64.2 horizontal tracks per um (M2, M4 and M6) and about 60% use, which gave a
+  passage of 35 um and a band of 75 um. At 75 um the global route of the top
+  overflowed 189,224 times, mostly at the mouths of the passage above the
+  keep-out. At 100 um it overflowed 20,042 times (run 03). The band is
+  therefore at least 100 um high. The passage holds no cells.
 
 Die
-  At 1.4:1 the band and the slice row give a height of 178.20 + 75 = 253.20 um
-  and a width of 354.48 um. The die is a whole number of units of 0.378 x 0.27
-  um (1.4 times the row height by the row height). It is rounded up to 938
-  units, 354.564 x 253.260 um, which leaves a band of 75.06 um. The slice row
-  needs 4 x 77.38 + 3 x 11.99 + 2 x 2.7 = 350.9 um, which fits. The band
-  therefore sets the die. The channels are 11.99 um (222 sites), within the 12
-  um limit. The slices are centred, with edge margins of 4.54 um.
+  At 1.4:1 the band and the slice row give a height of 178.2 + 100 = 278.2 um
+  and a width of 389.48 um. The die is a whole number of units of 0.378 x 0.27
+  um (1.4 times the row height by the row height), so it is rounded up to 1,031
+  units, 389.718 x 278.370 um, which leaves a band of 100.17 um. The slice row
+  needs 4 x 64.638 + 3 x 11.988 + 2 x 2.7 = 299.9 um, which fits, and the band
+  therefore sets the die while the slice is narrower than about 87 um. The
+  channels are 11.988 um (222 sites), within the 12 um limit. The spare width
+  goes to the edge margins beside the slice row, 47.574 um on the west, which
+  puts the slices at x = 47.574, 124.200, 200.826 and 277.452 um.
 
 Keep-out
   The keep-out is 40 x 40 um on the south edge from x = 80 to 120 um. It has
@@ -601,7 +629,7 @@ east end                R2, output FIFO and context output registers
 The park SRAM (16.72 x 42.00 um) and the fill buffer (33.25 x 46.80 um) stand on
 the south edge of the band, 10.8 um each side of the centre line of the die,
 with their pins facing each other across the intake logic. The park SRAM is
-mirrored (MY) to face east and the fill buffer is R0. Above the fill buffer 28
+mirrored (MY) to face east and the fill buffer is R0. Above the fill buffer 53
 um of the band remain, plus M5 and M6 over the macro, for the merge chain, the
 fill bus and the slice buses that pass it. Responses travel east on one chain
 and are joined beside each slice, rather than as four buses side by side.
@@ -623,10 +651,10 @@ east-west top signals run inside the band. The top routes signals on M2 to M7.
 Power grid and IR drop
 ----------------------
 
-Power reaches the top from bumps on a 50 um pitch through M9 (vertical) and M8
-(horizontal) straps. Bump sites are taken centred on the die, 7 by 5. The site
-at x = 77.28 um, y = 26.63 um lies 2.72 um west of the keep-out, so its bump
-would overlap the keep-out, and it is left out. 34 sites remain.
+Power reaches the top from bumps through M9 (vertical) and M8 (horizontal)
+straps. The bumps stand on the M9 straps, VSS at x = 25 + 50i um and VDD at x =
+50 + 50i um, in rows at y = 25 + 50j um, so the bumps of each rail are 50 um
+apart. The VDD bump at (100, 25) falls in the keep-out and is left out.
 
 Each slice has its own grid of M1 and M2 rails with M5 and M6 straps at a 5.4 um
 pitch, and its power pins are its M6 straps. The top joins them with M7 straps
@@ -650,64 +678,159 @@ The self-checking top-level testbench is written from the specification by an
 engineer other than the author of the RTL. Its scoreboard holds a model of host
 memory and checks every response, counter uniqueness and per-SA order against
 the reference model in model/. The reference model takes the lookups of each SA
-in acceptance order and gives the expected status and context. The runs are:
+in acceptance order and gives the expected status and context. The run is
+chosen with +test=NAME.
 
-=================  ==============================================================
-Run                Content
-=================  ==============================================================
-test=workload      Steady lookups over 1,024 SAs that fill the cache (four per
-                   set of each slice) after a warm-up, with a few lookups of
-                   SAs outside them that miss while the hits go on. Prints
-                   FIGURE lookup_mpps and FIGURE hit_latency_cycles, and gives
-                   the activity for power.
-test=mbist         MBIST from the TAP on all 26 macros, all passing. A
-                   start while enabled is refused, and doorbells during the run
-                   are dropped. The power workload.
-test=hot           One SA at one lookup per cycle, with ctx_ready held high and
-                   with ctx_ready toggling.
-test=alternate     Two SAs of one slice alternating at one lookup per cycle.
-test=evict         Misses beyond the cache, back-to-back installs to one set
-                   with a lookup of the victim, dirty write-back before refetch,
-                   and five parked SAs in one set.
-test=race          Doorbells racing lookups of one SA, invalidate racing a
-                   prefetch and queued lookups, flush under traffic.
-test=errors        SLVERR on reads and on writes, the retry command, and a tag
-                   fault injected through the SRAM model.
-test=resets        rst_n alone (with the host memory model reset alike),
-                   presetn alone and trst_n alone in mid-traffic, each followed
-                   by an access in the first cycle after the reset ends.
-test=regs          The APB register map and the TAP instructions.
-test=bist_fault    MBIST with a fault injected into one macro, checking the
-                   failing macro index and address at the TAP and at APB.
-=================  ==============================================================
+======================  ==========================================================
+Run                     Content
+======================  ==========================================================
+test=workload           A warm-up over 1,024 SAs that fill the cache (four per set
+                        of each slice), steady lookups over them, and 32 hits
+                        without contention, each within 12 cycles. Prints FIGURE
+                        lookup_mpps and FIGURE hit_latency_cycles, and gives the
+                        activity for power.
+test=mbist              MBIST from the TAP on all 26 macros, all passing, with the
+                        result at the TAP, in BIST_RESULT and STATUS and as the
+                        MBIST done interrupt, followed by lookups. The power
+                        workload.
+test=hot                One hot SA at one lookup per cycle (FIGURE hot_sa_mpps,
+                        at least 950 Mpps), the same with ctx_ready random and
+                        alternating, two SAs of one slice alternating (FIGURE
+                        alternating_mpps, at least 595 Mpps), three SAs mixed
+                        in one slice, and one hot SA in each slice.
+test=evict              Random misses and dirty evictions with doorbells and slow,
+                        interleaved AXI responses, four dirty lines of one set
+                        with five newcomers and lookups of the victims, and a
+                        flush with host memory compared after it.
+test=race               Doorbells with enable clear, doorbells and lookups at
+                        every offset around the fetch, doorbells of cached SAs,
+                        invalidate racing a prefetch after host memory was
+                        rewritten, invalidate of a dirty and of a clean line,
+                        misses beyond the park entries, rows and fetch slots
+                        with doorbells competing for the slots, a doorbell and
+                        two lookups arriving together with few free slots, and
+                        a flush with lookups arriving.
+test=slverr             Read errors on both beats, on the last beat and on a
+                        prefetch, a failing write-back of a dirty line with its
+                        ERROR answers, STATUS, interrupt, ERR_SA and retry,
+                        failing write-backs under traffic with retries, lookups
+                        of one SA across its failing write-back, doorbells while
+                        a write-back is outstanding and while it fails, and a
+                        retry written while an invalidate waits on failed
+                        write-backs.
+test=reset_clk          rst_n alone in mid-traffic, with an APB access during the
+                        reset and a lookup and a doorbell waiting at the ports
+                        when it ends.
+test=reset_apb          presetn alone in mid-traffic, cutting one APB access and
+                        holding another across the reset.
+test=reset_tap          trst_n alone inside a TAP shift in mid-traffic, with
+                        IDCODE from the first tck edge after it.
+test=regs               The APB register map, unmapped addresses, the statistics
+                        counters, doorbells with enable clear, a command while
+                        another is busy, the command done interrupt, the TAP
+                        instructions and an MBIST start refused while enabled.
+test=bistfault          MBIST with one read bit of a macro inverted at one
+                        address, chosen by +sram_fault (part of the instance
+                        path, such as u_slice3) and +sram_fault_addr, checking
+                        the failing macro index and address at the TAP and in
+                        BIST_RESULT. +bist_macro gives the expected index where
+                        the bench cannot derive it.
+======================  ==========================================================
 
-The bench runs on RTL and on the final netlists. test=mbist and test=bist_fault
-also show MBIST on each level's final netlist. Scan is checked by a shift
-simulation through each chain on the final netlist.
+No run injects a tag parity error yet. The bench runs on the RTL. Once the
+routed netlists exist, it is also run on them, test=mbist and test=bistfault on
+each level, and scan is checked by a shift simulation through each chain.
 
-Two Murphi models check the miss and write-back rules and run under make model
-(rumur, C compiled with -O2 -mcx16, idle fields undefined). A model that runs
-past five minutes is cut down, and what each model leaves out is stated below. A
-counterexample becomes a bench case in tests/cases/.
+Two Murphi models check the rules for misses, parking, write-back and ordering.
+They run under Rumur, whose C is compiled with -O2 -mcx16, with make check
+(the passing runs) and make faults (the counterexamples) in model/murphi. Every
+run has a limit of five minutes, and a model that would run longer is cut down.
 
 sac_messages
-  The messages lookup, doorbell, probe, miss, fetch, fill, install, replay,
-  eviction, write, write response, read error, write error, retry and
-  invalidate, for two SAs in one set of one way, with two fetch slots, two park
-  entries, two park rows, one write-back entry, counters up to 2 and up to three
-  lookups outstanding, and AXI responses in any order. A message that a state
-  does not expect is an error. It leaves out timing, the other slices, flush,
-  MBIST and tag parity.
+  The messages between the units as atomic steps (lookup, doorbell probe, the
+  slice ops, miss and outcome reports, AXI read and write with their
+  responses, eviction, software invalidate and retry), for two SAs that share
+  one set of one way. The slice answers ops and reports them in order, while
+  AXI responses complete in any order. Host memory serves a read with what it
+  holds at that moment. A report, response or state change that the tables do
+  not expect stops the run. It leaves out victim choice and LRU, flush, MBIST,
+  resets, tag parity, the INVALID status, the byte and lifetime counters, the
+  credits and the merge. It lets any ready op go first, which covers every
+  release order.
 
 sac_pipeline
-  Intake and one slice cycle by cycle: the queues, the arrival match, the
-  dispatch conditions, stages P0 to P5 with both forwarding registers, the tag
-  port interlock, the park table and the fetch slots, for three SAs over two
-  sets of two ways. It includes only the stalls and bypasses stated above. It
-  leaves out the merge credits (responses drain at once), the AXI write path
-  beyond its response, MBIST and the crossings.
+  Intake and one slice cycle by cycle: the lookup queue with the arrival match,
+  the probe register, the op register with the port model and the forwarding
+  decision, the park entries and fetch slots, stages P0 to P5 with the
+  read-merge-write of the tag word, forwarding from P4 and P5, and write-back
+  entries allocated at P2 and captured at P4. It leaves out maintenance, read
+  and write errors, ERROR_REPLAY, parity, the merge and the credits, and the
+  fill bus timing.
 
-Both models check that no counter value of an SA is returned twice, that each
-SA's responses follow its lookup order, that no fetch of an SA is issued while a
-write-back of it is outstanding, and that every request is answered (no
-deadlock).
+=================  ===============  =============================================
+Run                Model            Size
+=================  ===============  =============================================
+messages           sac_messages     2 SAs, 2 fetch slots, 2 park entries sharing
+                                    2 rows, 1 write-back entry, counter 0 to 2,
+                                    2 outstanding lookups, read and write errors,
+                                    with liveness
+messages_wide      sac_messages     as messages with 3 outstanding lookups,
+                                    without liveness
+pipeline           sac_pipeline     3 SAs in one set of two ways, 2 fetch slots,
+                                    2 park entries sharing 2 rows, 1 write-back
+                                    entry, counter 0 to 1, 2 outstanding lookups,
+                                    1 doorbell, with liveness
+pipeline_counter   sac_pipeline     as pipeline with counter 0 to 2 and no
+                                    doorbell, without liveness
+=================  ===============  =============================================
+
+Both models check that no counter value of an SA is returned twice and that the
+served values are consecutive, that each SA's responses follow its lookup
+order, that no fetch of an SA is in flight while a write-back entry holds it,
+and that no state is a deadlock. The message model also checks that a completed
+invalidate leaves host memory with the latest counter unless the write-back
+failed. The pipeline model also checks that no SRAM group is used twice at one
+edge and that a hit returns the context of its own SA.
+
+Each rule below was changed after a counterexample in the models. A constant of
+the model restores the rule as first written, and make faults must stop on the
+counterexample again. The bench run in the last column holds the same case.
+
+=====================  =====================================  ============================  ===========
+Fault run              Counterexample to the rule as written  Rule now                      Bench
+=====================  =====================================  ============================  ===========
+messages_park_rows     A2 is parked in the last free row      Parking at intake leaves the  test=race
+                       while B1 is unresolved, and B1's miss  rows reserved by unresolved
+                       finds no row.                          lookups (rule 3).
+messages_probe_wb      A probe miss allocates a slot that     A probe miss that matches a   test=slverr
+                       fetches A while its failed             write-back entry is dropped
+                       write-back entry still holds it.       (rule 8).
+messages_slice_error   The slice answers a miss on a failed   The miss is reported, and     test=slverr
+                       entry with ERROR ahead of an earlier   the top answers it in order
+                       lookup of the same SA.                 (rule 7).
+messages_probe_slot    A probe takes the only slot while a    A probe takes a slot only     test=race
+                       lookup is unresolved, and the          while more are free than are
+                       lookup's miss finds none.              reserved (rule 8).
+messages_retry_busy    An invalidate waits for a failed       A retry is taken while        test=slverr
+                       entry, and the retry that would free   another command is busy.
+                       it is refused while the command is
+                       busy. Deadlock.
+pipeline_probe_edge    A probe report and a lookup released   The probe's check counts the  test=race
+                       at the same edge both count one spare  lookup released at the same
+                       slot.                                  edge.
+=====================  =====================================  ============================  ===========
+
+The faults of the design review are kept as switches of the models (FAULT_DR1,
+FAULT_DR2, FAULT_DR7), run by make faults as well.
+
+=====================  ===========================================  =========
+Fault run              Switch                                       Review
+=====================  ===========================================  =========
+pipeline_dr1           no op is kept off the install's tag write    DR-1
+                       edge
+pipeline_dr1_data      as pipeline_dr1, with the tag port check     DR-1
+                       off, so the wrong line is returned
+pipeline_dr2           the arrival match kept as taken at arrival   DR-2
+messages_dr2           the arrival match kept as taken at arrival   DR-2
+messages_dr7           a write error frees the write-back entry     DR-7
+=====================  ===========================================  =========
