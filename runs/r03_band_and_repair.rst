@@ -25,12 +25,12 @@ Top, SS, ideal clocks             WNS (ps)    TNS (ns)    GR overflow  Die (um)
 
 Results of the kept flow (100 um band, setup repair):
 
-==========  ========  =========  ========  =========  =========  =====  ====================
-Level       Cells     Flip-flops WNS (ps)  TNS (ns)   Hold (ps)  SLVT   Utilization
-==========  ========  =========  ========  =========  =========  =====  ====================
-sac_slice   17,733    5,383      +93.0     0          -9.4       0.6%   54% at floorplan
-sac_top     55,155    14,991     +19.6     0          +12.4      8.2%   54% of the die
-==========  ========  =========  ========  =========  =========  =====  ====================
+==========  ========  ==========  ========  =========  =========  =====  ====================
+Level       Cells     Flip-flops  WNS (ps)  TNS (ns)   Hold (ps)  SLVT   Utilization
+==========  ========  ==========  ========  =========  =========  =====  ====================
+sac_slice   17,733    5,383       +93.0     0          -9.4       0.6%   54% at floorplan
+sac_top     55,155    14,991      +19.6     0          +12.4      8.2%   54% of the die
+==========  ========  ==========  ========  =========  =========  =====  ====================
 
 Cell counts are synthesis counts; hold is before the clock tree and its repair.
 
