@@ -45,9 +45,9 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "sac_slice"
-lef = "build/sac_slice/views/sac_slice.lef"
+lef = "build/sac_slice/sac_slice.lef"
 gds = "build/sac_slice/final.gds"
-lib = { slow = "build/sac_slice/views/sac_slice_SS.lib", typical = "build/sac_slice/views/sac_slice_TT.lib", fast = "build/sac_slice/views/sac_slice_FF.lib" }
+lib = { slow = "build/sac_slice/sac_slice_SS.lib", typical = "build/sac_slice/sac_slice_TT.lib", fast = "build/sac_slice/sac_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
