@@ -1,0 +1,112 @@
+# Bilberry-SAC
+
+Bilberry-SAC is the security association context cache of one port of a 400G DPU's
+RDMA transmit pipeline. A lookup names a 20-bit SA ID and a frame length, and the
+block returns the 512-bit context (key, salt and the transmit counter that forms the
+AES-GCM nonce, byte and lifetime counters) while it advances the counters of its
+cached copy. Contexts live in a million-entry table in host memory, are fetched over
+AXI4 and are written back when a dirty line is evicted. The design is four hardened
+slice partitions (`sac_slice`, each a 4-way, 64-set bank with its read-modify-write
+path and write-back buffer) and a top (`sac_top`: intake, park table, AXI manager,
+fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz with
+26 SRAM macros.
+
+![top after placement](doc/pictures/top_placed.png)
+
+## Targets and results
+
+Figures from run 03 (placement, RTL of commit f5b3dc4) and from the bench on the RTL
+of commit a90f42f; `runs/` has the table of runs and their records. Timing is at SS
+(0.63 V, 100 C) with 5% OCV derates, 30 ps setup and 8 ps hold uncertainty, with ideal
+clocks: no clock tree or routing has been built yet.
+
+| Target | Specification | Measured | From |
+|---|---|---|---|
+| Core clock, slice | 1.0 GHz | WNS +93.0 ps, TNS 0 after placement | run 03 |
+| Core clock, top | 1.0 GHz | WNS +19.6 ps, TNS 0 after placement; -146.7 ps on global-route wires | run 03 |
+| Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
+| Hot SA, two SAs alternating in one slice | one per cycle | 1,000 and 1,000 Mpps | test=hot |
+| Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake (the bench printed 10 under Verilator, see Status) | test=workload |
+| Slice utilization | 54% | 54.0% at floorplan | run 03 |
+| Channels between slices | at most 12 um | 11.988 um | run 03 |
+| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 03 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 8.2% | run 03 |
+| Cells | slice 24,000, top 18,000 (plan) | slice 17,733, top 55,155 (logic cells 54,975) | run 03 |
+| Top global route | no overflow | 4,315 overflow | run 03 |
+| MBIST | every macro passes | 26 of 26 on RTL; netlists not yet simulated | test=mbist |
+| Scan | 16 chains within 5% | stitched after placement; shift not yet simulated | run 03 |
+| Hold buffers | under 10% of cell area | not measured (no clock tree) | |
+| Every mode at SS and FF | setup and hold met | not run (no routed database) | |
+| Static IR drop | 3% per rail | not run | |
+
+## Status
+
+Signed off: nothing. The design is placed at both levels; routing, the clock trees,
+GDS and the full sign-off run are the next work.
+
+Closed:
+- Specification, interface, integration notes and design review (`doc/`); the review's
+  cases and the six cases of a second reading have fixes, and each names its cover.
+- Murphi models of the messages and of the slice pipeline with intake (`make model`):
+  both pass, six counterexamples to the rules as first written are fixed, and the
+  review's DR-1, DR-2 and DR-7 faults fail as they should.
+- RTL of both levels at full size, 26 macros, scan ports in the RTL.
+- The self-checking testbench: all 11 runs pass in the sign-off command's bench check
+  and in the four-state simulator.
+- Constraints for every mode of both levels; the sign-off command's early checks pass on
+  the placed slice.
+- The flow through placement for both levels and a trial global route of the top, with
+  layout pictures; the slice's placed netlist is proved equal to its RTL.
+
+Open:
+- The top's synthesized logic (54,975 cells, buffers and ties aside) is over the 54,000
+  that the sign-off size check allows for its planned 36,000 (`signoff/pending`).
+- Bench weakness: the hit latency figure depends on the order in which the simulator
+  runs two clocked blocks of the bench (10 in Verilator, 11 in the four-state simulator;
+  11 is the handshake-to-handshake count).
+- Top global route: 4,315 overflow at the north edge, where AXI pins crowd a channel,
+  and -146.7 ps from slice 0's response valid fanning out to the first merge register.
+- No run injects a tag parity error; DR-19 stays open. The top's IR drop with the slices'
+  load (DR-18) is not run.
+- Not yet built: clock trees, routing, GDS, hand-off views beyond the slice's LEF and
+  Liberty, netlist simulations (MBIST, scan shift, four-state reset check), coverage and
+  mutants.
+
+## Building and testing
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks on both levels, the slice
+through global placement with its floorplan check and the equivalence of its placed
+netlist with the RTL, both levels through placement, and the sign-off command's early
+constraint checks on both placed levels. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make slice`, `make top` | synthesis, floorplan, power grid, scan, placement and slice views |
+| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed databases |
+| `make equivalence` | placed slice netlist against the RTL |
+| `make early` | sign-off constraint checks on both placed levels |
+| `make sim TEST=workload` | one bench run in the simulator |
+| `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
+
+Build products go to `build/` (set `BUILD=` to move them). Each step depends on a sum
+of its sources' content, so a fresh checkout rebuilds only what changed.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (sign-off is its verdict,
+and only SIGNOFF PASS is signed off), the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, OpenROAD, KLayout and Verilator. Synthesis, layout, simulation and
+equivalence run through the commands in `tools/`; `tools/README.rst` names the
+programs, their versions and the step each one runs.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with floorplan and clocking
+- `doc/interface.rst`: ports, registers and the outcome wherever requests meet
+- `doc/integration.rst`: integration notes
+- `doc/design_review.rst`: the review of the plan
+- `runs/`: the table of runs and the record of each run that decided something
