@@ -30,6 +30,15 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# the top's two memories, for the bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
