@@ -135,6 +135,7 @@ package sac_model_pkg;
     sac_lookup pending[$];
     bit counters_seen[logic [63:0]];
     int writes_outstanding;
+    logic [5:0] write_id;
     bit write_failed;
     longint write_fail_cycle;
     longint write_clear_cycle;
@@ -369,9 +370,10 @@ package sac_model_pkg;
       read_errors++;
     endfunction
 
-    function void write_issued(input logic [19:0] sa);
+    function void write_issued(input logic [19:0] sa, input logic [5:0] id);
       sac_association entry;
       entry = association(sa);
+      entry.write_id = id;
       entry.writes_outstanding++;
       writes_issued++;
     endfunction

@@ -671,6 +671,35 @@ module sac_tb;
     end
   endtask
 
+  // The SA is made dirty and LRU in its full set, then one more set-mate is installed over it.
+  // Returns once the write of its line has been issued.
+  task automatic evict_dirty(input logic [19:0] sa);
+    int waited;
+    lookup(sa);
+    lookup(sa);
+    wait_drained();
+    for (int round = 0; round < 2; round++)
+      for (int tag = 1; tag < 4; tag++)
+        lookup(sa ^ 20'(tag << 8));
+    lookup(sa ^ 20'(4 << 8));
+    waited = 0;
+    while (model.association(sa).writes_outstanding == 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(model.association(sa).writes_outstanding > 0, $sformatf("dirty SA %h was never evicted", sa));
+  endtask
+
+  task automatic wait_write_errors(input longint count, input int limit = 3000);
+    int waited;
+    waited = 0;
+    while (model.write_errors < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(model.write_errors >= count, $sformatf("only %0d of %0d write-backs failed", model.write_errors, count));
+  endtask
+
   function automatic real rate_of(input longint accepted, input longint cycles);
     return real'(accepted) / real'(cycles);
   endfunction
@@ -909,11 +938,18 @@ module sac_tb;
   // doorbells and maintenance racing lookups
   task automatic test_race();
     logic [31:0] dropped;
+    logic [31:0] dropped_after;
     logic [31:0] status;
     logic [19:0] sa;
+    logic [19:0] first;
+    logic [19:0] second;
+    logic [19:0] probe;
     logic [511:0] fresh;
     longint reads_before;
     int offset;
+    int fill;
+    int free;
+    int fetched;
 
     apb_write(REG_BASE_LO, CONTEXT_BASE[31:0]);
     apb_write(REG_BASE_HI, CONTEXT_BASE[63:32]);
@@ -1004,6 +1040,90 @@ module sac_tb;
     wait_drained();
     apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done interrupt");
 
+    // 36 missing SAs with seven lookups each need more park entries and rows than exist,
+    // while doorbells of other SAs compete for the fetch slots
+    step("misses beyond the park entries, rows and fetch slots");
+    model.read_interleave = 1;
+    model.read_latency_min = 400;
+    model.read_latency_max = 700;
+    for (int pass = 0; pass < 7; pass++)
+      for (int i = 0; i < 36; i++) begin
+        lookup(sa_of(i % 4, 30 + i / 4, 7), STATUS_OK);
+        if (i % 3 == pass % 3)
+          doorbell(sa_of(i % 4, 40 + i / 12, 7 + pass));
+      end
+    wait_drained(20000);
+
+    feed_sas.delete();
+    for (int i = 0; i < 40; i++)
+      feed_sas.push_back(sa_of(i % 4, 30 + i / 4, 9));
+    model.read_latency_min = 100;
+    model.read_latency_max = 900;
+    ready_mode = 1;
+    ready_percent = 70;
+    feed_doorbell_percent = 15;
+    feed(1, 400);
+    wait_drained(20000);
+    feed_sas.delete();
+    feed_doorbell_percent = 0;
+    ready_mode = 0;
+    model.read_interleave = 0;
+    apb_expect(REG_LOOKUPS, 32'hFFFF_FFFF, 32'(model.lookups_accepted), "STAT_LOOKUPS after the miss pressure");
+
+    // Doorbell fetches hold all but one to three slots while two lookups and a doorbell of
+    // other missing SAs arrive together. Each doorbell must end as one read or one drop.
+    step("doorbell and lookups together with few free fetch slots");
+    for (int round = 0; round < 24; round++) begin
+      fill = 29 + round % 3;
+      offset = round / 3 - 3;
+      first = sa_of(round % 4, 60, 30 + round);
+      second = sa_of((round + 1) % 4, 61, 30 + round);
+      probe = sa_of((round + 2) % 4, 62, 30 + round);
+      apb_read(REG_DB_DROPPED, dropped);
+      model.read_latency_min = 300;
+      model.read_latency_max = 300;
+      reads_before = model.reads_issued;
+      for (int f = 0; f < fill; f++) begin
+        doorbell(sa_of(f % 4, f / 4, 200 + round));
+        wait_cycles(2);
+      end
+      for (int i = 0; i < 100 && model.reads_issued < reads_before + fill; i++)
+        @(posedge clk);
+      model.read_latency_min = 30;
+      model.read_latency_max = 30;
+      free = 32 - u_host.reads.size();
+      if (offset < 0) begin
+        doorbell(probe);
+        wait_cycles(-offset);
+        lookup(first, STATUS_OK);
+        lookup(second, STATUS_OK);
+      end
+      else begin
+        lookup(first, STATUS_OK);
+        lookup(second, STATUS_OK);
+        wait_cycles(offset);
+        doorbell(probe);
+      end
+      wait_drained();
+      for (int i = 0; i < 2000 && u_host.reads.size() > 0; i++)
+        @(posedge clk);
+      wait_cycles(20);
+      apb_read(REG_DB_DROPPED, dropped_after);
+      fetched = model.association(probe).reads;
+      for (int f = 0; f < fill; f++)
+        fetched += model.association(sa_of(f % 4, f / 4, 200 + round)).reads;
+      $display("round %0d: %0d slots free, doorbell fetched %0d, %0d doorbells dropped", round, free,
+               model.association(probe).reads, dropped_after - dropped);
+      check(fetched + int'(dropped_after - dropped) == fill + 1,
+            $sformatf("%0d doorbells of missing SAs gave %0d reads and %0d drops (round %0d)",
+                      fill + 1, fetched, dropped_after - dropped, round));
+      check(model.association(first).reads == 1 && model.association(second).reads == 1,
+            $sformatf("SAs %h and %h read %0d and %0d times", first, second,
+                      model.association(first).reads, model.association(second).reads));
+    end
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+
     step("flush all with lookups arriving");
     for (int i = 0; i < 16; i++)
       feed_sas.push_back(sa_of(i % 4, 20 + i / 4, 3));
@@ -1023,7 +1143,14 @@ module sac_tb;
     logic [19:0] failing;
     logic [19:0] sa;
     logic [31:0] status;
+    logic [31:0] dropped;
+    logic [31:0] dropped_after;
     longint errors_before;
+    int reads_before;
+    logic [19:0] failed_sas[$];
+    int failed_entries[$];
+    longint doorbell_cycles[$];
+    logic [31:0] drops[$];
 
     configure();
 
@@ -1121,10 +1248,152 @@ module sac_tb;
       feed(1, 100);
       wait_drained();
     end
+
+    // Every lookup of the evicted SA waits on its write-back or finds it failed, so all of
+    // them are ERROR. The stream spans the write response to catch a miss on the failed
+    // entry while an earlier miss of the SA is still unreported.
+    step("lookups of one SA across its failing write-back");
+    model.write_latency_min = 100;
+    model.write_latency_max = 100;
+    for (int round = 0; round < 4; round++) begin
+      sa = sa_of(round, 56, 1);
+      model.write_error_sa[int'(sa)] = 1;
+      evict_dirty(sa);
+      wait_cycles(70 + 6 * round);
+      for (int i = 0; i < 48; i++) begin
+        lookup(sa, STATUS_ERROR);
+        wait_cycles(round % 2 == 1 && i % 2 == 0 ? 2 : 1);
+      end
+      wait_drained();
+      check(model.association(sa).write_failed, $sformatf("write-back of SA %h did not fail", sa));
+      model.write_error_sa.delete();
+      command(2'd3);
+      wait_command();
+      wait_writes_idle();
+      lookup(sa, STATUS_OK);
+      lookup(sa, STATUS_OK);
+      wait_drained();
+    end
+
+    step("doorbells while a write-back is outstanding");
+    model.write_latency_min = 300;
+    model.write_latency_max = 300;
+    sa = sa_of(1, 57, 1);
+    evict_dirty(sa);
+    reads_before = model.association(sa).reads;
+    for (int i = 0; i < 4; i++) begin
+      doorbell(sa);
+      wait_cycles(60);
+    end
+    wait_writes_idle();
+    lookup(sa, STATUS_OK);
+    wait_drained();
+    check(model.association(sa).reads == reads_before + 1,
+          $sformatf("doorbells during the write-back of SA %h and a lookup after it made %0d reads",
+                    sa, model.association(sa).reads - reads_before));
+
+    // Four dirty victims of slice 0 fail their write-backs until every entry of the slice
+    // holds one and the last victim waits. The invalidate of another dirty line in that
+    // slice then needs an entry that only the retry can free.
+    step("retry written while an invalidate waits on failed write-backs");
+    model.write_latency_min = 20;
+    model.write_latency_max = 60;
+    sa = sa_of(0, 58, 1);
+    lookup(sa);
+    lookup(sa);
+    for (int tag = 1; tag < 5; tag++) begin
+      lookup(sa_of(0, 59, tag));
+      model.write_error_sa[int'(sa_of(0, 59, tag))] = 1;
+    end
+    wait_drained();
+    errors_before = model.write_errors;
+    for (int tag = 5; tag < 9; tag++)
+      lookup(sa_of(0, 59, tag));
+    wait_write_errors(errors_before + 2);
+    wait_cycles(300);
+    $display("%0d write-backs of slice 0 failed", model.write_errors - errors_before);
+    check(model.write_errors < errors_before + 4 && model.writes_outstanding_total() == 0,
+          $sformatf("%0d of four victims failed and %0d writes are outstanding, so a failed entry was reused",
+                    model.write_errors - errors_before, model.writes_outstanding_total()));
+    apb_expect(REG_STATUS, 32'h20, 32'h20, "wb_failed with every entry of slice 0 failed");
+    command(2'd1, sa);
+    wait_cycles(300);
+    apb_expect(REG_STATUS, 32'h1, 32'h1, "invalidate of a dirty SA with no usable write-back entry");
+    apb_write(REG_CMD, 32'h2, 1'b1);
+    apb_write(REG_CMD, 32'h1, 1'b1);
+    model.write_error_sa.delete();
+    command(2'd3);
+    wait_command();
+    wait_writes_idle();
+    model.invalidated(sa, 0);
+    for (int tag = 1; tag < 5; tag++)
+      check(!model.association(sa_of(0, 59, tag)).write_failed,
+            $sformatf("write-back of SA %h still failed after the retry", sa_of(0, 59, tag)));
+    apb_expect(REG_STATUS, 32'h21, 32'h0, "STATUS after the retry and the invalidate");
+    lookup(sa, STATUS_OK);
+    for (int tag = 1; tag < 9; tag++)
+      lookup(sa_of(0, 59, tag), STATUS_OK);
+    wait_drained();
+
+    // Earlier dirty victims of the slice hold the lower write-back entries with slow writes,
+    // so the failing write lands in entry 0, 1 or 2.
+    step("doorbells while a write-back is failing, then failed");
+    for (int round = 0; round < 3; round++) begin
+      model.write_latency_min = 400;
+      model.write_latency_max = 400;
+      for (int held = 0; held < round; held++)
+        evict_dirty(sa_of((round + 2) % 4, 50 + 2 * round + held, 1));
+      wait_cycles(10);
+      model.write_latency_min = 150;
+      model.write_latency_max = 150;
+      sa = sa_of((round + 2) % 4, 60 + round, 1);
+      model.write_error_sa[int'(sa)] = 1;
+      errors_before = model.write_errors;
+      evict_dirty(sa);
+      reads_before = model.association(sa).reads;
+      doorbell(sa);
+      wait_cycles(40);
+      doorbell(sa);
+      wait_write_errors(errors_before + 1);
+      wait_cycles(40);
+      apb_read(REG_DB_DROPPED, dropped);
+      doorbell_cycles.push_back(cycle);
+      doorbell(sa);
+      wait_cycles(5);
+      doorbell(sa);
+      wait_cycles(60);
+      apb_read(REG_DB_DROPPED, dropped_after);
+      register_checks++;
+      failed_sas.push_back(sa);
+      failed_entries.push_back(int'(model.association(sa).write_id[1:0]));
+      drops.push_back(dropped_after - dropped);
+      lookup(sa, STATUS_ERROR);
+      wait_drained();
+      check(model.association(sa).reads == reads_before,
+            $sformatf("doorbells of SA %h with its write-back failing or failed made %0d reads",
+                      sa, model.association(sa).reads - reads_before));
+      model.write_error_sa.delete();
+      command(2'd3);
+      wait_command();
+      wait_writes_idle();
+      lookup(sa, STATUS_OK);
+      wait_drained();
+      check(model.association(sa).reads == reads_before + 1,
+            $sformatf("SA %h was read %0d times after the retry", sa, model.association(sa).reads - reads_before));
+    end
+    model.write_latency_min = 20;
+    model.write_latency_max = 60;
+
     command(2'd2);
     wait_command();
     wait_writes_idle();
     check_flushed();
+
+    // checked last so that a miscount leaves the steps above running
+    foreach (drops[i])
+      check(drops[i] == 2, $sformatf("STAT_DB_DROPPED rose by %0d for two doorbells of SA %h at cycle %0d, %s",
+                                     drops[i], failed_sas[i], doorbell_cycles[i],
+                                     $sformatf("its write-back failed in entry %0d", failed_entries[i])));
   endtask
 
   // background traffic for the reset runs

@@ -232,7 +232,7 @@ module sac_tb_axi (
           model.fail($sformatf("AW len %0d size %0d burst %0d, expected 1 5 1", axi_awlen, axi_awsize, axi_awburst));
         if (axi_awid[5:4] != 2'b10 || axi_awid[3:2] != 2'(sa))
           model.fail($sformatf("AW id %0d for SA %h is not 32 + {slice, entry}", axi_awid, sa));
-        model.write_issued(20'(sa));
+        model.write_issued(20'(sa), axi_awid);
         address.id = axi_awid;
         address.sa = 20'(sa);
         write_addresses.push_back(address);
