@@ -191,13 +191,16 @@ module sac_tb;
   int apb_reset_edges = 0;
   int apb_release_edges = 0;
 
+  // cycle count, moved at the falling edge so that every clocked block reads one value
+  always @(negedge clk)
+    cycle++;
+
   // drivers
   always @(posedge clk) begin
     request_t request;
     bit holding;
     bit db_holding;
 
-    cycle++;
 
     holding = lkp_valid;
     if (lkp_valid && lkp_ready) begin
