@@ -27,7 +27,7 @@ step "top sign-off lock, design and bench" signoff run signoff/sac_top.toml --on
 step "slice through global placement" make BUILD="$BUILD" THREADS="$THREADS" slice-ci
 step "slice floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan
 step "slice placed netlist against the RTL" make BUILD="$BUILD" THREADS="$THREADS" equivalence
-step "top through placement" make BUILD="$BUILD" THREADS="$THREADS" top
+step "top through placement, with every slice view" make BUILD="$BUILD" THREADS="$THREADS" slice top
 step "top floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan-top
 step "slice early constraint checks" signoff run signoff/sac_slice.toml --early "$BUILD/sac_slice/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_slice_early"
 step "top early constraint checks" signoff run signoff/sac_top.toml --early "$BUILD/sac_top/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_top_early"
