@@ -262,7 +262,7 @@ listed for two requests of different SAs, their order is free.
    * - Doorbell of an SA whose dirty line is being written back
      - Dropped, with no fetch.
    * - Doorbell that is dropped
-     - Counted in STAT_DB_DROPPED, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free beyond those that unresolved lookups may need, or while the SA's slice holds a live or failed write-back entry.
+     - Counted in STAT_DB_DROPPED, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free beyond those that unresolved lookups may need and one more for a lookup released at the same edge, or while the SA's slice holds a live or failed write-back entry.
    * - Invalidate of S and lookups of S
      - Lookups accepted before the CMD write starts are answered first, from the old context. Lookups accepted after it completes are held and answered after the command, from a new fetch. Lookups in between fall on either side.
    * - Invalidate of S and a prefetch of S in flight

@@ -333,8 +333,9 @@ a write-back of the same SA.
    failed write-back entry, whether or not that entry is of its SA, because a
    prefetch never waits on a write-back. Otherwise it allocates a slot without
    an entry, but only
-   while more slots are free than are reserved by unresolved lookups, counting
-   a lookup dispatched at the same edge. It is dropped and counted when no such
+   while more slots are free than are reserved by unresolved lookups plus one
+   for a lookup that may be dispatched at the same edge, so a lone doorbell
+   never takes the last free slot. It is dropped and counted when no such
    slot is free.
 9. A FILLED slot queues an INSTALL, with op_lock set and op_ref naming the entry
    when the slot has one. The slot is freed when the install's report is
