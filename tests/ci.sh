@@ -29,8 +29,23 @@ step "slice floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" c
 step "slice placed netlist against the RTL" make BUILD="$BUILD" THREADS="$THREADS" equivalence
 step "top through placement, with every slice view" make BUILD="$BUILD" THREADS="$THREADS" slice top
 step "top floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan-top
-step "slice early constraint checks" signoff run signoff/sac_slice.toml --early "$BUILD/sac_slice/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_slice_early"
-step "top early constraint checks" signoff run signoff/sac_top.toml --early "$BUILD/sac_top/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_top_early"
+# the two early checks take minutes each, so they run side by side
+early() {
+  signoff run "signoff/$1.toml" --early "$BUILD/$1/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_$1_early" \
+    > "$BUILD/ci_$1_early.log" 2>&1
+}
+early sac_slice &
+slice_early=$!
+early sac_top &
+top_early=$!
+wait_for() {
+  local status=0
+  wait "$1" || status=$?
+  cat "$BUILD/ci_$2_early.log"
+  return "$status"
+}
+step "slice early constraint checks" wait_for "$slice_early" sac_slice
+step "top early constraint checks" wait_for "$top_early" sac_top
 
 if [ "$failed" -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
