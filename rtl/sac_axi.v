@@ -1,6 +1,7 @@
 module sac_axi #(parameter WB_DEPTH = 2) (
   input                     clk,
   input                     rst,
+  input                     scan_en,
   input  [63:0]             ctx_base,
 
   input                     fetch_valid,
@@ -44,6 +45,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   output                    r_beat,
   output [255:0]            r_data,
   output                    r_err,
+  input  [19:0]             r_slot_sa,
 
   input  [4*WB_DEPTH-1:0]   wb_pending,
   output [3:0]              wb_rd_valid,
@@ -94,12 +96,9 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   reg        ar_valid;
   reg [4:0]  ar_slot;
   reg [63:0] ar_addr;
-  reg [19:0] slot_sa [0:31];
 
   // the address register loads only while empty, so arready drives ar_valid alone.
   // an AR every second cycle still keeps up with the two R beats of a burst.
-  // a fetch offer is held until it is taken and its slot has no read in flight, so
-  // slot_sa is written whenever one is offered. the queue then stays out of its enable.
   wire fetch_take = fetch_valid & !queue1_valid;
   wire queue_pop = queue0_valid & !ar_valid;
 
@@ -125,9 +124,6 @@ module sac_axi #(parameter WB_DEPTH = 2) (
       queue1_slot <= fetch_slot;
       queue1_sa <= fetch_sa;
     end
-    if (fetch_valid) begin
-      slot_sa[fetch_slot] <= fetch_sa;
-    end
   end
 
   always @(posedge clk) begin
@@ -144,10 +140,17 @@ module sac_axi #(parameter WB_DEPTH = 2) (
     end
   end
 
-  always @(posedge clk) begin
-    if (queue_pop) begin
-      ar_addr <= ctx_base + {38'd0, queue0_sa, 6'd0};
-    end
+  wire ar_clk;
+
+  sac_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always @(posedge ar_clk) begin
+    ar_addr <= ctx_base + {38'd0, queue0_sa, 6'd0};
   end
 
   assign fetch_ready = !queue1_valid;
@@ -197,16 +200,32 @@ module sac_axi #(parameter WB_DEPTH = 2) (
   end
 
   // data registers load without regard to rvalid, which keeps its fanout small
-  always @(posedge clk) begin
-    if (head_free) begin
-      head_data <= skid_valid ? skid_data : axi_rdata;
-    end
-    if (!head_free & !skid_valid) begin
-      skid_slot <= axi_rid[4:0];
-      skid_last <= axi_rlast;
-      skid_resp_err <= rd_resp_err;
-      skid_data <= axi_rdata;
-    end
+  wire head_clk;
+  wire skid_clk;
+
+  sac_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  sac_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!head_free & !skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always @(posedge head_clk) begin
+    head_data <= skid_valid ? skid_data : axi_rdata;
+  end
+
+  always @(posedge skid_clk) begin
+    skid_slot <= axi_rid[4:0];
+    skid_last <= axi_rlast;
+    skid_resp_err <= rd_resp_err;
+    skid_data <= axi_rdata;
   end
 
   // beats are counted per id as they leave, in arrival order. an early rlast
@@ -353,15 +372,34 @@ module sac_axi #(parameter WB_DEPTH = 2) (
     end
   end
 
+  wire w_clk;
+  wire aw_clk;
+
+  sac_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (write_state[W_DATA0] | write_state[W_DATA1]),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  sac_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (write_state[W_ADDR]),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always @(posedge w_clk) begin
+    w_data <= rd_data_or;
+  end
+
+  always @(posedge aw_clk) begin
+    aw_addr <= write_addr;
+  end
+
   always @(posedge clk) begin
-    if (write_state[W_DATA0] | write_state[W_DATA1]) begin
-      w_data <= rd_data_or;
-    end
     if (write_state[W_DATA0]) begin
       write_sa_high <= rd_sa_or;
-    end
-    if (write_state[W_ADDR]) begin
-      aw_addr <= write_addr;
     end
   end
 
@@ -371,10 +409,17 @@ module sac_axi #(parameter WB_DEPTH = 2) (
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry_sa
       if (entry % 4 < WB_DEPTH) begin : g_used
         reg [19:0] sa;
-        always @(posedge clk) begin
-          if (write_state[W_ADDR] && {write_slice, write_entry} == entry) begin
-            sa <= {write_sa_high, write_slice};
-          end
+        wire       sa_clk;
+
+        sac_clock_gate u_sa_gate (
+          .clk         (clk),
+          .enable      (write_state[W_ADDR] && {write_slice, write_entry} == entry),
+          .test_enable (scan_en),
+          .gated_clk   (sa_clk)
+        );
+
+        always @(posedge sa_clk) begin
+          sa <= {write_sa_high, write_slice};
         end
         assign entry_sa[entry] = sa;
       end else begin : g_unused
@@ -456,7 +501,7 @@ module sac_axi #(parameter WB_DEPTH = 2) (
       if (b_take & b_err) begin
         event_sa <= entry_sa[b_index];
       end else if (read_failed) begin
-        event_sa <= slot_sa[head_slot];
+        event_sa <= r_slot_sa;
       end
     end
   end

@@ -3,6 +3,7 @@ module sac_intake #(
 ) (
   input             clk,
   input             rst,
+  input             scan_en,
   input             enable,
 
   // lookup port
@@ -264,19 +265,13 @@ module sac_intake #(
 
   // per-slice lookup queues, entry 0 is the head
   reg [3:0] queue_valid [0:3];
-  reg [19:0] queue_sa [0:15];
-  reg [13:0] queue_len [0:15];
-  reg [11:0] queue_ctag [0:15];
+  wire [19:0] queue_sa [0:15];
+  wire [13:0] queue_len [0:15];
+  wire [11:0] queue_ctag [0:15];
   reg [11:0] queue_track [0:15];
-  reg [15:0] queue_same1;
-  reg [15:0] queue_same2;
   reg [15:0] queue_old;
   reg [15:0] queue_hold;
   reg [2:0] queue_count [0:3];
-  reg [19:0] last1_sa [0:3];
-  reg [19:0] last2_sa [0:3];
-  reg [3:0] last1_valid;
-  reg [3:0] last2_valid;
 
   // doorbell input register and probe queue
   reg db_ready_q;
@@ -443,9 +438,11 @@ module sac_intake #(
     for (s = 0; s < 4; s = s + 1) begin
       head_valid[s] = queue_valid[s][0] & ~queue_hold[4*s];
       head_track[s] = queue_track[4*s];
-      head_forward[s] = (queue_same1[4*s] & ((w_lookup[0] & (w0_slice == s[1:0]))
-                                           | (w_lookup[1] & (w1_slice == s[1:0]) & ~(w_valid[0] & (w_park[0] | w_lookup[0]) & (w0_slice == s[1:0])))))
-                      | (queue_same2[4*s] & w_lookup[0] & (w0_slice == s[1:0]) & w_lookup[1] & (w1_slice == s[1:0]));
+      // a lookup of this slice in stage 0 or 1 is the queue entry dispatched just before the head
+      head_forward[s] = (w_lookup[0] & (w0_slice == s[1:0]) & (w_sa[0] == queue_sa[4*s]))
+                      | (w_lookup[1] & (w1_slice == s[1:0]) & ~(w_valid[0] & (w_park[0] | w_lookup[0]) & (w0_slice == s[1:0]))
+                         & (w_sa[1] == queue_sa[4*s]))
+                      | (w_lookup[0] & (w0_slice == s[1:0]) & w_lookup[1] & (w1_slice == s[1:0]) & (w_sa[1] == queue_sa[4*s]));
       head_unresolved[s] = 1'b0;
       for (i = 0; i < 4; i = i + 1) begin
         if ((w_lookup[i] | w_replay[i]) & (w_sa[i] == queue_sa[4*s])) begin
@@ -837,8 +834,6 @@ module sac_intake #(
   // queue update
   wire [1:0] write_slice = lkp_q_sa[1:0];
   wire queue_write = lkp_q_valid & ~lkp_q_inject;
-  wire write_same1 = last1_valid[write_slice] & (last1_sa[write_slice] == lkp_q_sa);
-  wire write_same2 = last2_valid[write_slice] & (last2_sa[write_slice] == lkp_q_sa);
   wire write_hold = maint_holding & ~lkp_q_old & (maint_flush | (maint_sa == lkp_q_sa));
 
   always @(posedge clk) begin : queue_update
@@ -850,17 +845,10 @@ module sac_intake #(
         queue_count[s] <= 3'd0;
       end
       for (i = 0; i < 16; i = i + 1) begin
-        queue_sa[i] <= 20'd0;
-        queue_len[i] <= 14'd0;
-        queue_ctag[i] <= 12'd0;
         queue_track[i] <= 12'd0;
       end
-      queue_same1 <= 16'd0;
-      queue_same2 <= 16'd0;
       queue_old <= 16'd0;
       queue_hold <= 16'd0;
-      last1_valid <= 4'd0;
-      last2_valid <= 4'd0;
     end else begin
       for (s = 0; s < 4; s = s + 1) begin : queue_slice
         reg pop;
@@ -871,21 +859,11 @@ module sac_intake #(
         slot = queue_count[s] - {2'd0, pop};
         for (i = 0; i < 4; i = i + 1) begin
           if (push & (slot == i[2:0])) begin
-            queue_sa[4*s+i] <= lkp_q_sa;
-            queue_len[4*s+i] <= lkp_q_len;
-            queue_ctag[4*s+i] <= lkp_q_tag;
             queue_track[4*s+i] <= arrival_track;
-            queue_same1[4*s+i] <= write_same1;
-            queue_same2[4*s+i] <= write_same2;
             queue_old[4*s+i] <= lkp_q_old | cmd_valid;
             queue_hold[4*s+i] <= write_hold;
           end else if (pop & (i < 3)) begin
-            queue_sa[4*s+i] <= queue_sa[4*s+i+1];
-            queue_len[4*s+i] <= queue_len[4*s+i+1];
-            queue_ctag[4*s+i] <= queue_ctag[4*s+i+1];
             queue_track[4*s+i] <= track_next(queue_track[4*s+i+1], queue_sa[4*s+i+1] == ev_alloc_sa, table_events);
-            queue_same1[4*s+i] <= queue_same1[4*s+i+1];
-            queue_same2[4*s+i] <= queue_same2[4*s+i+1];
             queue_old[4*s+i] <= (queue_old[4*s+i+1] | cmd_valid) & ~maint_done;
             queue_hold[4*s+i] <= queue_hold[4*s+i+1] & ~maint_done;
           end else begin
@@ -896,15 +874,61 @@ module sac_intake #(
         end
         queue_count[s] <= queue_count[s] - {2'd0, pop} + {2'd0, push};
         queue_valid[s] <= ((queue_valid[s] >> pop) & 4'hf) | ({3'd0, push} << slot);
-        if (push) begin
-          last1_sa[s] <= lkp_q_sa;
-          last2_sa[s] <= last1_sa[s];
-          last1_valid[s] <= 1'b1;
-          last2_valid[s] <= last1_valid[s];
-        end
       end
     end
   end
+
+  // queue payloads, clocked only when an entry is written or shifted
+  reg [15:0] queue_load;
+  reg [15:0] queue_shift;
+
+  always @* begin : queue_position
+    integer i;
+    integer s;
+    for (s = 0; s < 4; s = s + 1) begin
+      for (i = 0; i < 4; i = i + 1) begin
+        queue_load[4*s+i] = queue_write & (write_slice == s[1:0]) & (queue_count[s] - {2'd0, pick_head[s]} == i[2:0]);
+        queue_shift[4*s+i] = pick_head[s] & (i < 3);
+      end
+    end
+  end
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_queue_payload
+      wire load = queue_load[entry];
+      wire payload_clk;
+      reg [19:0] sa;
+      reg [13:0] len;
+      reg [11:0] ctag;
+
+      sac_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load | queue_shift[entry]),
+        .test_enable (scan_en),
+        .gated_clk   (payload_clk)
+      );
+
+      if (entry % 4 < 3) begin : g_shift
+        always @(posedge payload_clk) begin
+          sa <= load ? lkp_q_sa : queue_sa[entry + 1];
+          len <= load ? lkp_q_len : queue_len[entry + 1];
+          ctag <= load ? lkp_q_tag : queue_ctag[entry + 1];
+        end
+      end else begin : g_tail
+        always @(posedge payload_clk) begin
+          sa <= lkp_q_sa;
+          len <= lkp_q_len;
+          ctag <= lkp_q_tag;
+        end
+      end
+
+      assign queue_sa[entry] = sa;
+      assign queue_len[entry] = len;
+      assign queue_ctag[entry] = ctag;
+    end
+  endgenerate
 
   // doorbells
   wire probe_pop = pick_probe;

@@ -3,6 +3,7 @@ module sac_park #(
 ) (
   input             clk,
   input             rst,
+  input             scan_en,
   input             mbist_clear,
 
   // arrival match
@@ -94,6 +95,8 @@ module sac_park #(
   input             fill_done_valid,
   input      [4:0]  fill_done_slot,
   input             fill_done_err,
+  input      [4:0]  r_slot,
+  output     [19:0] r_slot_sa,
 
   // memory test
   input             bist_active,
@@ -205,15 +208,14 @@ module sac_park #(
   reg [ENTRIES-1:0] entry_started;
   reg [ENTRIES-1:0] entry_need_slot;
   reg [ENTRIES-1:0] entry_wb_valid;
-  reg [19:0] entry_sa [0:ENTRIES-1];
+  wire [19:0] entry_sa [0:ENTRIES-1];
   reg [1:0] entry_wb_entry [0:ENTRIES-1];
   reg [7:0] entry_head [0:ENTRIES-1];
   reg [7:0] entry_tail [0:ENTRIES-1];
-  reg [7:0] entry_count [0:ENTRIES-1];
 
   // fetch slot table
   reg [2:0] slot_state [0:SLOTS-1];
-  reg [19:0] slot_sa [0:SLOTS-1];
+  wire [19:0] slot_sa [0:SLOTS-1];
   reg [SLOTS-1:0] slot_linked;
   reg [4:0] slot_entry [0:SLOTS-1];
   reg [1:0] slot_wb_entry [0:SLOTS-1];
@@ -380,7 +382,8 @@ module sac_park #(
 
   // replay progress
   wire [4:0] replay_idx = proc_ref;
-  wire replay_last = entry_count[replay_idx] == 8'd1;
+  // the last request links to the empty row kept as the entry's tail
+  wire replay_last = proc_next == entry_tail[replay_idx];
   wire entry_release = replay_done & replay_last;
 
   // park SRAM port
@@ -418,13 +421,12 @@ module sac_park #(
   reg reader_active;
   reg [4:0] reader_entry;
   reg [7:0] reader_cursor;
-  reg [7:0] reader_left;
+  reg [7:0] reader_tail;
   reg reader_epoch;
   reg reader_error;
   reg reader_locked;
   reg read_pending;
   reg [7:0] read_row;
-  reg read_last;
 
   reg [1:0] queue_valid;
   reg [1:0] queue_kind [0:1];
@@ -443,7 +445,7 @@ module sac_park #(
 
   wire abort_reader = replay_miss & reader_active & (reader_entry == replay_idx);
   wire [1:0] queue_used = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, read_pending};
-  wire read_request = reader_active & ~abort_reader & ~read_pending & (reader_left != 8'd0) & (queue_used < 2'd2) & ~sram_write;
+  wire read_request = reader_active & ~abort_reader & ~read_pending & (reader_cursor != reader_tail) & (queue_used < 2'd2) & ~sram_write;
 
   wire sram_ce = sram_write | read_request;
   wire [7:0] sram_addr = sram_write ? sram_write_addr : reader_cursor;
@@ -508,6 +510,7 @@ module sac_park #(
   wire [13:0] read_len = sram_rdata[41:28];
   wire [11:0] read_ctag = sram_rdata[27:16];
   wire [7:0] read_next = sram_rdata[15:8];
+  wire read_last = read_next == reader_tail;
 
   // rows of an aborted entry are dropped from the queue and from the read in flight
   wire read_arrives = read_pending & ~abort_reader;
@@ -568,6 +571,9 @@ module sac_park #(
   assign fetch_slot = fetch_slot_q;
   assign fetch_sa = fetch_sa_q;
 
+  // SA of the slot whose read beat is at the fill buffer, for the read error address
+  assign r_slot_sa = slot_sa[r_slot];
+
   // slot table update
   always @(posedge clk) begin : slot_table_update
     integer i;
@@ -619,7 +625,6 @@ module sac_park #(
           end
           default: begin
             if (slot_alloc & (alloc_slot_idx == i[4:0])) begin
-              slot_sa[i] <= slot_alloc_sa;
               if (need_run) begin
                 slot_state[i] <= entry_wb_valid[need_idx] ? SLOT_WAIT_WB : SLOT_FETCH;
                 slot_wb_entry[i] <= entry_wb_entry[need_idx];
@@ -643,6 +648,47 @@ module sac_park #(
     end
   end
 
+  // SAs of slots and entries, clocked only when allocated
+  genvar index;
+
+  generate
+    for (index = 0; index < SLOTS; index = index + 1) begin : g_slot_sa
+      reg [19:0] sa;
+      wire sa_clk;
+
+      sac_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_alloc & slot_idle[index] & (alloc_slot_idx == index)),
+        .test_enable (scan_en),
+        .gated_clk   (sa_clk)
+      );
+
+      always @(posedge sa_clk) begin
+        sa <= slot_alloc_sa;
+      end
+
+      assign slot_sa[index] = sa;
+    end
+
+    for (index = 0; index < ENTRIES; index = index + 1) begin : g_entry_sa
+      reg [19:0] sa;
+      wire sa_clk;
+
+      sac_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (new_entry & (alloc_entry_idx == index)),
+        .test_enable (scan_en),
+        .gated_clk   (sa_clk)
+      );
+
+      always @(posedge sa_clk) begin
+        sa <= proc_sa;
+      end
+
+      assign entry_sa[index] = sa;
+    end
+  endgenerate
+
   // entry table update
   always @(posedge clk) begin : entry_table_update
     integer i;
@@ -661,7 +707,6 @@ module sac_park #(
         // new entry with its first request
         if (new_entry & (alloc_entry_idx == i[4:0])) begin
           entry_valid[i] <= 1'b1;
-          entry_sa[i] <= proc_sa;
           entry_replay[i] <= 1'b0;
           entry_issued[i] <= track_slot_hit & ((slot_state[track_slot_idx] == SLOT_ISSUED) | (inst_take & (head_slot == track_slot_idx)));
           entry_locked[i] <= 1'b0;
@@ -670,13 +715,11 @@ module sac_park #(
           entry_need_slot[i] <= 1'b0;
           entry_head[i] <= row_low;
           entry_tail[i] <= row_high;
-          entry_count[i] <= 8'd1;
         end
 
         // appended request
         if (join_entry & (join_idx == i[4:0])) begin
           entry_tail[i] <= row_low;
-          entry_count[i] <= entry_count[i] + 8'd1;
         end
 
         // install issued
@@ -710,7 +753,6 @@ module sac_park #(
         // replay progress
         if (replay_done & (replay_idx == i[4:0])) begin
           entry_head[i] <= proc_next;
-          entry_count[i] <= entry_count[i] - 8'd1;
           if (replay_last) begin
             entry_valid[i] <= 1'b0;
             entry_replay[i] <= 1'b0;
@@ -801,28 +843,25 @@ module sac_park #(
       queue_valid <= 2'b00;
       reader_entry <= 5'd0;
       reader_cursor <= 8'd0;
-      reader_left <= 8'd0;
+      reader_tail <= 8'd0;
       reader_epoch <= 1'b0;
       reader_error <= 1'b0;
       reader_locked <= 1'b0;
       read_row <= 8'd0;
-      read_last <= 1'b0;
     end else begin
       if (reader_start) begin
         reader_active <= 1'b1;
         reader_entry <= start_idx;
         reader_cursor <= entry_head[start_idx];
-        reader_left <= entry_count[start_idx];
+        reader_tail <= entry_tail[start_idx];
         reader_epoch <= entry_epoch[start_idx];
         reader_error <= entry_error[start_idx];
         reader_locked <= entry_locked[start_idx];
       end else if (abort_reader) begin
         reader_active <= 1'b0;
-      end else if (read_request) begin
-        reader_left <= reader_left - 8'd1;
       end else if (read_arrives) begin
         reader_cursor <= read_next;
-        if (reader_left == 8'd0) begin
+        if (read_last) begin
           reader_active <= 1'b0;
         end
       end
@@ -830,7 +869,6 @@ module sac_park #(
       read_pending <= read_request;
       if (read_request) begin
         read_row <= reader_cursor;
-        read_last <= reader_left == 8'd1;
       end
 
       // two-entry queue, entry 0 is the head

@@ -185,6 +185,7 @@ module sac_top (
   wire r_err;
   wire r_ready;
   wire [4:0] r_slot;
+  wire [19:0] r_slot_sa;
   wire r_valid;
   wire [11:0] replay_ctag;
   wire [4:0] replay_entry;
@@ -278,6 +279,7 @@ module sac_top (
   ) u_intake (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .enable             (enable),
     .lkp_valid          (lkp_valid),
     .lkp_ready          (lkp_ready),
@@ -397,6 +399,7 @@ module sac_top (
   ) u_park (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .mbist_clear        (mbist_clear),
     .lkp_match_sa       (lkp_match_sa),
     .lkp_park_hit       (lkp_park_hit),
@@ -472,6 +475,8 @@ module sac_top (
     .fill_done_valid    (fill_done_valid),
     .fill_done_slot     (fill_done_slot),
     .fill_done_err      (fill_done_err),
+    .r_slot             (r_slot),
+    .r_slot_sa          (r_slot_sa),
     .bist_active        (bist_active),
     .bist_ce            (bist_ce),
     .bist_we            (bist_we),
@@ -487,6 +492,7 @@ module sac_top (
   ) u_axi (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .ctx_base       (ctx_base),
     .fetch_valid    (fetch_valid),
     .fetch_ready    (fetch_ready),
@@ -527,6 +533,7 @@ module sac_top (
     .r_beat         (r_beat),
     .r_data         (r_data),
     .r_err          (r_err),
+    .r_slot_sa      (r_slot_sa),
     .wb_pending     (wb_pending),
     .wb_rd_valid    (wb_rd_valid),
     .wb_rd_entry    (wb_rd_entry),
