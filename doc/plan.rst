@@ -54,12 +54,12 @@ Level       Instances                Cells        Flip-flops   Macros
 ==========  =======================  ===========  ===========  ==========================
 sac_slice   u_slice0 to u_slice3     17,700 each  5,383 each   4 fakeram_256x128,
                                                                2 fakeram7_64x28
-sac_top     one, holding the slices  55,000 own   15,000 own   1 fakeram_256x64,
+sac_top     one, holding the slices  47,100 own   14,000 own   1 fakeram_256x64,
                                                                1 fakeram7_64x256
 ==========  =======================  ===========  ===========  ==========================
 
-The cell counts are those of synthesis, about 73,000 unique cells and about
-126,000 in the block. The plan first sized the slice at 24,000 cells and the
+The cell counts are those of synthesis (runs 03 and 04), about 64,800 unique cells
+and about 118,000 in the block. The plan first sized the slice at 24,000 cells and the
 top's own logic at 18,000, and both are restated from synthesis. The slice holds
 little state, because the contexts live in its SRAMs and its logic is the
 pipeline and the write-back entries. The top holds the 12-entry output FIFO of

@@ -18,6 +18,8 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 03   sac_slice  detailed placement   17,733   +93.0     0         -9.4       n/a        n/a   3,221   r03
 03   sac_top    detailed placement   55,155   +19.6     0         +12.4      n/a        n/a   10,658  r03
 03   sac_top    global route         55,155   -146.7    -3.7      +5.5       4,315      n/a   10,658  r03
+04   sac_top    detailed placement   47,082   +23.9     0         +9.4       n/a        n/a   9,750   r04
+04   sac_top    global route         47,082   -270.8    -18.3     +4.8       10,871     n/a   9,750   r04
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

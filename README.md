@@ -15,24 +15,25 @@ fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz 
 
 ## Targets and results
 
-Figures from run 03 (placement, RTL of commit f5b3dc4) and from the bench on the RTL
-of commit a90f42f; `runs/` has the table of runs and their records. Timing is at SS
+Layout figures come from run 03 (the slice, RTL of commit f5b3dc4) and run 04 (the top,
+RTL of commit 84a6870); bench figures from the sign-off command's bench check on commit
+84a6870. `runs/` has the table of runs and their records. Timing is at SS
 (0.63 V, 100 C) with 5% OCV derates, 30 ps setup and 8 ps hold uncertainty, with ideal
 clocks: no clock tree or routing has been built yet.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS +93.0 ps, TNS 0 after placement | run 03 |
-| Core clock, top | 1.0 GHz | WNS +19.6 ps, TNS 0 after placement; -146.7 ps on global-route wires | run 03 |
+| Core clock, top | 1.0 GHz | WNS +23.9 ps, TNS 0 after placement; -270.8 ps on global-route wires | run 04 |
 | Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
 | Hot SA, two SAs alternating in one slice | one per cycle | 1,000 and 1,000 Mpps | test=hot |
-| Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake (the bench printed 10 under Verilator, see Status) | test=workload |
+| Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake | test=workload |
 | Slice utilization | 54% | 54.0% at floorplan | run 03 |
 | Channels between slices | at most 12 um | 11.988 um | run 03 |
-| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 03 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 8.2% | run 03 |
-| Cells | slice 24,000, top 18,000 (plan) | slice 17,733, top 55,155 (logic cells 54,975) | run 03 |
-| Top global route | no overflow | 4,315 overflow | run 03 |
+| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 04 |
+| SLVT share | at most 28% of cells | slice 0.6%, top 14.4% | runs 03, 04 |
+| Cells | slice 24,000, top 18,000 (plan) | slice 17,733, top 47,082 (46,893 logic cells) | runs 03, 04 |
+| Top global route | no overflow | 10,871 overflow | run 04 |
 | MBIST | every macro passes | 26 of 26 on RTL; netlists not yet simulated | test=mbist |
 | Scan | 16 chains within 5% | stitched after placement; shift not yet simulated | run 03 |
 | Hold buffers | under 10% of cell area | not measured (no clock tree) | |
@@ -59,13 +60,11 @@ Closed:
   layout pictures; the slice's placed netlist is proved equal to its RTL.
 
 Open:
-- The top's synthesized logic (54,975 cells, buffers and ties aside) is over the 54,000
-  that the sign-off size check allows for its planned 36,000 (`signoff/pending`).
-- Bench weakness: the hit latency figure depends on the order in which the simulator
-  runs two clocked blocks of the bench (10 in Verilator, 11 in the four-state simulator;
-  11 is the handshake-to-handshake count).
-- Top global route: 4,315 overflow at the north edge, where AXI pins crowd a channel,
-  and -146.7 ps from slice 0's response valid fanning out to the first merge register.
+- The top's own logic is 46,893 cells against the plan's 18,000 (the locked planned size
+  is 36,000, and the size check passes); `doc/plan.rst` gives the reason.
+- Top global route: 10,871 overflow at the north edge, where AXI pins crowd a channel,
+  and -270.8 ps from slice 0's weakly driven response outputs to the first merge
+  register (run 04).
 - No run injects a tag parity error; DR-19 stays open. The top's IR drop with the slices'
   load (DR-18) is not run.
 - Not yet built: clock trees, routing, GDS, hand-off views beyond the slice's LEF and
