@@ -169,7 +169,7 @@ module sac_intake #(
   wire clear = rst | mbist_clear;
 
   // tracker: {park hit, park entry, slot hit, slot}, kept current by every table change
-  function [11:0] track_next;
+  function automatic [11:0] track_next;
     input [11:0] current;
     input alloc_same;
     input [23:0] events;

@@ -273,6 +273,11 @@ module sac_slice_tag (
       clear <= cache_clear;
   end
 
+  // the set's field as a shifted mask, because Yosys turns a variable part-select write
+  // into a negative-offset select that Verilator reads wrongly
+  wire [255:0] update_field = {252'd0, 4'hf} << {update_set, 2'b00};
+  wire [191:0] update_lru_field = {189'd0, 3'h7} << (update_set * 3);
+
   always @(posedge clk) begin
     if (rst | clear) begin
       valid_bits <= 256'd0;
@@ -280,9 +285,9 @@ module sac_slice_tag (
       lock_bits <= 256'd0;
       poison_bits <= 64'd0;
     end else if (update_pending) begin
-      valid_bits[update_set*4 +: 4] <= update_valid;
-      dirty_bits[update_set*4 +: 4] <= update_dirty;
-      lock_bits[update_set*4 +: 4] <= update_lock;
+      valid_bits <= (valid_bits & ~update_field) | ({64{update_valid}} & update_field);
+      dirty_bits <= (dirty_bits & ~update_field) | ({64{update_dirty}} & update_field);
+      lock_bits <= (lock_bits & ~update_field) | ({64{update_lock}} & update_field);
       poison_bits[update_set] <= update_poison;
     end
   end
@@ -290,7 +295,7 @@ module sac_slice_tag (
   // no reset: every way of a set is installed, and so touched, before the tree is consulted
   always @(posedge clk) begin
     if (update_pending)
-      lru_bits[update_set*3 +: 3] <= update_lru;
+      lru_bits <= (lru_bits & ~update_lru_field) | ({64{update_lru}} & update_lru_field);
   end
 
 endmodule
