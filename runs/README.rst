@@ -20,6 +20,9 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 03   sac_top    global route         55,155   -146.7    -3.7      +5.5       4,315      n/a   10,658  r03
 04   sac_top    detailed placement   47,082   +23.9     0         +9.4       n/a        n/a   9,750   r04
 04   sac_top    global route         47,082   -270.8    -18.3     +4.8       10,871     n/a   9,750   r04
+05   sac_slice  detailed placement   17,701   +85.2     0         -9.9       n/a        n/a   3,228   r05
+05   sac_top    detailed placement   47,094   +40.2     0         +8.4       n/a        n/a   9,692   r05
+05   sac_top    global route         47,094   -249.2    -9.9      +4.8       6,242      n/a   9,692   r05
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

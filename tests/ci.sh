@@ -22,8 +22,8 @@ step() {
   fi
 }
 
-step "slice sign-off lock, design and bench" signoff run signoff/sac_slice.toml --only "${SLICE_CHECKS:-lock,design,bench}" -j 4 --out "$BUILD/signoff/ci_slice"
-step "top sign-off lock, design and bench" signoff run signoff/sac_top.toml --only "${TOP_CHECKS:-lock,design,bench}" -j 4 --out "$BUILD/signoff/ci_top"
+step "slice sign-off lock, design, bench and mutants" signoff run signoff/sac_slice.toml --only "${SLICE_CHECKS:-lock,design,bench,mutants}" -j 4 --out "$BUILD/signoff/ci_slice"
+step "top sign-off lock, design, bench and mutants" signoff run signoff/sac_top.toml --only "${TOP_CHECKS:-lock,design,bench,mutants}" -j 4 --out "$BUILD/signoff/ci_top"
 step "slice through global placement" make BUILD="$BUILD" THREADS="$THREADS" slice-ci
 step "slice floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan
 step "slice placed netlist against the RTL" make BUILD="$BUILD" THREADS="$THREADS" equivalence

@@ -15,27 +15,27 @@ fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz 
 
 ## Targets and results
 
-Layout figures come from run 03 (the slice, RTL of commit f5b3dc4) and run 04 (the top,
-RTL of commit 84a6870); bench figures from the sign-off command's bench check on commit
-84a6870. `runs/` has the table of runs and their records. Timing is at SS
+Layout figures come from run 05 (both levels, RTL of commit 06826db) and bench figures
+from the sign-off command's bench check at the same RTL. `runs/` has the table of runs and
+their records. Timing is at SS
 (0.63 V, 100 C) with 5% OCV derates, 30 ps setup and 8 ps hold uncertainty, with ideal
 clocks: no clock tree or routing has been built yet.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS +93.0 ps, TNS 0 after placement | run 03 |
-| Core clock, top | 1.0 GHz | WNS +23.9 ps, TNS 0 after placement; -270.8 ps on global-route wires | run 04 |
+| Core clock, slice | 1.0 GHz | WNS +85.2 ps, TNS 0 after placement | run 05 |
+| Core clock, top | 1.0 GHz | WNS +40.2 ps, TNS 0 after placement; -249.2 ps on global-route wires | run 05 |
 | Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
 | Hot SA, two SAs alternating in one slice | one per cycle | 1,000 and 1,000 Mpps | test=hot |
 | Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake | test=workload |
-| Slice utilization | 54% | 54.0% at floorplan | run 03 |
-| Channels between slices | at most 12 um | 11.988 um | run 03 |
-| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 04 |
-| SLVT share | at most 28% of cells | slice 0.6%, top 14.4% | runs 03, 04 |
-| Cells | slice 24,000, top 18,000 (plan) | slice 17,733, top 47,082 (46,893 logic cells) | runs 03, 04 |
-| Top global route | no overflow | 10,871 overflow | run 04 |
+| Slice utilization | 54% | 54.0% at floorplan | run 05 |
+| Channels between slices | at most 12 um | 11.988 um | run 05 |
+| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 05 |
+| SLVT share | at most 28% of cells | slice 0.3%, top 10.1% | run 05 |
+| Cells | slice 24,000, top 18,000 (plan) | slice 17,701, top 47,094 | run 05 |
+| Top global route | no overflow | 6,242 overflow | run 05 |
 | MBIST | every macro passes | 26 of 26 on RTL; netlists not yet simulated | test=mbist |
-| Scan | 16 chains within 5% | stitched after placement; shift not yet simulated | run 03 |
+| Scan | 16 chains within 5% | stitched after placement; shift not yet simulated | run 05 |
 | Hold buffers | under 10% of cell area | not measured (no clock tree) | |
 | Every mode at SS and FF | setup and hold met | not run (no routed database) | |
 | Static IR drop | 3% per rail | not run | |
@@ -60,16 +60,17 @@ Closed:
   layout pictures; the slice's placed netlist is proved equal to its RTL.
 
 Open:
-- The top's own logic is 46,893 cells against the plan's 18,000 (the locked planned size
-  is 36,000, and the size check passes); `doc/plan.rst` gives the reason.
-- Top global route: 10,871 overflow at the north edge, where AXI pins crowd a channel,
-  and -270.8 ps from slice 0's weakly driven response outputs to the first merge
-  register (run 04).
+- The top's own logic is about 47,100 cells against the plan's 18,000 (the locked planned
+  size is 36,000, and the size check passes); `doc/plan.rst` gives the reason.
+- Top global route: 6,242 overflow at the north edge, where AXI pins crowd a channel, and
+  -249.2 ps from slice 0's weakly driven response outputs to the first merge register
+  (run 05).
+- Mutants: the bench catches too few of the drawn mutants at both levels
+  (`signoff/pending`); survivors need directed tests.
 - No run injects a tag parity error; DR-19 stays open. The top's IR drop with the slices'
   load (DR-18) is not run.
 - Not yet built: clock trees, routing, GDS, hand-off views beyond the slice's LEF and
-  Liberty, netlist simulations (MBIST, scan shift, four-state reset check), coverage and
-  mutants.
+  Liberty, netlist simulations (MBIST, scan shift, four-state reset check) and coverage.
 
 ## Building and testing
 
