@@ -640,7 +640,7 @@ module sac_tb;
     $display("flush: %0d associations compared with host memory", model.flush_compared);
   endtask
 
-  // context helpers
+  // context tasks
   function automatic logic [19:0] sa_of(input int slice, input int set, input int tag);
     return {12'(tag), 6'(set), 2'(slice)};
   endfunction
