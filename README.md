@@ -78,10 +78,11 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on both levels, the slice
-through global placement with its floorplan check and the equivalence of its placed
-netlist with the RTL, both levels through placement, and the sign-off command's early
-constraint checks on both placed levels. Other targets:
+It runs the sign-off command's lock, design, bench and mutation checks on both levels,
+the slice through global placement with its floorplan check and the equivalence of its
+placed netlist with the RTL, both levels through placement with the top's floorplan
+check, and the sign-off command's early constraint checks on both placed levels. It
+takes about 45 minutes on 15 cores, most of it in the top's mutation check. Other targets:
 
 | Target | What it does |
 |---|---|
