@@ -65,8 +65,9 @@ Open:
 - Top global route: 6,242 overflow at the north edge, where AXI pins crowd a channel, and
   -249.2 ps from slice 0's weakly driven response outputs to the first merge register
   (run 05).
-- Mutants: the bench catches too few of the drawn mutants at both levels
-  (`signoff/pending`); survivors need directed tests.
+- Mutants: the bench catches 17 of 30 drawn mutants at the slice and 22 of 30 (11 of 20
+  in control logic) at the top, against 26 and 14 needed (`signoff/pending`); the
+  survivors need directed tests.
 - No run injects a tag parity error; DR-19 stays open. The top's IR drop with the slices'
   load (DR-18) is not run.
 - Not yet built: clock trees, routing, GDS, hand-off views beyond the slice's LEF and
@@ -82,7 +83,8 @@ It runs the sign-off command's lock, design, bench and mutation checks on both l
 the slice through global placement with its floorplan check and the equivalence of its
 placed netlist with the RTL, both levels through placement with the top's floorplan
 check, and the sign-off command's early constraint checks on both placed levels. It
-takes about 45 minutes on 15 cores, most of it in the top's mutation check. Other targets:
+takes about an hour on 15 cores, most of it in the top's mutation check (22 minutes) and
+the early checks. Other targets:
 
 | Target | What it does |
 |---|---|
