@@ -113,3 +113,4 @@ programs, their versions and the step each one runs.
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the review of the plan
 - `runs/`: the table of runs and the record of each run that decided something
+- `doc/pictures/`: drawn by `flow/picture.py` from run 05's placed DEFs of the top and the slice
