@@ -10,6 +10,7 @@ set_case_analysis 0 [get_ports bist_active]
 
 source $constraints/derates.sdc
 source $constraints/srams_slice.sdc
+set output_load 40
 source $constraints/electrical.sdc
 
 source /opt/signoff/sdc.tcl

@@ -8,6 +8,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/derates.sdc
 source $constraints/srams_slice.sdc
+set output_load 40
 source $constraints/electrical.sdc
 
 source /opt/signoff/sdc.tcl

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] load.tcl]
 
 open_stage 4_global_place
 read_constraints $sdc
+free_scan_enable
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # electrical repair on placed wires

@@ -56,10 +56,10 @@ set west $side_inset
 set east [expr {$side_inset + floor(($core_width - $sram_width) / $site_width) * $site_width}]
 set low $edge_strip
 set high [expr {ceil(($edge_strip + $sram_height) / $row_height) * $row_height}]
-place_macro [lindex $lanes 0] $west $high MY
-place_macro [lindex $lanes 1] $east $high R0
-place_macro [lindex $lanes 2] $west $low MY
-place_macro [lindex $lanes 3] $east $low R0
+put_macro [lindex $lanes 0] $west $high MY
+put_macro [lindex $lanes 1] $east $high R0
+put_macro [lindex $lanes 2] $west $low MY
+put_macro [lindex $lanes 3] $east $low R0
 
 # tag srams
 # Both tags are read at the set address and feed one compare, so they stand one above the
@@ -71,8 +71,8 @@ set centre_x [expr {$side_inset + round(($core_width - $tag_width) / 2 / $site_w
 set middle [expr {round($core_height / 2 / $row_height) * $row_height}]
 set above [expr {$middle + $tag_gap / 2}]
 set below [expr {floor(($middle - $tag_gap / 2 - $tag_height) / $row_height) * $row_height}]
-place_macro [lindex $tags 0] $centre_x $above R0
-place_macro [lindex $tags 1] $centre_x $below R0
+put_macro [lindex $tags 0] $centre_x $above R0
+put_macro [lindex $tags 1] $centre_x $below R0
 foreach inst [concat $lanes $tags] {
   puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] {*}[lmap v [$inst getLocation] {ord::dbu_to_microns $v}]]
 }

@@ -14,23 +14,30 @@ set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 
 # outline
-# The slice row (four slices, three channels and two edge margins) and the band under it give
-# two widths at 1.4:1, and the larger one sets the die. The die is a whole number of units
-# of 0.378 x 0.27 um, so it is exactly 1.4:1 and on the site grid both ways.
+# The slice row starts east of the keep-out, so that no slice's pins stand over it and the west
+# region reaches the rest of the band across the whole height above the keep-out. The row (west
+# region, four slices, three channels and an edge margin) and the band under it give two widths
+# at 1.4:1, and the larger one sets the die. The die is a whole number of units of
+# 0.378 x 0.27 um, so it is exactly 1.4:1 and on the site grid both ways.
 set slices [instances_of sac_slice]
 set slice_width [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getWidth]]
 set slice_height [ord::dbu_to_microns [[[lindex $slices 0] getMaster] getHeight]]
-set channel [expr {floor($channel_width / $site_width) * $site_width}]
-set row_width [expr {4 * $slice_width + 3 * $channel + 2 * $least_edge_margin}]
+# The slices' pins stand on the M3 and M5 tracks, so slices repeat at a multiple of the common
+# step of those tracks and the sites (0.432 um), and every copy meets the tracks as the first does.
+set column_step [expr {$slice_step * ceil(($slice_width - 1e-9) / $slice_step)}]
+set channel [expr {$column_step + floor(($slice_width + $channel_width - $column_step) / $slice_step) * $slice_step - $slice_width}]
+lassign $keep_out keep_left keep_bottom keep_right keep_top
+set row_start [expr {$slice_step * ceil(($keep_right + $least_edge_margin) / $slice_step)}]
+set row_width [expr {$row_start + 4 * $slice_width + 3 * $channel + $least_edge_margin}]
 set band_width [expr {$aspect * ($slice_height + $least_band)}]
 set unit [expr {$aspect * $row_height}]
 set units [expr {int(ceil(max($row_width, $band_width) / $unit - 1e-9))}]
 set die_width [expr {$units * $unit}]
 set die_height [expr {$units * $row_height}]
 set band_top [expr {$die_height - $slice_height}]
-set edge_margin [expr {floor(($die_width - 4 * $slice_width - 3 * $channel) / 2 / $site_width) * $site_width}]
-puts [format "outline: slice %.3f x %.3f, channel %.3f, margin %.3f, band %.3f, die %.3f x %.3f um" \
-  $slice_width $slice_height $channel $edge_margin $band_top $die_width $die_height]
+set edge_margin [expr {$die_width - $row_start - 4 * $slice_width - 3 * $channel}]
+puts [format "outline: slice %.3f x %.3f, channel %.3f, row from %.3f, east margin %.3f, band %.3f, die %.3f x %.3f um" \
+  $slice_width $slice_height $channel $row_start $edge_margin $band_top $die_width $die_height]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -38,10 +45,11 @@ source $platform/openRoad/make_tracks.tcl
 # slices
 # Four hardened slices stand in a row along the north edge, unmirrored, with their pins on the
 # south edge facing the band. Instances sort by name in slice order.
-set x $edge_margin
-foreach slice $slices {
-  place_macro $slice $x $band_top R0
+put_macro [lindex $slices 0] $row_start $band_top R0
+set x [ord::dbu_to_microns [lindex [[lindex $slices 0] getLocation] 0]]
+foreach slice [lrange $slices 1 end] {
   set x [expr {$x + $slice_width + $channel}]
+  put_macro $slice $x $band_top R0
 }
 
 # band srams
@@ -52,16 +60,18 @@ set centre [expr {round($die_width / 2 / $site_width) * $site_width}]
 set park [instances_of fakeram_256x64]
 set fill [instances_of fakeram7_64x256]
 set park_width [ord::dbu_to_microns [[[lindex $park 0] getMaster] getWidth]]
-place_macro [lindex $park 0] [expr {$centre - $sram_gap - ceil($park_width / $site_width) * $site_width}] 0 MY
-place_macro [lindex $fill 0] [expr {$centre + $sram_gap}] 0 R0
+put_macro [lindex $park 0] [expr {$centre - $sram_gap - ceil($park_width / $site_width) * $site_width}] 0 MY
+put_macro [lindex $fill 0] [expr {$centre + $sram_gap}] 0 R0
 foreach inst [concat $slices $park $fill] {
   puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] {*}[lmap v [$inst getLocation] {ord::dbu_to_microns $v}]]
 }
 check_macros
 
 # rows
-# No rows are left under the slice row, nor in the keep-out and the routing passage above it,
-# so neither taps nor the top's cells can land there.
+# No rows are left under the slice row, nor in the keep-out and west of its east side, so
+# neither taps nor the top's cells can land there. With rows in the west region the placer
+# put the intake's op registers there, 300 um from slice 3, which missed setup by 102 ps
+# (run 07), so the band's logic stands east of the keep-out with the slices it feeds.
 proc cut_rows_over {x_low y_low x_high y_high} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -89,9 +99,8 @@ proc cut_rows_over {x_low y_low x_high y_high} {
   }
 }
 
-lassign $keep_out keep_left keep_bottom keep_right keep_top
 cut_rows_over 0 $band_top $die_width $die_height
-cut_rows_over $keep_left $keep_bottom $keep_right $band_top
+cut_rows_over 0 0 $keep_right $band_top
 
 # keep-out and passage
 # The keep-out holds no cell and no wire below M8. The passage above it takes routes only.

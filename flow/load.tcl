@@ -6,19 +6,33 @@ set flow [file dirname [file normalize [info script]]]
 source $flow/[string map {sac_ {}} $design].tcl
 
 # technology, cells and macros
-proc read_views {{corner SS}} {
-  global platform results design
-  foreach vt {RVT LVT SLVT} {
-    foreach group {SIMPLE INVBUF AO OA} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+proc read_views {{corners SS}} {
+  global platform
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+      foreach group {SIMPLE INVBUF AO OA} {
+        lappend files [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] 0]
+      }
+      lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  foreach macro $::srams {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
-  foreach block $::blocks {
-    read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+    foreach macro $::srams {
+      lappend files $platform/lib/NLDM/$macro.lib
+    }
+    foreach block $::blocks {
+      lappend files $::env(BLOCK_VIEWS)/${block}_$corner.lib
+    }
+    foreach file $files {
+      if {$several} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 
   # cells kept out of repairs, as in synthesis
@@ -39,9 +53,9 @@ proc read_layouts {} {
   }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners SS}} {
   global results
-  read_views
+  read_views $corners
   read_db $results/$stage.odb
 }
 
@@ -72,10 +86,9 @@ proc instances_of {master} {
   return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
-proc place_macro {inst x y orient} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+# The placer's own command moves the macro by the least step that puts its pins on the tracks.
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -144,6 +157,13 @@ proc read_constraints {sdc} {
   source $::platform/setRC.tcl
 }
 
+# The modes hold scan_en by case analysis, which leaves its net out of every repair. The layout
+# stages free it, so that the net gets a buffer tree against its slew limit and the shift paths
+# get hold repair.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # An endpoint that no constraint reaches stops the flow.
 proc check_constraints {} {
   if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
@@ -152,7 +172,8 @@ proc check_constraints {} {
 }
 
 # macros
-# Each macro must lie inside the core on the placement grid, in an orientation of the plan,
+# Each macro must lie inside the core, on the site grid across and the manufacturing grid up (the
+# placer moves it by up to a track so that its pins meet the tracks), in an orientation of the plan,
 # fixed, and clear of every other macro and its halo.
 proc check_macros {} {
   set block [ord::get_db_block]
@@ -160,6 +181,7 @@ proc check_macros {} {
   set row [lindex [$block getRows] 0]
   set site [$row getSite]
   set origin [$row getOrigin]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
   set faults {}
   set macros {}
   foreach inst [$block getInsts] {
@@ -173,7 +195,7 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend faults "$name lies outside the core"
     }
-    if {([$box xMin] - [lindex $origin 0]) % [$site getWidth] || ([$box yMin] - [lindex $origin 1]) % [$site getHeight]} {
+    if {([$box xMin] - [lindex $origin 0]) % [$site getWidth] || [$box yMin] % $grid} {
       lappend faults "$name is off the placement grid"
     }
     if {[$inst getOrient] ni $::macro_orientations} {

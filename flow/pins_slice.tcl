@@ -8,5 +8,5 @@ proc constrain_ports {} {
 
 proc place_ports {} {
   global pin_layers
-  place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 1 -min_distance_in_tracks
+  place_pins -hor_layers M4 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
 }

@@ -16,20 +16,29 @@ set_voltage_domain -power VDD -ground VSS
 
 # standard cell grid
 # Rails on M1 and M2, upright straps on M5 over the logic column and the SRAMs, and level straps
-# on M6 that carry the block's supply pins for the top's M7 straps.
+# on M6 that carry the block's supply pins for the top's M7 straps. The M6 straps stand 2.7 um
+# apart, so that each tag SRAM, only 6 um tall, meets two of them: with one it dropped 9.3 mV
+# (run 06). M5 straps 2.7 um apart left 49 spacing faults among the M3 and M5 signal wires.
 define_pdn_grid -name core -pins $power_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.62
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.62
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# sram grid
-# The SRAMs bring their supply up on level M4 bars, which the M5 straps cross.
-define_pdn_grid -name srams -macro -cells $srams -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_connect -grid srams -layers {M4 M5}
+# sram grids
+# The SRAMs bring their supply up on level M4 bars, which the M5 straps cross. Over the tag
+# SRAMs, M5 straps stand every 2.7 um and meet the M6 straps directly, since with the core's
+# straps alone a tag's current ran 1.5 um along its M4 bars to two M5 straps and dropped
+# 7.2 mV (run 07).
+define_pdn_grid -name data_srams -macro -cells fakeram_256x128 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_connect -grid data_srams -layers {M4 M5}
+define_pdn_grid -name tag_srams -macro -cells fakeram7_64x28 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid tag_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid tag_srams -layers {M4 M5}
+add_pdn_connect -grid tag_srams -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -21,7 +21,8 @@ add_pdn_stripe -grid die -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid die -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.62
-add_pdn_stripe -grid die -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+lassign $m7_straps m7_offset m7_width m7_spacing m7_pitch
+add_pdn_stripe -grid die -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid die -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
 add_pdn_stripe -grid die -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0
 add_pdn_connect -grid die -layers {M1 M2}

@@ -42,6 +42,23 @@ proc cut_loads {net} {
   }
 }
 
+# The buffers that drove an unstitched scan output are taken out with their nets, back to the
+# tie cell, so that no net keeps a second driver.
+proc drop_unread {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    drop_unread $input
+  }
+}
+
 proc lockup_latch {after name} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_R] $name]
@@ -122,8 +139,10 @@ proc stitch_chains {chains {blocks {}}} {
       set net [lockup_latch $last scan_lockup_${index}_exit]
     }
     set port [$block findBTerm "scan_out\[$index\]"]
+    set unstitched [$port getNet]
     $port disconnect
     $port connect $net
+    drop_unread $unstitched
   }
 
   # tie cells that drove the unstitched scan outputs

@@ -29,3 +29,14 @@ set clock_layers M4-M6
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_max_skew 30
+set clock_tree_options {-max_slew 45}
+set hold_margin 10
+
+proc clock_tree_hook {} {}

@@ -6,6 +6,7 @@ set sdc constraints/func.sdc
 # floorplan
 set aspect 1.4
 set channel_width 12.0
+set slice_step 0.432
 # the passage above the keep-out carries every signal from the west region east: at a 75 um
 # band the global route overflowed 189,224 times, most of it at the passage mouths, and at
 # 100 um 20,042 (run 03)
@@ -23,6 +24,8 @@ set unscanned_clocks {tck}
 
 # power
 set power_pin_layer M9
+# M7 straps, a VDD and VSS pair every pitch: offset, width, spacing, pitch
+set m7_straps {2.16 0.544 0.544 10.8}
 set bump_pitch 50.0
 
 # routing
@@ -32,3 +35,14 @@ set keep_out_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # placement
 set place_density 0.35
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_max_skew 30
+set clock_tree_options {-max_slew 45}
+set hold_margin 10
+
+proc clock_tree_hook {} {}

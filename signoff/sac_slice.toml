@@ -45,6 +45,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while the clock is low, where each chain leaves the slice, so the top's first flip-flop captures the bit half a cycle later"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no clock gate, clock mux or reset bypass to hold in test, and keeps the port so that its test ports match the plan's partition interface"
+
 # slice port budgets, derived from the top: every slice input comes from a top
 # register across the band and every output goes to a top register
 [[timing.port]]

@@ -49,11 +49,21 @@ lef = "build/sac_slice/sac_slice.lef"
 gds = "build/sac_slice/final.gds"
 lib = { slow = "build/sac_slice/sac_slice_SS.lib", typical = "build/sac_slice/sac_slice_TT.lib", fast = "build/sac_slice/sac_slice_FF.lib" }
 
+# The grid is fed at the bumps, 50 um apart on each rail, less the one in the keep-out.
+[power]
+# bump sources: written by flow/bump_sources.py from the power stage's bump list
+# end of bump sources
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while the clock is low, where a chain changes clock or enters a slice, so the next flip-flop captures the bit half a cycle later"
 
 [[allow]]
 what = "constant_output"

@@ -231,6 +231,11 @@ foreach bterm [$block getBTerms] {
     if {[[[pin_box $bterm] getTechLayer] getName] ne "M7"} {
       lappend misplaced "$name off M7"
     }
+  } elseif {$name in {clk rst_n}} {
+    set wanted bottom
+    if {[microns [[pin_box $bterm] xMin]] < [lindex $keep_out 2]} {
+      lappend misplaced "$name west of the keep-out's east side"
+    }
   } else {
     set wanted bottom
     if {[microns [[pin_box $bterm] xMax]] > [lindex $keep_out 0]} {

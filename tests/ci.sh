@@ -22,13 +22,13 @@ step() {
   fi
 }
 
-step "slice sign-off lock, design, bench and mutants" signoff run signoff/sac_slice.toml --only "${SLICE_CHECKS:-lock,design,bench,mutants}" -j 4 --out "$BUILD/signoff/ci_slice"
-step "top sign-off lock, design, bench and mutants" signoff run signoff/sac_top.toml --only "${TOP_CHECKS:-lock,design,bench,mutants}" -j 4 --out "$BUILD/signoff/ci_top"
+step "slice sign-off lock, design, bench, coverage and mutants" signoff run signoff/sac_slice.toml --only "${SLICE_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 --out "$BUILD/signoff/ci_slice"
+step "top sign-off lock, design, bench, coverage and mutants" signoff run signoff/sac_top.toml --only "${TOP_CHECKS:-lock,design,bench,coverage,mutants}" -j 4 --out "$BUILD/signoff/ci_top"
 step "slice through global placement" make BUILD="$BUILD" THREADS="$THREADS" slice-ci
 step "slice floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan
 step "slice placed netlist against the RTL" make BUILD="$BUILD" THREADS="$THREADS" equivalence
-step "top through placement, with every slice view" make BUILD="$BUILD" THREADS="$THREADS" slice top
-step "top floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan-top
+step "top through placement, with every slice view" make BUILD="$BUILD" THREADS="$THREADS" VIEW_STAGE=5_detail_place top-placed
+step "top floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" VIEW_STAGE=5_detail_place check-floorplan-top
 # the two early checks take minutes each, so they run side by side
 early() {
   signoff run "signoff/$1.toml" --early "$BUILD/$1/4_global_place.def" -j 4 --out "$BUILD/signoff/ci_$1_early" \
