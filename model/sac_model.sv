@@ -172,6 +172,9 @@ package sac_model_pkg;
     bit read_error_last_beat_only[int];
     bit write_error_sa[int];
 
+    // sets poisoned by a tag parity error, by SA[7:0]
+    bit poisoned_set[int];
+
     // scoreboard totals
     int failures;
     longint responses_checked;
@@ -304,7 +307,8 @@ package sac_model_pkg;
                       || entry.write_failed
                       || entry.write_clear_cycle >= lookup.accept_cycle - CLEAR_WINDOW
                       || entry.write_fail_cycle >= lookup.accept_cycle - ERROR_WINDOW
-                      || entry.read_error_cycle >= lookup.accept_cycle - ERROR_WINDOW;
+                      || entry.read_error_cycle >= lookup.accept_cycle - ERROR_WINDOW
+                      || poisoned_set.exists(int'(sa[7:0]));
       error_required = lookup.must_error && entry.write_failed && lookup.retries_at_accept == retries;
 
       if (lookup.expect_status >= 0 && status != 3'(lookup.expect_status)) begin
@@ -316,7 +320,7 @@ package sac_model_pkg;
       if (status == STATUS_ERROR) begin
         entry.errors++;
         if (!error_allowed)
-          fail($sformatf("SA %h tag %h status ERROR without a read or write error of that SA (cycle %0d)",
+          fail($sformatf("SA %h tag %h status ERROR without a read error, write error or poisoned set (cycle %0d)",
                          sa, tag, cycle));
         else if (data != '0)
           fail($sformatf("SA %h tag %h status ERROR with nonzero data (cycle %0d)", sa, tag, cycle));
@@ -420,6 +424,19 @@ package sac_model_pkg;
         end
         associations[sa].write_failed = 0;
       end
+    endfunction
+
+    // Recovery of a poisoned set discards its lines, dirty ones included, so every SA of the
+    // set falls back to host memory.
+    function void set_recovered(input logic [19:0] sa);
+      foreach (associations[other]) begin
+        if (other % 256 == int'(sa[7:0]) && associations[other].known
+            && associations[other].ctx != memory_read(20'(other))) begin
+          associations[other].counters_seen.delete();
+          associations[other].known = 0;
+        end
+      end
+      poisoned_set.delete(int'(sa[7:0]));
     endfunction
 
     function void clk_reset();

@@ -540,6 +540,56 @@ module sac_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // IR scan from Run-Test/Idle through Capture-IR, Exit1-IR and Pause-IR, then the shift,
+  // a second pause and Update-IR
+  task automatic tap_paused_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, code[i], captured[i]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // IDCODE in two halves with Pause-DR between them, after a capture left through
+  // Exit1-DR and Update-DR
+  task automatic tap_paused_idcode();
+    logic [31:0] data;
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 16; i++)
+      tap_step(i == 15, 1'b0, data[i]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 16; i < 32; i++)
+      tap_step(i == 31, 1'b0, data[i]);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    register_checks++;
+    if (data != IDCODE_VALUE)
+      model.fail($sformatf("IDCODE shifted through Pause-DR reads %h", data));
+  endtask
+
   task automatic tap_expect_idcode(input string what);
     logic [63:0] data;
     tap_dr(32, 64'h0, data);
@@ -771,25 +821,72 @@ module sac_tb;
     wait_drained();
   endtask
 
-  task automatic test_bistfault();
-    string text;
+  // macro index of a +sram_fault instance text, -1 when it names none
+  function automatic int fault_macro(input string text, input int address);
     int slice;
+    int macro;
+    slice = -1;
+    macro = -1;
+    for (int i = 0; i + 8 <= text.len(); i++)
+      if (text.substr(i, i + 6) == "u_slice")
+        slice = int'(text.getc(i + 7)) - 48;
+    if (slice >= 0)
+      macro = address < 64 ? 6 * slice : 6 * slice + 2;
+    for (int i = 0; i + 6 <= text.len(); i++) begin
+      if (slice >= 0 && i + 7 <= text.len() && text.substr(i, i + 5) == "u_lane")
+        macro = 6 * slice + 2 + int'(text.getc(i + 6)) - 48;
+      if (slice >= 0 && text.substr(i, i + 4) == "u_tag")
+        macro = 6 * slice + int'(text.getc(i + 5)) - 48;
+      if (text.substr(i, i + 5) == "u_park")
+        macro = 24;
+      if (text.substr(i, i + 5) == "u_fill")
+        macro = 25;
+    end
+    return macro;
+  endfunction
+
+  function automatic int fault_slice();
+    string text;
+    if (!$value$plusargs("sram_fault=%s", text))
+      return -1;
+    for (int i = 0; i + 8 <= text.len(); i++)
+      if (text.substr(i, i + 6) == "u_slice")
+        return int'(text.getc(i + 7)) - 48;
+    return -1;
+  endfunction
+
+  // MBIST run that must report the first read of a +sram_fault or +sram_fault2 address:
+  // the lower address, and of one address the lower macro
+  task automatic run_faulty_mbist();
+    string text;
     int address;
     int macro;
+    int second_address;
+    int second_macro;
 
     if (!$value$plusargs("sram_fault=%s", text))
       text = "";
     if (!$value$plusargs("sram_fault_addr=%d", address))
       address = 0;
-    slice = -1;
-    for (int i = 0; i + 8 <= text.len(); i++)
-      if (text.substr(i, i + 6) == "u_slice")
-        slice = int'(text.getc(i + 7)) - 48;
-    if (!$value$plusargs("bist_macro=%d", macro))
-      macro = address < 64 ? 6 * slice : 6 * slice + 2;
+    macro = fault_macro(text, address);
+    if ($value$plusargs("sram_fault2=%s", text)) begin
+      if (!$value$plusargs("sram_fault2_addr=%d", second_address))
+        second_address = 0;
+      second_macro = fault_macro(text, second_address);
+      if (second_address < address || (second_address == address && second_macro < macro)) begin
+        address = second_address;
+        macro = second_macro;
+      end
+    end
     check(macro >= 0 && macro < 26, $sformatf("no expected macro for fault %s", text));
-
     run_mbist(1'b1, macro, address);
+  endtask
+
+  task automatic test_bistfault();
+    int slice;
+
+    slice = fault_slice();
+    run_faulty_mbist();
     configure();
     for (int i = 0; i < 24; i++)
       if (i % 4 != slice)
@@ -1425,6 +1522,7 @@ module sac_tb;
   task automatic test_reset_clk();
     logic [31:0] data;
     longint doorbells_before;
+    longint reads_before;
     request_t request;
 
     configure();
@@ -1470,6 +1568,25 @@ module sac_tb;
     wait_cycles(1500);
     stop_traffic();
     wait_drained();
+
+    // the slots of reads lost in the reset must not hold back the same SAs afterwards
+    step("rst_n with fetches in flight");
+    model.read_latency_min = 400;
+    model.read_latency_max = 400;
+    reads_before = model.reads_issued;
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 34, i));
+    wait_reads(reads_before + 8);
+    wait_cycles(30);
+    clk_reset(20);
+    wait_cycles(10);
+    configure();
+    model.read_latency_min = 10;
+    model.read_latency_max = 80;
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 34, i), STATUS_OK);
+    wait_drained();
+
     command(2'd2);
     wait_command();
     wait_writes_idle();
@@ -1676,6 +1793,20 @@ module sac_tb;
     tap_instruction(IR_IDCODE);
     tap_expect_idcode("IDCODE instruction");
 
+    step("TAP scans through the pause states");
+    tap_paused_ir(IR_BYPASS);
+    tap_dr(10, 64'b1100101011, shifted);
+    register_checks++;
+    check(shifted[9:0] == {9'b100101011, 1'b0}, $sformatf("BYPASS loaded through Pause-IR shifted out %b",
+                                                          shifted[9:0]));
+    tap_paused_ir(IR_IDCODE);
+    tap_paused_idcode();
+
+    step("CMD with no operation");
+    apb_write(REG_CMD, 32'h0);
+    apb_expect(REG_STATUS, 32'h1, 32'h0, "cmd_busy after a CMD write of op 0");
+    apb_expect(REG_IRQ_STATUS, 32'h8, 32'h0, "command done after a CMD write of op 0");
+
     step("MBIST start refused while enabled");
     tap_instruction(IR_MBIST_STATUS);
     tap_mbist_status(shifted[15:0]);
@@ -1693,6 +1824,356 @@ module sac_tb;
     for (int i = 0; i < 8; i++)
       lookup(sa_of(i % 4, 61, i));
     wait_drained();
+
+    if (fault_slice() >= 0) begin
+      step("MBIST with a faulty macro");
+      set_enable(0);
+      wait_cycles(100);
+      run_faulty_mbist();
+      configure();
+      for (int i = 0; i < 8; i++)
+        lookup(sa_of(i % 4, 61, i));
+      wait_drained();
+    end
+  endtask
+
+  // Ways 0 and 1 of a set share a word of tag SRAM 0, and ways 2 and 3 one of tag SRAM 1.
+  // With bit 14 and the second write, the upset hits tag bit 0 of way 1 as it is installed
+  // (stored in tag SRAM 0), and the glitch hits the first read of way 3 after its install
+  // (tag SRAM 1). Each is made by a prefetch, so that the first op to see the bad tag is
+  // a lookup of the SA that the flipped bit names.
+  task automatic poison_line(input logic [19:0] sa, input logic [19:0] alias_sa);
+    longint reads_before;
+    reads_before = model.association(sa).reads;
+    doorbell(sa);
+    for (int i = 0; i < 2000 && model.association(sa).reads == reads_before; i++)
+      @(posedge clk);
+    wait_cycles(200);
+    check(model.association(sa).reads == reads_before + 1, $sformatf("prefetch of SA %h made no read", sa));
+    model.poisoned_set[int'(sa[7:0])] = 1;
+    lookup(alias_sa, STATUS_ERROR);
+    wait_drained();
+  endtask
+
+  task automatic expect_parity_event(input logic [19:0] sa, input string what);
+    logic [31:0] data;
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h4, $sformatf("parity interrupt %s", what));
+    repeat (8) @(posedge pclk);
+    check(apb_irq, $sformatf("apb_irq low with the parity interrupt enabled %s", what));
+    apb_read(REG_ERR_SA, data);
+    register_checks++;
+    check(data[7:0] == sa[7:0], $sformatf("ERR_SA %h is not an SA of the poisoned set of %h %s", data, sa, what));
+    apb_write(REG_IRQ_STATUS, 32'h4);
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h0, $sformatf("parity interrupt cleared %s", what));
+  endtask
+
+  task automatic test_parity();
+    string text;
+    int set;
+    int bit_index;
+    int write_index;
+    logic [19:0] first;
+    logic [19:0] upset;
+    logic [19:0] alias_sa;
+    logic [19:0] late;
+    logic [19:0] absent;
+    logic [19:0] neighbour;
+    longint reads_before;
+
+    if (!$value$plusargs("sram_upset_addr=%d", set))
+      set = 0;
+    if (!$value$plusargs("sram_upset_bit=%d", bit_index))
+      bit_index = 0;
+    if (!$value$plusargs("sram_upset_write=%d", write_index))
+      write_index = 1;
+    check(bit_index == 14 && write_index == 2, "the parity steps need +sram_upset_bit=14 +sram_upset_write=2");
+    check($value$plusargs("sram_glitch=%s", text), "the parity steps need +sram_glitch on tag SRAM 1");
+    first = sa_of(0, set, 1);
+    upset = sa_of(0, set, 4);
+    alias_sa = sa_of(0, set, 5);
+    late = sa_of(0, set, 8);
+    absent = sa_of(0, set, 12);
+    neighbour = sa_of(0, (set + 1) % 64, 1);
+
+    configure();
+    step("tag parity error in way 1");
+    lookup(first, STATUS_OK);
+    lookup(first, STATUS_OK);
+    lookup(neighbour, STATUS_OK);
+    wait_drained();
+
+    // a fetch is in flight across the poisoning, so its install must be refused
+    model.read_latency_min = 600;
+    model.read_latency_max = 600;
+    lookup(late, STATUS_ERROR);
+    lookup(late, STATUS_ERROR);
+    wait_reads(model.reads_issued + 1);
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    poison_line(upset, alias_sa);
+    expect_parity_event(alias_sa, "after a hit on a line with a bad tag");
+
+    step("poisoned set");
+    lookup(first, STATUS_ERROR);
+    lookup(upset, STATUS_ERROR);
+    lookup(absent, STATUS_ERROR);
+    lookup(neighbour, STATUS_OK);
+    lookup(first, STATUS_ERROR);
+    wait_drained();
+    check(model.association(absent).reads == 0, "a lookup of a poisoned set fetched its SA");
+    expect_parity_event(first, "for lookups of a poisoned set");
+    check(model.association(late).reads == 1, "the fetch across the poisoning was repeated");
+
+    step("invalidate recovers the set");
+    command(2'd1, absent);
+    wait_command();
+    wait_writes_idle();
+    model.set_recovered(first);
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    reads_before = model.reads_issued;
+    lookup(first, STATUS_OK);
+    lookup(upset, STATUS_OK);
+    lookup(alias_sa, STATUS_OK);
+    lookup(first, STATUS_OK);
+    wait_drained();
+    check(model.reads_issued == reads_before + 3, $sformatf("%0d reads after the recovery, expected 3",
+                                                             model.reads_issued - reads_before));
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no parity interrupt after the recovery");
+
+    // the stored tag is good again, so only the poisoned set answers ERROR
+    step("tag parity error on a read of way 3, flush recovers the set");
+    poison_line(late, sa_of(0, set, 9));
+    lookup(late, STATUS_ERROR);
+    lookup(upset, STATUS_ERROR);
+    lookup(absent, STATUS_ERROR);
+    lookup(late, STATUS_ERROR);
+    wait_drained();
+    expect_parity_event(late, "after a read error of way 3");
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    model.set_recovered(first);
+    check_flushed();
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    lookup(first, STATUS_OK);
+    lookup(late, STATUS_OK);
+    lookup(sa_of(0, set, 9), STATUS_OK);
+    lookup(absent, STATUS_OK);
+    lookup(first, STATUS_OK);
+    wait_drained();
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no parity interrupt after the flush");
+  endtask
+
+  // each status code from every slice
+  task automatic statuses_per_slice();
+    logic [19:0] sa;
+
+    step("INVALID and EXPIRED contexts in every slice");
+    for (int slice = 0; slice < 4; slice++) begin
+      sa = sa_of(slice, 40, 1);
+      model.software_write(sa, context_with(sa, 1'b0, 64'd5, 64'd100));
+      lookup(sa, STATUS_INVALID);
+      lookup(sa, STATUS_INVALID);
+      sa = sa_of(slice, 40, 2);
+      model.software_write(sa, context_with(sa, 1'b1, 64'd5, 64'd1));
+      lookup(sa, STATUS_OK);
+      lookup(sa, STATUS_EXPIRED);
+      sa = sa_of(slice, 40, 3);
+      model.software_write(sa, context_with(sa, 1'b1, 64'hFFFF_FFFF_FFFF_FFFE, 64'd100));
+      lookup(sa, STATUS_OK);
+      lookup(sa, STATUS_EXPIRED);
+      lookup(sa, STATUS_EXPIRED);
+    end
+    wait_drained();
+  endtask
+
+  // Every set of slice 0 is filled by prefetches, so every line is clean. Prefetches of
+  // cached SAs must not fetch, and the flush must write back the dirty lines alone.
+  task automatic full_sets();
+    logic [19:0] sa;
+    logic [31:0] dropped;
+    logic [31:0] dropped_after;
+    longint reads_before;
+    longint writes_before;
+    int sent;
+    int dirty;
+
+    step("every set of slice 0 filled by prefetches");
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    writes_before = model.writes_issued;
+    for (int round = 0; round < 4; round++) begin
+      apb_read(REG_DB_DROPPED, dropped);
+      reads_before = model.reads_issued;
+      sent = 0;
+      for (int tag = 32; tag < 36; tag++)
+        for (int set = 0; set < 64; set++)
+          if (model.association(sa_of(0, set, tag)).reads == 0) begin
+            doorbell(sa_of(0, set, tag));
+            wait_cycles(3);
+            sent++;
+          end
+      wait_drained();
+      wait_cycles(200);
+      apb_read(REG_DB_DROPPED, dropped_after);
+      check(model.reads_issued - reads_before + longint'(dropped_after - dropped) == sent,
+            $sformatf("%0d prefetches of missing SAs gave %0d reads and %0d drops", sent,
+                      model.reads_issued - reads_before, dropped_after - dropped));
+    end
+    for (int tag = 32; tag < 36; tag++)
+      for (int set = 0; set < 64; set++)
+        check(model.association(sa_of(0, set, tag)).reads == 1,
+              $sformatf("SA %h was read %0d times by prefetches", sa_of(0, set, tag),
+                        model.association(sa_of(0, set, tag)).reads));
+    reads_before = model.reads_issued;
+    for (int tag = 32; tag < 36; tag++)
+      for (int set = 0; set < 64; set++) begin
+        doorbell(sa_of(0, set, tag));
+        wait_cycles(3);
+      end
+    wait_drained();
+    wait_cycles(200);
+    for (int tag = 32; tag < 36; tag++)
+      for (int set = 0; set < 64; set++)
+        check(model.association(sa_of(0, set, tag)).reads == 1,
+              $sformatf("SA %h was read again by a prefetch while cached", sa_of(0, set, tag)));
+    check(model.reads_issued == reads_before,
+          $sformatf("prefetches of 256 cached SAs made %0d reads", model.reads_issued - reads_before));
+
+    step("a fifth SA in full sets");
+    dirty = 0;
+    for (int set = 0; set < 64; set += 4) begin
+      sa = sa_of(0, set, 36);
+      lookup(sa, STATUS_OK);
+      lookup(sa, STATUS_OK);
+      dirty++;
+    end
+    wait_drained();
+
+    // four newcomers of a full set arrive together, so their installs lock the lines one
+    // after another and the last ones must pass over the locked ways
+    step("four newcomers with parked lookups in a full set");
+    for (int set = 1; set < 3; set++) begin
+      reads_before = model.reads_issued;
+      for (int round = 0; round < 3; round++)
+        for (int tag = 37; tag < 41; tag++)
+          lookup(sa_of(0, set, tag), STATUS_OK);
+      wait_drained();
+      for (int tag = 37; tag < 41; tag++) begin
+        check(model.association(sa_of(0, set, tag)).reads == 1,
+              $sformatf("SA %h with three parked lookups was read %0d times", sa_of(0, set, tag),
+                        model.association(sa_of(0, set, tag)).reads));
+        dirty++;
+      end
+    end
+
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+    check(model.writes_issued == writes_before + dirty,
+          $sformatf("the flush wrote %0d lines of slice 0, %0d were dirty", model.writes_issued - writes_before, dirty));
+  endtask
+
+  // Lookups that hit in every slice keep the dispatch busy, so doorbells of missing SAs fill
+  // the probe queue. Each doorbell must end as exactly one read or one drop.
+  task automatic doorbells_behind_lookups();
+    logic [31:0] dropped;
+    logic [31:0] dropped_after;
+    int fetched;
+
+    step("doorbells queued behind lookups");
+    for (int slice = 0; slice < 4; slice++)
+      lookup(sa_of(slice, 44, 1), STATUS_OK);
+    wait_drained();
+    for (int round = 0; round < 4; round++) begin
+      apb_read(REG_DB_DROPPED, dropped);
+      feed_sas.delete();
+      for (int slice = 0; slice < 4; slice++)
+        feed_sas.push_back(sa_of(slice, 44, 1));
+      feed(2, 120);
+      wait_cycles(20 + round);
+      for (int i = 0; i < 6; i++)
+        doorbell(sa_of((i + round) % 4, 45, 8 * round + i));
+      wait_drained();
+      wait_cycles(150);
+      apb_read(REG_DB_DROPPED, dropped_after);
+      fetched = 0;
+      for (int i = 0; i < 6; i++)
+        fetched += model.association(sa_of((i + round) % 4, 45, 8 * round + i)).reads;
+      check(fetched + int'(dropped_after - dropped) == 6,
+            $sformatf("6 doorbells behind lookups gave %0d reads and %0d drops (round %0d)",
+                      fetched, dropped_after - dropped, round));
+    end
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  // The invalidate waits for a pause in the lookups of another SA of its set, and one more
+  // lookup of that SA follows it by a few cycles, so that it reads the set state right
+  // behind the invalidate. Host memory is rewritten after the command, so a line that
+  // survived the invalidate shows as stale data.
+  task automatic invalidate_in_stream();
+    logic [19:0] sa;
+    logic [19:0] other;
+    logic [19:0] partner;
+    logic [511:0] fresh;
+    int slice;
+    int gap;
+
+    for (int round = 0; round < 12; round++) begin
+      slice = round < 6 ? 0 : 3;
+      gap = 3 + round % 6;
+      if (round % 6 == 0)
+        step($sformatf("invalidate beside lookups of its set in slice %0d", slice));
+      sa = sa_of(slice, 13, 1 + 2 * round);
+      other = sa_of(slice, 13, 2 + 2 * round);
+      partner = sa_of(slice ^ 1, 14, 1);
+      lookup(sa, STATUS_OK);
+      lookup(other, STATUS_OK);
+      lookup(partner, STATUS_OK);
+      wait_drained();
+      feed_sas = {other, partner};
+      feed(2, 300);
+      wait_cycles(30);
+      command(2'd1, sa);
+      while (feed_remaining > 0 || lookup_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(gap);
+      lookup(other, STATUS_OK);
+      wait_command();
+      wait_drained();
+      wait_writes_idle();
+      model.invalidated(sa, 0);
+      fresh = context_with(sa, 1'b1, 64'h5000 + 64'(round), 64'd700);
+      model.software_write(sa, fresh);
+      lookup(sa, STATUS_OK);
+      wait_drained();
+    end
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
+  // directed cases that the random runs reach too seldom
+  task automatic test_directed();
+    string text;
+
+    check($value$plusargs("sram_upset=%s", text), "the directed run needs +sram_upset");
+    check($value$plusargs("sram_fault=%s", text), "the directed run needs +sram_fault");
+    test_parity();
+    statuses_per_slice();
+    doorbells_behind_lookups();
+    invalidate_in_stream();
+    full_sets();
+
+    // last, because the MBIST writes would count towards the upset
+    set_enable(0);
+    wait_cycles(100);
+    run_faulty_mbist();
   endtask
 
   // main
@@ -1721,6 +2202,7 @@ module sac_tb;
       "reset_apb": test_reset_apb();
       "reset_tap": test_reset_tap();
       "regs":      test_regs();
+      "directed":  test_directed();
       default:     model.fail($sformatf("unknown test %s", test));
     endcase
     wait_drained();

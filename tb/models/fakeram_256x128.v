@@ -12,28 +12,50 @@ module fakeram_256x128 (
 
   reg [WIDTH-1:0] mem [0:DEPTH-1];
   reg fault_here;
+  reg second_here;
   integer fault_addr;
+  integer second_addr;
   integer index;
 
-  // fault injection
-  initial begin : fault_setup
-    string path;
-    string text;
-    integer i;
-    fault_here = 1'b0;
-    fault_addr = 0;
-    path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", text) && text.len() > 0) begin
-      for (i = 0; i + text.len() <= path.len(); i = i + 1) begin
-        if (path.substr(i, i + text.len() - 1) == text)
-          fault_here = 1'b1;
+  // the instance path must contain every comma-separated part of the text
+  function automatic bit path_has(input string path, input string text);
+    string part;
+    int start;
+    bit found;
+    if (text.len() == 0)
+      return 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        part = text.substr(start, i - 1);
+        found = 0;
+        for (int j = 0; j + part.len() <= path.len(); j++)
+          if (path.substr(j, j + part.len() - 1) == part)
+            found = 1;
+        if (part.len() == 0 || !found)
+          return 0;
+        start = i + 1;
       end
     end
+    return 1;
+  endfunction
+
+  // read faults, at most two
+  initial begin : fault_setup
+    string text;
+    fault_here = 1'b0;
+    second_here = 1'b0;
+    if ($value$plusargs("sram_fault=%s", text))
+      fault_here = path_has($sformatf("%m"), text);
+    if ($value$plusargs("sram_fault2=%s", text))
+      second_here = path_has($sformatf("%m"), text);
     if (!$value$plusargs("sram_fault_addr=%d", fault_addr))
       fault_addr = 0;
+    if (!$value$plusargs("sram_fault2_addr=%d", second_addr))
+      second_addr = 0;
   end
 
-  wire fault_bit = fault_here && (addr_in == fault_addr[7:0]) && (fault_addr >= 0) && (fault_addr < DEPTH);
+  wire fault_bit = (fault_here && fault_addr == addr_in) || (second_here && second_addr == addr_in);
 
   // access
   always @(posedge clk) begin
