@@ -20,7 +20,7 @@ SEED ?= 1
 TEST ?= workload
 SIM_FILES = model/sac_model.sv $(wildcard tb/sac_tb*.sv) $(wildcard rtl/*.v) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v)
 
-.PHONY: sim model all slice top top-placed ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top FORCE
+.PHONY: sim model all slice top top-placed bump-sources signoff ci slice-ci check-floorplan check-floorplan-top equivalence early clean-slice clean-top FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -33,6 +33,15 @@ top: $(TOP)/final.gds
 
 # the top through placement alone, as continuous integration runs it on the slice's placed views
 top-placed: $(TOP)/5_detail_place.odb
+
+# both levels to GDS, the sign-off command on each and the project's own checks; every part
+# runs, and the target fails if any part did
+signoff: slice top
+	status=0; \
+	signoff run signoff/sac_slice.toml -j 4 --record || status=1; \
+	signoff run signoff/sac_top.toml -j 4 --record || status=1; \
+	$(MAKE) -k own-checks netlist-checks || status=1; \
+	exit $$status
 
 # continuous integration, every step with its verdict
 ci:
@@ -136,6 +145,10 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/stream.py
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/stream.py
 	$(STREAM) --def $< --out $@ --gds $(PLATFORM_GDS) $(SLICE)/final.gds \
 	  --lef $(PLATFORM_LEF) $(foreach macro,fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE)/sac_slice.lef
+
+# the top's bumps as the drop analysis' sources in the sign-off configuration
+bump-sources: $(TOP)/2_power.odb
+	python3 flow/bump_sources.py $(TOP)/bumps.csv signoff/sac_top.toml
 
 # slice views for the top, one corner a session
 # They come from the routed slice; a check of the top's placement alone may take them from the

@@ -109,11 +109,12 @@ covers it.
      - A tag parity error has no defined outcome, so a lookup can hit another SA's line and return its key and counter.
      - major
      - A parity error answers ERROR, raises the interrupt and poisons the set until an invalidate of an SA of that set, or a flush, recovers it.
-     - open
+     - test=directed (a stored bit flip and a flipped read in the tag SRAM model)
 
 Rows DR-14 to DR-19 come from a second reading of the plan as first fixed. A
 cover is a testbench run (test=...), a run of the protocol models (make check or
 make faults in model/murphi), or a flow run. A fault run of the models restores
-the failing case and must stop on it. A row marked open has no cover yet. No
-bench run injects a tag parity error, and the models leave parity out, so DR-19
-is open.
+the failing case and must stop on it. A row marked open has no cover yet. The
+tag SRAM model of the bench takes a stored bit flip (+sram_upset) and a flipped
+read (+sram_glitch), which test=directed uses for DR-19; the protocol models leave
+parity out.

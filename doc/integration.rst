@@ -135,7 +135,7 @@ global placement.
 ==========  ============================================================
 Chain k     Path, for k = 0 to 15
 ==========  ============================================================
-in          scan_in[k] on the south edge, west of the keep-out
+in          scan_in[k] on the south edge, east of the fill buffer
 top         a segment of top flip-flops in placement order, ending in a
             lockup latch, with a further lockup latch where it passes
             between clk and pclk flip-flops

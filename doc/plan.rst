@@ -477,11 +477,12 @@ case analysis. The mbist mode therefore times the same paths as func and differs
 in use, with the collars driving all 26 macros at once. The TAP keeps tck in the
 scan modes and stays outside the chains.
 
-clk enters on the south edge west of the keep-out. The clock tree of the top
+clk enters on the south edge east of the fill buffer. The clock tree of the top
 drives the flip-flops in the band and the clk pin of each slice on its south
 edge. Each slice has a tree of its own, whose insertion delay is part of the
 slice timing view, and the top tree balances the band flip-flops against it.
-pclk and tck enter beside clk and drive only the APB registers and the TAP.
+pclk and tck enter west of the keep-out and drive only the APB registers and
+the TAP.
 
 In scan modes sac_clock_mux gives the pclk domain the clk port, and the reset
 synchronizers are bypassed (rst follows rst_n). Setup uncertainty is 30 ps and
@@ -587,42 +588,45 @@ Slice
   and the macros take 5,793.5 um2. The core is then 11,440 um2 and 64.206 um
   wide (1,189 sites). The rows stop 0.216 um short of the west and east edges,
   so the slice is 64.638 x 178.2 um. Signals route on M2 to M6. The 1,246 ports
-  sit on the south edge, one to a track of M3 or M5.
+  sit on the south edge, one to every second track of M3 or M5: on every track
+  the router left spacing faults among the pins.
 
 Band
-  The band must hold the keep-out and a routing passage above it, which carries
-  the signals of slice 0 and of the west region east. The first estimate took
-  64.2 horizontal tracks per um (M2, M4 and M6) and about 60% use, which gave a
-  passage of 35 um and a band of 75 um. At 75 um the global route of the top
-  overflowed 189,224 times, mostly at the mouths of the passage above the
-  keep-out. At 100 um it overflowed 20,042 times (run 03). The band is
-  therefore at least 100 um high. The passage holds no cells.
+  The band holds the top's logic, both top SRAMs and the keep-out. The keep-out
+  blocks M1 to M7, and a slice blocks M1 to M6, so a slice standing over the
+  keep-out leaves only a passage above it between the west region and the rest.
+  With the slice row at the centre of the die, a band of 100 um and that
+  passage 60 um tall, the top's global route overflowed by 20,846 tracks above
+  the keep-out (run 06). The slice row therefore starts east of the keep-out,
+  and the band's rows stop at the keep-out's east side, so that the west region
+  holds only wires: with rows there the placer put the intake's op registers
+  beside the lookup ports, 300 um from slice 3 (run 07).
 
 Die
-  At 1.4:1 the band and the slice row give a height of 178.2 + 100 = 278.2 um
-  and a width of 389.48 um. The die is a whole number of units of 0.378 x 0.27
-  um (1.4 times the row height by the row height), so it is rounded up to 1,031
-  units, 389.718 x 278.370 um, which leaves a band of 100.17 um. The slice row
-  needs 4 x 64.638 + 3 x 11.988 + 2 x 2.7 = 299.9 um, which fits, and the band
-  therefore sets the die while the slice is narrower than about 87 um. The
-  channels are 11.988 um (222 sites), within the 12 um limit. The spare width
-  goes to the edge margins beside the slice row, 47.574 um on the west, which
-  puts the slices at x = 47.574, 124.200, 200.826 and 277.452 um.
+  The slice row needs the keep-out's east side (120 um), a margin of 2.7 um,
+  four slices, three channels and an east margin of at least 2.7 um. The slices
+  repeat every 76.464 um, a multiple of 0.432 um (the common step of the sites
+  and of the M3 and M5 tracks of their pins), so the channels are 11.772 um.
+  The row starts at 123.12 um, and the row and a band of at least 100 um give a
+  width of 419.7 um at 1.4:1. The die is a whole number of units of 0.378 x
+  0.27 um (1.4 times the row height by the row height), 1,111 units,
+  419.958 x 299.970 um, which leaves a band of 121.77 um and an east margin of
+  2.754 um. The slices stand at x = 123.120, 199.584, 276.048 and 352.512 um.
 
 Keep-out
   The keep-out is 40 x 40 um on the south edge from x = 80 to 120 um. It has
   routing obstructions on M1 to M7 and no bump. A placement blockage covers the
-  keep-out and the passage above it up to the slice row, and no rows are made
-  there.
+  keep-out and the band above it up to the slice row, and no rows are made west
+  of its east side.
 
 ======================  ========================================================
 Band region             Contents
 ======================  ========================================================
-west of the keep-out    slice 0's interface registers, APB, TAP, MBIST
-                        controller, reset synchronizers, south pins
+west of the keep-out    routing only; the south pins of APB, TAP and their clocks
 above the keep-out      routing only
-centre                  lookup and doorbell input registers, intake, park table
-                        and park SRAM, fetch slots, AXI manager, fill buffer
+east of the keep-out    lookup and doorbell input registers, intake, park table
+                        and park SRAM, fetch slots, AXI manager, fill buffer,
+                        registers, TAP, MBIST controller, reset synchronizers
 along the band          the merge chain, R1 beside slice 1
 east end                R2, output FIFO and context output registers
 ======================  ========================================================
@@ -640,13 +644,15 @@ Pins                               Side    Placement
 =================================  ======  ============================================
 Lookup, doorbell                   west    within the band's height, M4 and M6
 Context out                        east    within the band's height, M4 and M6
-AXI4                               north   M7, one stretch of 738 pins at 0.128 um,
-                                           centred above the middle channel
-APB, TAP, scan, clocks and resets  south   west of the keep-out, M5
+AXI4                               north   M7, one stretch of 738 pins at 0.192 um,
+                                           centred on the die, none within 0.6 um
+                                           of an M7 strap pair
+APB, TAP, pclk, tck and resets     south   west of the keep-out, M5
+clk, rst_n, scan                   south   east of the fill buffer, M5
 =================================  ======  ============================================
 
-Because the slices route only to M6, AXI signals run south on M7 over slices 1
-and 2 and through the middle channel to the AXI manager and the fill buffer. All
+Because the slices route only to M6, AXI signals run south on M7 over slices 0
+and 1, each straight down its own track, to the AXI manager and the fill buffer. All
 east-west top signals run inside the band. The top routes signals on M2 to M7.
 
 Power grid and IR drop
@@ -657,8 +663,9 @@ straps. The bumps stand on the M9 straps, VSS at x = 25 + 50i um and VDD at x =
 50 + 50i um, in rows at y = 25 + 50j um, so the bumps of each rail are 50 um
 apart. The VDD bump at (100, 25) falls in the keep-out and is left out.
 
-Each slice has its own grid of M1 and M2 rails with M5 and M6 straps at a 5.4 um
-pitch, and its power pins are its M6 straps. The top joins them with M7 straps
+Each slice has its own grid of M1 and M2 rails, M5 straps at a 5.4 um pitch
+(1.8 um over the tag SRAMs) and M6 straps at 2.7 um, and its power pins are its
+M6 straps. The top joins them with M7 straps
 over the slices, and the M7 straps also feed the rows of the band.
 
 The static drop limit is 3% per rail at 1.25 times the MBIST power with all

@@ -18,5 +18,9 @@ if {$stage eq "final"} {
 }
 write_timing_model -library_name ${design}_$corner $results/${design}_$corner.lib
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $results/$design.lef
+  # Shapes within a micron of the edge stay as drawn, so that the top's wires meet the pins and
+  # keep their spacing to the slice's own wires; the rest of each layer is closed. Layers closed
+  # whole reached 23 nm past the edge, and the top's detailed route stalled at 8,000 spacing
+  # faults along the slices' south edges (run 08).
+  write_abstract_lef -edge_detail 1.0 $results/$design.lef
 }

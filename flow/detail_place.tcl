@@ -5,6 +5,10 @@ read_constraints $sdc
 free_scan_enable
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A buffer on every port, which repair leaves in place: without it, setup repair took the
+# synthesized port buffers out of 35 of the slice's inputs (run 07).
+buffer_ports
+
 # electrical repair on placed wires
 estimate_parasitics -placement
 repair_design

@@ -7,6 +7,11 @@ link_design $design
 read_constraints $sdc
 check_constraints
 
+# The placer's repairs would buffer nets into and over the slices against crosstalk, which no
+# limit asks for: on the global route of run 07 that added 8,741 buffers and 22,000 tracks of
+# overflow. The setting is kept in the database for every later stage.
+set_signoff_parts -noise_cures 0 -block_copies 0
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [core_site]

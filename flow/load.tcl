@@ -157,11 +157,15 @@ proc read_constraints {sdc} {
   source $::platform/setRC.tcl
 }
 
-# The modes hold scan_en by case analysis, which leaves its net out of every repair. The layout
-# stages free it, so that the net gets a buffer tree against its slew limit and the shift paths
-# get hold repair.
+# The modes hold scan_en (and the slice's bist_active) by case analysis, which leaves their nets
+# out of every repair and of port buffering. The layout stages free them, so that each gets a
+# port buffer and a buffer tree against its slew limit, and the shift paths get hold repair.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+  set bist_active [get_ports -quiet bist_active]
+  if {[llength $bist_active]} {
+    unset_case_analysis $bist_active
+  }
 }
 
 # An endpoint that no constraint reaches stops the flow.

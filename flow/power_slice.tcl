@@ -30,13 +30,16 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # sram grids
 # The SRAMs bring their supply up on level M4 bars, which the M5 straps cross. Over the tag
-# SRAMs, M5 straps stand every 2.7 um and meet the M6 straps directly, since with the core's
-# straps alone a tag's current ran 1.5 um along its M4 bars to two M5 straps and dropped
-# 7.2 mV (run 07).
+# SRAMs, M5 straps stand every 1.8 um, one of them over the middle, and meet the M6 straps
+# directly, since with the core's straps alone a tag's current ran 1.5 um along its M4 bars
+# to two M5 straps and dropped 7.2 mV (run 07); at 2.7 um it dropped 4.6 mV.
 define_pdn_grid -name data_srams -macro -cells fakeram_256x128 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
 add_pdn_connect -grid data_srams -layers {M4 M5}
 define_pdn_grid -name tag_srams -macro -cells fakeram7_64x28 -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
-add_pdn_stripe -grid tag_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
+set tag_width [ord::dbu_to_microns [[[lindex [instances_of fakeram7_64x28] 0] getMaster] getWidth]]
+set tag_strap_pitch 1.8
+add_pdn_stripe -grid tag_srams -layer M5 -width 0.12 -spacing 0.072 -pitch $tag_strap_pitch \
+  -offset [expr {fmod($tag_width / 2 - 0.06, $tag_strap_pitch)}]
 add_pdn_connect -grid tag_srams -layers {M4 M5}
 add_pdn_connect -grid tag_srams -layers {M5 M6}
 

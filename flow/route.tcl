@@ -6,13 +6,16 @@ read_constraints $sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {![info exists global_route_options]} {
+  set global_route_options {}
+}
 
 # lower layers carry the cells' pins, so they keep more spare tracks
 set_global_routing_layer_adjustment $signal_layers 0.15
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 
-global_route -congestion_iterations 30 -verbose \
+global_route -congestion_iterations 30 -verbose {*}$global_route_options \
   -congestion_report_file $results/7_route_congestion.rpt
 
 # repair on the routed guides, then legalize and route the guides again
@@ -24,7 +27,7 @@ repair_timing -setup -setup_margin 5 -max_passes 4
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 check_placement
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -verbose {*}$global_route_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -34,10 +34,20 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
+# The loads of a scan input are cut, and a buffer among them goes with its own loads, so that
+# none is left with its input on no net.
 proc cut_loads {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        cut_loads $output
+        odb::dbNet_destroy $output
+      }
     }
   }
 }

@@ -29,6 +29,9 @@ set m7_straps {2.16 0.544 0.544 10.8}
 set bump_pitch 50.0
 
 # routing
+# The global route leaves a few hundred tracks of overflow, scattered along the slices' south
+# edges and the AXI pins (run 07), which the detailed router takes up.
+set global_route_options {-allow_congestion}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set keep_out_layers {M1 M2 M3 M4 M5 M6 M7}

@@ -3,8 +3,11 @@ Runs
 
 One row for each run that reached a stage. Timing is at SS with 5% OCV derates and the
 specification's uncertainty, with ideal clocks before the clock tree; hold is not repaired
-before the clock tree. Cells are synthesis counts. Area is standard-cell area in um2 at
-the stage reached, macros and slices aside. A record beside this table covers each run
+before the clock tree, and with the tree propagated after it, both corners repaired. Routed
+figures are the flow's own, on its extracted wires; the sign-off figures of run 08 are in
+``signoff.csv`` and its record. Cells are synthesis counts. Overflow is the global route's,
+in tracks, and DRC the router's markers at the end. Area is standard-cell area in um2 at the
+stage reached, macros, slices and fill aside. A record beside this table covers each run
 that decided something.
 
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
@@ -23,6 +26,11 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 05   sac_slice  detailed placement   17,701   +85.2     0         -9.9       n/a        n/a   3,228   r05
 05   sac_top    detailed placement   47,094   +40.2     0         +8.4       n/a        n/a   9,692   r05
 05   sac_top    global route         47,094   -249.2    -9.9      +4.8       6,242      n/a   9,692   r05
+06   sac_slice  routed, extracted    17,701   +59.5     0         +9.0       0          0     3,391   r06
+06   sac_top    clock tree           47,075   +18.2     0         +10.0      20,846     n/a   n/a     r06
+07   sac_top    global route, trial  47,075   -103.3    -0.6      -1.4       645        n/a   n/a     r07
+08   sac_slice  routed, extracted    17,865   +51.2     0         +7.4       0          0     3,433   r08
+08   sac_top    routed, extracted    48,544   +15.3     0         +6.9       412        48    10,528  r08
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

@@ -52,11 +52,13 @@ lib = { slow = "build/sac_slice/sac_slice_SS.lib", typical = "build/sac_slice/sa
 # The grid is fed at the bumps, 50 um apart on each rail, less the one in the keep-out.
 [power]
 # bump sources: written by flow/bump_sources.py from the power stage's bump list
+sources.VDD = [["M9", 50.000, 25.000], ["M9", 50.000, 75.000], ["M9", 50.000, 125.000], ["M9", 50.000, 175.000], ["M9", 50.000, 225.000], ["M9", 50.000, 275.000], ["M9", 100.000, 75.000], ["M9", 100.000, 125.000], ["M9", 100.000, 175.000], ["M9", 100.000, 225.000], ["M9", 100.000, 275.000], ["M9", 150.000, 25.000], ["M9", 150.000, 75.000], ["M9", 150.000, 125.000], ["M9", 150.000, 175.000], ["M9", 150.000, 225.000], ["M9", 150.000, 275.000], ["M9", 200.000, 25.000], ["M9", 200.000, 75.000], ["M9", 200.000, 125.000], ["M9", 200.000, 175.000], ["M9", 200.000, 225.000], ["M9", 200.000, 275.000], ["M9", 250.000, 25.000], ["M9", 250.000, 75.000], ["M9", 250.000, 125.000], ["M9", 250.000, 175.000], ["M9", 250.000, 225.000], ["M9", 250.000, 275.000], ["M9", 300.000, 25.000], ["M9", 300.000, 75.000], ["M9", 300.000, 125.000], ["M9", 300.000, 175.000], ["M9", 300.000, 225.000], ["M9", 300.000, 275.000], ["M9", 350.000, 25.000], ["M9", 350.000, 75.000], ["M9", 350.000, 125.000], ["M9", 350.000, 175.000], ["M9", 350.000, 225.000], ["M9", 350.000, 275.000], ["M9", 400.000, 25.000], ["M9", 400.000, 75.000], ["M9", 400.000, 125.000], ["M9", 400.000, 175.000], ["M9", 400.000, 225.000], ["M9", 400.000, 275.000]]
+sources.VSS = [["M9", 25.000, 25.000], ["M9", 25.000, 75.000], ["M9", 25.000, 125.000], ["M9", 25.000, 175.000], ["M9", 25.000, 225.000], ["M9", 25.000, 275.000], ["M9", 75.000, 25.000], ["M9", 75.000, 75.000], ["M9", 75.000, 125.000], ["M9", 75.000, 175.000], ["M9", 75.000, 225.000], ["M9", 75.000, 275.000], ["M9", 125.000, 25.000], ["M9", 125.000, 75.000], ["M9", 125.000, 125.000], ["M9", 125.000, 175.000], ["M9", 125.000, 225.000], ["M9", 125.000, 275.000], ["M9", 175.000, 25.000], ["M9", 175.000, 75.000], ["M9", 175.000, 125.000], ["M9", 175.000, 175.000], ["M9", 175.000, 225.000], ["M9", 175.000, 275.000], ["M9", 225.000, 25.000], ["M9", 225.000, 75.000], ["M9", 225.000, 125.000], ["M9", 225.000, 175.000], ["M9", 225.000, 225.000], ["M9", 225.000, 275.000], ["M9", 275.000, 25.000], ["M9", 275.000, 75.000], ["M9", 275.000, 125.000], ["M9", 275.000, 175.000], ["M9", 275.000, 225.000], ["M9", 275.000, 275.000], ["M9", 325.000, 25.000], ["M9", 325.000, 75.000], ["M9", 325.000, 125.000], ["M9", 325.000, 175.000], ["M9", 325.000, 225.000], ["M9", 325.000, 275.000], ["M9", 375.000, 25.000], ["M9", 375.000, 75.000], ["M9", 375.000, 125.000], ["M9", 375.000, 175.000], ["M9", 375.000, 225.000], ["M9", 375.000, 275.000]]
 # end of bump sources
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -64,6 +66,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, open while the clock is low, where a chain changes clock or enters a slice, so the next flip-flop captures the bit half a cycle later"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arid[5]", "axi_awid[4]", "axi_awid[5]"]
+reason = "a read ID is a fill slot (0 to 31) with bit 5 at 0, and a write ID puts 10 above the slice and write-back entry, so these bits never change"
 
 [[allow]]
 what = "constant_output"
@@ -80,3 +87,40 @@ output_ns = [0.0, 0.4]
 name = ["rst_n", "presetn"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_rst_sync_clk.stage_first", "u_rst_sync_pclk.stage_first"]
+reason = "each reset asserts at once and is released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_p", "u_regs.ack_c", "u_regs.irq_c", "u_regs.status_c", "u_regs.clk_reset_ack_p", "u_regs.clk_reset_hold", "u_rst_sync_pclk.stage_second", "u_tap.start_level", "u_mbist.active_q", "u_mbist.done_q"]
+reason = "single-bit toggles and levels between clk, pclk and tck, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.req_index", "u_regs.req_write", "u_regs.req_wdata"]
+reason = "the APB request is held in pclk registers until the clk side has taken it, which it does only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata_c", "u_regs.ack_err_c"]
+reason = "read data and error are held in clk registers until the pclk side has taken them, after the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q", "u_mbist.fail_macro_q", "u_mbist.fail_addr_q"]
+reason = "the BIST result is held in clk registers from before done rises, and the TAP captures it only after done has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST is asynchronous by IEEE 1149.1 and resets the TAP directly; the tester releases it with tck stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+reason = "scan path, active only while scan_en is high in shift, where pclk is clk through the clock mux"

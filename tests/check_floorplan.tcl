@@ -231,7 +231,7 @@ foreach bterm [$block getBTerms] {
     if {[[[pin_box $bterm] getTechLayer] getName] ne "M7"} {
       lappend misplaced "$name off M7"
     }
-  } elseif {$name in {clk rst_n}} {
+  } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
     set wanted bottom
     if {[microns [[pin_box $bterm] xMin]] < [lindex $keep_out 2]} {
       lappend misplaced "$name west of the keep-out's east side"
