@@ -174,10 +174,7 @@ check-floorplan: $(SLICE)/4_global_place.odb
 	DESIGN=sac_slice RESULTS=$(SLICE) STAGE=4_global_place $(LAYOUT) tests/check_floorplan.tcl
 
 # The top is checked after legalization, since global placement may leave cells over the keep-out.
-check-floorplan-top: $(TOP)/final.gds
-
-# the top through placement alone, as continuous integration runs it on the slice's placed views
-top-placed: $(TOP)/5_detail_place.odb
+check-floorplan-top: $(TOP)/5_detail_place.odb
 	DESIGN=sac_top RESULTS=$(TOP) BLOCK_VIEWS=$(SLICE) STAGE=5_detail_place $(LAYOUT) tests/check_floorplan.tcl
 
 equivalence: $(SLICE)/4_global_place.odb
