@@ -4,11 +4,11 @@ Runs
 One row for each run that reached a stage. Timing is at SS with 5% OCV derates and the
 specification's uncertainty, with ideal clocks before the clock tree; hold is not repaired
 before the clock tree, and with the tree propagated after it, both corners repaired. Routed
-figures are the flow's own, on its extracted wires; the sign-off figures of run 08 are in
-``signoff.csv`` and its record. Cells are synthesis counts. Overflow is the global route's,
-in tracks, and DRC the router's markers at the end. Area is standard-cell area in um2 at the
-stage reached, macros, slices and fill aside. A record beside this table covers each run
-that decided something.
+figures are the flow's own, on its extracted wires, unless the stage says sign-off; the
+sign-off figures of run 09 are in ``signoff.csv`` and its record. Cells are synthesis counts.
+Overflow is the global route's, in tracks, and DRC the router's markers at the end. Area is
+standard-cell area in um2 at the stage reached, macros, slices and fill aside. A record
+beside this table covers each run that decided something.
 
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Overflow   DRC   Area    Record
@@ -31,6 +31,8 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 07   sac_top    global route, trial  47,075   -103.3    -0.6      -1.4       645        n/a   n/a     r07
 08   sac_slice  routed, extracted    17,865   +51.2     0         +7.4       0          0     3,433   r08
 08   sac_top    routed, extracted    48,544   +15.3     0         +6.9       412        48    10,528  r08
+09   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r09
+09   sac_top    routed, extracted    48,710   +9.9      0         +6.8       624        69    10,210  r09
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

@@ -58,7 +58,7 @@ sources.VSS = [["M9", 25.000, 25.000], ["M9", 25.000, 75.000], ["M9", 25.000, 12
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
@@ -93,12 +93,20 @@ input_ns = [0.0, 4.0]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 to = ["u_rst_sync_clk.stage_first", "u_rst_sync_pclk.stage_first"]
+modes = ["func", "mbist", "jtag"]
 reason = "each reset asserts at once and is released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester drives both resets directly, with the clocks stopped"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.req_p", "u_regs.ack_c", "u_regs.irq_c", "u_regs.status_c", "u_regs.clk_reset_ack_p", "u_regs.clk_reset_hold", "u_rst_sync_pclk.stage_second", "u_tap.start_level", "u_mbist.active_q", "u_mbist.done_q"]
-reason = "single-bit toggles and levels between clk, pclk and tck, each through a two-flop synchronizer"
+gated_by = ["u_tap.state", "u_regs.u_sync_clk_reset.stage_second"]
+reason = "single-bit toggles and levels between clk, pclk and tck, each through a two-flop synchronizer; the TAP's status synchronizer is cleared in Test-Logic-Reset, and the APB side's while the core clock domain is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,67 +11,88 @@ path and write-back buffer) and a top (`sac_top`: intake, park table, AXI manage
 fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz with
 26 SRAM macros.
 
-![top after placement](doc/pictures/top_placed.png)
+![routed top](doc/pictures/top_routed.png)
 
 ## Targets and results
 
-Layout figures come from run 05 (both levels, RTL of commit 06826db) and bench figures
-from the sign-off command's bench check at the same RTL. `runs/` has the table of runs and
-their records. Timing is at SS
-(0.63 V, 100 C) with 5% OCV derates, 30 ps setup and 8 ps hold uncertainty, with ideal
-clocks: no clock tree or routing has been built yet.
+Both levels are routed to GDS in run 09 (RTL of commit 06826db, flow of the commit that lands
+this table). The slice's figures come from the sign-off command's full run on run 09, which
+`runs/signoff.csv` records, and the top's from its timing checks run alone on the same layout
+(its full run did not finish before landing); own-check figures from `make own-checks` and
+`make netlist-checks` on the same layouts. Timing is at SS (0.63 V, 100 C) and FF with 5%
+OCV derates, 30 ps setup and 8 ps hold uncertainty, on extracted wires with propagated
+clocks. The SRAMs are the kit's fakeram macros, whose Liberty has one corner, so every
+figure that passes through an SRAM is an estimate.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS +85.2 ps, TNS 0 after placement | run 05 |
-| Core clock, top | 1.0 GHz | WNS +40.2 ps, TNS 0 after placement; -249.2 ps on global-route wires | run 05 |
+| Core clock, slice | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +53.0 ps at SS, hold +9.4 ps at FF; skew 21.6 ps | slice sign-off (SIGNOFF PASS) |
+| Core clock, top | 1.0 GHz, every mode at SS and FF | func, mbist and jtag: setup +8.0 ps at SS, hold -3.7 ps at SS and -1.2 ps at FF (axi_rdata[165] into the AXI read skid register); shift and capture not finished at landing | top sign-off, timing alone |
+| Timing across both levels | every mode at SS and FF | FF passes; at SS -17.2 ps setup (axi_wdata[101]) and -4.4 ps hold (AXI read skid registers) in func, mbist and jtag, -2.7 ps hold in shift and capture | flat-timing |
 | Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
 | Hot SA, two SAs alternating in one slice | one per cycle | 1,000 and 1,000 Mpps | test=hot |
 | Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake | test=workload |
-| Slice utilization | 54% | 54.0% at floorplan | run 05 |
-| Channels between slices | at most 12 um | 11.988 um | run 05 |
-| Outline | 1.4:1, wide side north | 389.718 x 278.370 um | run 05 |
-| SLVT share | at most 28% of cells | slice 0.3%, top 10.1% | run 05 |
-| Cells | slice 24,000, top 18,000 (plan) | slice 17,701, top 47,094 | run 05 |
-| Top global route | no overflow | 6,242 overflow | run 05 |
-| MBIST | every macro passes | 26 of 26 on RTL; netlists not yet simulated | test=mbist |
-| Scan | 16 chains within 5% | stitched after placement; shift not yet simulated | run 05 |
-| Hold buffers | under 10% of cell area | not measured (no clock tree) | |
-| Every mode at SS and FF | setup and hold met | not run (no routed database) | |
-| Static IR drop | 3% per rail | not run | |
+| Slice utilization | 54% | 54% at the floorplan, 56.6% after placement, 60.4% routed | floorplan-final |
+| Channels between slices | at most 12 um | 11.772 um | check-floorplan-top |
+| Outline | 1.4:1, wide side north | 419.958 x 299.970 um | check-floorplan-top |
+| Routing layers | slice to M6, top to M7 | slice M2 to M6, top M2 to M7 | sign-off routing |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.8%, whole block 5.1% | cell-mix |
+| Hold buffers | under 10% of cell area | slice 2.3%, top 5.5%, whole block 3.7% | cell-mix |
+| Scan | 16 chains within 5%, lockup latches at partitions and clocks | 2,213 to 2,215 flip-flops (0.09%); shift passes on the final netlists | chain-lengths, scan-shift |
+| MBIST | every macro, from the TAP, on each level's final netlist | 26 of 26 on the flat netlist and 24 of 24 on the slice netlist, each fault reported with macro and address | mbist-netlist |
+| Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.39 mV) at MBIST power; the top's drop was not run on run 09 | slice sign-off |
+| Cells | slice 24,000, top 18,000 (estimates) | slice 17,871, top 48,710 (synthesis) | sign-off size |
+| Top routing | no marker | 69 spacing markers along the slices' south edges | router |
 
 ## Status
 
-Signed off: nothing. The design is placed at both levels; routing, the clock trees,
-GDS and the full sign-off run are the next work.
+Signed off: the slice (`signoff run signoff/sac_slice.toml` gives SIGNOFF PASS on run 09,
+27 checks passed). The top is routed to GDS and not signed off; its misses stand in
+`signoff/pending` with their figures.
+
+RTL freeze: the RTL is frozen at commit 06826db, and the testbench that reaches the coverage
+and mutation bars at commit 4ac7136. A later RTL change needs a reason from a report, the
+review or a failing test.
 
 Closed:
-- Specification, interface, integration notes and design review (`doc/`); the review's
-  cases and the six cases of a second reading have fixes, and each names its cover.
-- Murphi models of the messages and of the slice pipeline with intake (`make model`):
-  both pass, six counterexamples to the rules as first written are fixed, and the
-  review's DR-1, DR-2 and DR-7 faults fail as they should.
+- Specification, interface, integration notes and design review (`doc/`); every review case
+  has its fix and cover, DR-19 by test=directed.
+- Murphi models of the messages and of the slice pipeline with intake (`make model`).
 - RTL of both levels at full size, 26 macros, scan ports in the RTL.
-- The self-checking testbench: all 11 runs pass in the sign-off command's bench check
-  and in the four-state simulator.
-- Constraints for every mode of both levels; the sign-off command's early checks pass on
-  the placed slice.
-- The flow through placement for both levels and a trial global route of the top, with
-  layout pictures; the slice's placed netlist is proved equal to its RTL.
+- The self-checking testbench: 12 runs, which pass in the sign-off bench check, on the
+  slice's synthesized and final netlists, and in the four-state simulator; coverage 98.5% of lines and
+  98.0% of branches at the top, 99.5% and 99.3% in the slice; mutants 26 of 30 (15 of 20 in
+  control) at the top and 28 of 30 (18 of 20) in the slice.
+- The flow to GDS at both levels, with clock trees, routing, fill, GDS merge and the slice's
+  views written one corner a session.
+- The slice's sign-off: timing in every mode at SS, TT and FF, electrical limits, clocks,
+  IR drop (0.48% against 0.6%), routing, DRC, LVS, equivalence, gate-level runs, coverage and
+  mutants.
+- Own checks: chain lengths, scan shift through all 16 chains, four-state reset check, MBIST
+  with a fault in each macro on the final netlists, SLVT share, hold-buffer area, channels
+  and keep-out.
 
-Open:
-- The top's own logic is about 47,100 cells against the plan's 18,000 (the locked planned
-  size is 36,000, and the size check passes); `doc/plan.rst` gives the reason.
-- Top global route: 6,242 overflow at the north edge, where AXI pins crowd a channel, and
-  -249.2 ps from slice 0's weakly driven response outputs to the first merge register
-  (run 05).
-- Mutants: the bench catches 17 of 30 drawn mutants at the slice and 22 of 30 (11 of 20
-  in control logic) at the top, against 26 and 14 needed (`signoff/pending`); the
-  survivors need directed tests.
-- No run injects a tag parity error; DR-19 stays open. The top's IR drop with the slices'
-  load (DR-18) is not run.
-- Not yet built: clock trees, routing, GDS, hand-off views beyond the slice's LEF and
-  Liberty, netlist simulations (MBIST, scan shift, four-state reset check) and coverage.
+Open (each stands in `signoff/pending` with its figure):
+- The top's full sign-off run was stopped after 60 minutes on run 09: power, IR drop, DRC,
+  the bench on the netlists, coverage and mutants of the top were not run on its layout
+  (continuous integration runs its bench, coverage and mutation checks on the RTL), and the
+  IR split of both levels waits for the top's drop analysis.
+- Top structure: 16 inverters that the timed placement put on the scan inputs are left with
+  their inputs on no net; the stitch's cleanup removes buffers only.
+- Top equivalence and RTL check: the slices' scan inputs, joined to the top's chains through
+  lockup latches, differ from synthesis and RTL, and the configuration can name only top
+  ports as inserted (a 'tool:' row); the own chain and shift checks stand in.
+- Top routing: 69 router spacing markers where the top's wires meet the slices' pins; the
+  next step is an ECO stage that routes those nets again.
+- Top hold: -3.7 ps at SS and -1.2 ps at FF from axi_rdata[165] to the AXI read skid
+  register in the functional modes; setup is met (+8.0 ps at SS). The top's shift and
+  capture timing had not finished at landing.
+- Flat timing at SS: -17.2 ps setup and -4.4 ps hold on top port paths in the functional
+  modes, -2.7 ps hold in the scan modes; flat timing counts the slices' registers into the
+  mean clock arrival that the port budgets follow.
+- Slice utilization 60.4% after repair, against 54% at the floorplan.
+- DR-18 (the top's drop with the slices' load) stays open: the top's drop analysis was not run
+  on run 09.
 
 ## Building and testing
 
@@ -79,24 +100,29 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutation checks on both levels,
-the slice through global placement with its floorplan check and the equivalence of its
-placed netlist with the RTL, both levels through placement with the top's floorplan
-check, and the sign-off command's early constraint checks on both placed levels. It
-takes about an hour on 15 cores, most of it in the top's mutation check (22 minutes) and
-the early checks. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutation checks on both
+levels, the slice through global placement with its floorplan check and the equivalence of
+its placed netlist with the RTL, the top through placement on the placed slice's views with
+its floorplan check, and the sign-off command's early constraint checks on both placed
+levels. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make slice`, `make top` | synthesis, floorplan, power grid, scan, placement and slice views |
-| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on the placed databases |
+| `make slice`, `make top` | each level from synthesis to GDS; the slice's LEF and Liberty views |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks |
+| `make own-checks` | flat timing, clock skew, chain lengths, final floorplan, cell mix, IR split |
+| `make netlist-checks` | scan shift, unknown outputs after reset and MBIST on the final netlists |
+| `make check-floorplan`, `make check-floorplan-top` | floorplan and scan targets on placed databases |
 | `make equivalence` | placed slice netlist against the RTL |
 | `make early` | sign-off constraint checks on both placed levels |
 | `make sim TEST=workload` | one bench run in the simulator |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 
-Build products go to `build/` (set `BUILD=` to move them). Each step depends on a sum
-of its sources' content, so a fresh checkout rebuilds only what changed.
+Build products go to `build/` (set `BUILD=` to move them), and the hand-off views of each
+level are in `build/LEVEL/`: `final.gds`, `final.def`, `final.v`, `final.spef`, the SDC
+files of `constraints/`, and for the slice `sac_slice.lef` and `sac_slice_{SS,TT,FF}.lib`.
+Each step depends on a sum of its sources' content, so a fresh checkout rebuilds only what
+changed.
 
 ## Tools
 
@@ -110,7 +136,8 @@ programs, their versions and the step each one runs.
 
 - `doc/plan.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome wherever requests meet
-- `doc/integration.rst`: integration notes
+- `doc/integration.rst`: integration notes, with the chain and TAP descriptions
 - `doc/design_review.rst`: the review of the plan
+- `flow/README.rst`: the layout flow and the derivation of both floorplans
 - `runs/`: the table of runs and the record of each run that decided something
-- `doc/pictures/`: drawn by `flow/picture.py` from run 05's placed DEFs of the top and the slice
+- `doc/pictures/`: drawn by `flow/picture.py` from run 09's final DEFs
