@@ -72,6 +72,7 @@ $(eval $(call content,$(1)/global_place,flow/global_place.tcl flow/scan_stitch.t
 $(eval $(call content,$(1)/detail_place,flow/detail_place.tcl flow/load.tcl flow/$(2).tcl))
 $(eval $(call content,$(1)/clock_tree,flow/clock_tree.tcl flow/load.tcl flow/$(2).tcl))
 $(eval $(call content,$(1)/route,flow/route.tcl flow/load.tcl flow/$(2).tcl))
+$(eval $(call content,$(1)/eco,flow/eco.tcl flow/load.tcl flow/$(2).tcl))
 $(eval $(call content,$(1)/final,flow/final.tcl flow/load.tcl flow/$(2).tcl))
 endef
 $(eval $(call level_sums,sac_slice,slice))
@@ -129,7 +130,16 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_clock_tree.odb $(SUMS)/%/route.md5
 	$(call stage,flow/route.tcl)
 	grep -E "^(worst slack|tns)" $(@D)/7_route.log
 
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/7_route.odb $(SUMS)/%/final.md5
+# the ECO on the routed database, each corner in a session of its own
+$(BUILD)/%/8_eco_SS.odb: $(BUILD)/%/7_route.odb $(SUMS)/%/eco.md5
+	CORNER=SS ECO_FROM=7_route $(LAYOUT) flow/eco.tcl > $(@D)/8_eco_SS.log 2>&1 || (tail -20 $(@D)/8_eco_SS.log; exit 1)
+	grep -E "^(worst slack|tns)" $(@D)/8_eco_SS.log
+
+$(BUILD)/%/8_eco_FF.odb: $(BUILD)/%/8_eco_SS.odb $(SUMS)/%/eco.md5
+	CORNER=FF ECO_FROM=8_eco_SS $(LAYOUT) flow/eco.tcl > $(@D)/8_eco_FF.log 2>&1 || (tail -20 $(@D)/8_eco_FF.log; exit 1)
+	grep -E "^(worst slack|tns)" $(@D)/8_eco_FF.log
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/8_eco_FF.odb $(SUMS)/%/final.md5
 	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 	grep -E "^(worst slack|tns)" $(@D)/final.log
 

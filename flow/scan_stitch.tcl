@@ -30,18 +30,23 @@ proc split_evenly {items parts} {
   return $pieces
 }
 
+proc repeater {master} {
+  expr {[string match BUF* [$master getName]] || [string match INV* [$master getName]]}
+}
+
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# The loads of a scan input are cut, and a buffer among them goes with its own loads, so that
-# none is left with its input on no net.
+# The loads of a scan input are cut, and a buffer or inverter among them goes with its own
+# loads, so that none is left with its input on no net. Timing-driven placement puts inverter
+# pairs as well as buffers on these inputs (run 09 kept 16 inverters on no net).
 proc cut_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     $iterm disconnect
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {[repeater [$inst getMaster]]} {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       if {$output ne "NULL"} {
@@ -62,7 +67,7 @@ proc drop_unread {net} {
   set drivers [lmap iterm [$net getITerms] {$iterm getInst}]
   odb::dbNet_destroy $net
   foreach inst $drivers {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![repeater [$inst getMaster]]} continue
     set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     drop_unread $input

@@ -47,5 +47,7 @@ set clock_cluster_diameter 30
 set clock_max_skew 30
 set clock_tree_options {-max_slew 45}
 set hold_margin 10
+# hold slack that the routed ECO aims at, one corner at a time
+set eco_hold_margin 5
 
 proc clock_tree_hook {} {}
