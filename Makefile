@@ -130,16 +130,21 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/6_clock_tree.odb $(SUMS)/%/route.md5
 	$(call stage,flow/route.tcl)
 	grep -E "^(worst slack|tns)" $(@D)/7_route.log
 
-# the ECO on the routed database, each corner in a session of its own
-$(BUILD)/%/8_eco_SS.odb: $(BUILD)/%/7_route.odb $(SUMS)/%/eco.md5
-	CORNER=SS ECO_FROM=7_route $(LAYOUT) flow/eco.tcl > $(@D)/8_eco_SS.log 2>&1 || (tail -20 $(@D)/8_eco_SS.log; exit 1)
-	grep -E "^(worst slack|tns)" $(@D)/8_eco_SS.log
+# the ECO on the routed database, each corner in a session of its own: limits with the case
+# analysis lifted, then hold and setup of the functional mode at SS and FF and of the scan mode
+# at FF
+define eco_stage
+$$(BUILD)/%/8_eco_$(1).odb: $$(BUILD)/%/$(2).odb $$(SUMS)/%/eco.md5
+	ECO_KIND=$(3) CORNER=$(4) ECO_FROM=$(2) ECO_STAGE=8_eco_$(1) $$(LAYOUT) flow/eco.tcl > $$(@D)/8_eco_$(1).log 2>&1 \
+	  || (tail -20 $$(@D)/8_eco_$(1).log; exit 1)
+	grep -E "^(worst slack|tns)" $$(@D)/8_eco_$(1).log
+endef
+$(eval $(call eco_stage,limits,7_route,limits,SS))
+$(eval $(call eco_stage,SS,8_eco_limits,func,SS))
+$(eval $(call eco_stage,FF,8_eco_SS,func,FF))
+$(eval $(call eco_stage,scan,8_eco_FF,scan,FF))
 
-$(BUILD)/%/8_eco_FF.odb: $(BUILD)/%/8_eco_SS.odb $(SUMS)/%/eco.md5
-	CORNER=FF ECO_FROM=8_eco_SS $(LAYOUT) flow/eco.tcl > $(@D)/8_eco_FF.log 2>&1 || (tail -20 $(@D)/8_eco_FF.log; exit 1)
-	grep -E "^(worst slack|tns)" $(@D)/8_eco_FF.log
-
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/8_eco_FF.odb $(SUMS)/%/final.md5
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/8_eco_scan.odb $(SUMS)/%/final.md5
 	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 	grep -E "^(worst slack|tns)" $(@D)/final.log
 

@@ -22,7 +22,7 @@ if {$corner eq "SS"} {
   # keep their spacing to the slice's own wires; the rest of each layer is closed. Layers closed
   # whole reached 23 nm past the edge, and the top's detailed route stalled at 8,000 spacing
   # faults along the slices' south edges (run 08). The edge's shapes are not grown either: grown
-  # to merge, they closed the empty tracks between the pins, and the top's routed wires of
-  # run 09 met 57 spacing faults against them; against the shapes as drawn, the same wires met 3.
+  # to merge, they closed the empty tracks between the pins, and the router's check found 57
+  # markers on the top's routed wires of run 09; against the shapes as drawn, the same wires had 3.
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/$design.lef
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 
-open_stage 8_eco_FF {SS FF}
+open_stage 8_eco_scan {SS FF}
 set ::clock_tree_built 1
 read_constraints $sdc
 free_scan_enable

@@ -10,6 +10,8 @@ if {![info exists global_route_options]} {
   set global_route_options {}
 }
 
+route_hook
+
 # lower layers carry the cells' pins, so they keep more spare tracks
 set_global_routing_layer_adjustment $signal_layers 0.15
 set_global_routing_layer_adjustment M2 0.5

@@ -40,5 +40,10 @@ set clock_tree_options {-max_slew 45}
 set hold_margin 10
 # hold slack that the routed ECO aims at, one corner at a time
 set eco_hold_margin 5
+# the scan mode whose hold the routed ECO repairs at FF, beside the functional one
+set eco_scan_sdc constraints/slice_shift.sdc
+# slew kept in hand by the routed ECO's repair of limits, in percent
+set eco_slew_margin 10
 
 proc clock_tree_hook {} {}
+proc route_hook {} {}

@@ -49,5 +49,25 @@ set clock_tree_options {-max_slew 45}
 set hold_margin 10
 # hold slack that the routed ECO aims at, one corner at a time
 set eco_hold_margin 5
+# the scan mode whose hold the routed ECO repairs at FF, beside the functional one
+set eco_scan_sdc constraints/shift.sdc
+# slew kept in hand by the routed ECO's repair of limits, in percent
+set eco_slew_margin 10
 
 proc clock_tree_hook {} {}
+
+# The AXI wires cross the slices on M7 for about 178 um. Routed on neighbouring tracks, three
+# of them ran side by side the whole way, and the middle ones loaded the port with 48.2 and
+# 48.9 fF against a median of 20.3 fF, so their input buffers saw 0.349 and 0.346 ns of slew at
+# SS against 0.32 (run 10). Twice the spacing on M7 keeps a free track between them.
+proc route_hook {} {
+  create_ndr -name axi_spacing -spacing {M7 *2}
+  set count 0
+  foreach port [get_ports axi_*] {
+    set net [get_nets -quiet -of_objects $port]
+    if {![llength $net]} continue
+    assign_ndr -ndr axi_spacing -net [get_full_name $net]
+    incr count
+  }
+  puts "route_hook: $count AXI port nets with double spacing on M7"
+}
