@@ -45,9 +45,13 @@ pdngen
 check_supplies
 
 # bumps
-# Bumps sit on the M9 straps (VSS at x = 25 + 50i, VDD at x = 50 + 50i) in rows at
-# y = 25 + 50j, so each rail's bumps are 50 um apart. The VDD bump at (100, 25) falls in the
-# keep-out and is left out. The list serves as the grid's sources for the drop analysis.
+# Each rail's bumps stand 50 um apart where its M9 straps (VSS at x = 25 + 50i, VDD at
+# x = 50 + 50i) cross its M8 straps, on every second M8 strap from the first at or above
+# 12.5 um: VDD in rows at y = 18.75 + 50j and VSS at y = 31.25 + 50j. A bump between two M8
+# straps fed them through 6 um or more of the thin M9 strap, and the top dropped 4.0% on VDD
+# with bumps at y = 25 + 50j (run 10); on the crossings the same layout dropped 1.5%. The VDD
+# bump at (100, 18.75) falls in the keep-out and is left out. The list serves as the grid's
+# sources for the drop analysis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $keep_out keep_left keep_bottom keep_right keep_top
@@ -55,15 +59,32 @@ set bumps [open $results/bumps.csv w]
 puts $bumps "net,layer,x_um,y_um"
 set lost 0
 foreach net_name {VDD VSS} {
-  set centres {}
+  set columns {}
+  set rows {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      if {[$wire isVia]} continue
+      switch [[$wire getTechLayer] getName] {
+        M9 {
+          lappend columns [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        }
+        M8 {
+          lappend rows [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+        }
+      }
     }
   }
-  foreach x [lsort -real -unique $centres] {
-    for {set y 25.0} {$y < [ord::dbu_to_microns [[$block getDieArea] yMax]]} {set y [expr {$y + $bump_pitch}]} {
+  set rows [lsort -real -unique $rows]
+  set first [lsearch -exact -real -bisect $rows [expr {$bump_pitch / 4 - 1e-6}]]
+  set bump_rows [lmap y [lrange $rows [expr {$first + 1}] end] {
+    if {abs(fmod($y - [lindex $rows [expr {$first + 1}]], $bump_pitch)) > 1e-3} continue
+    set y
+  }]
+  if {![llength $bump_rows]} {
+    error "no M8 strap of $net_name for a bump row"
+  }
+  foreach x [lsort -real -unique $columns] {
+    foreach y $bump_rows {
       if {$x >= $keep_left && $x <= $keep_right && $y >= $keep_bottom && $y <= $keep_top} {
         incr lost
         continue
