@@ -16,6 +16,11 @@ set_voltage_domain -power VDD -ground VSS
 # Rails on M1 and M2 and straps on M5 and M6 feed the band. Upright M7 straps cross the slices
 # and take their M6 supply pins, and M8 and M9 spread the supply from the bumps, which stand
 # 50 um apart on each rail, over the whole die. Nothing below M8 enters the keep-out.
+# With each slice drawing its own run's power (51 mW) through this grid, straps of 1.6 um on
+# M8 every 25 um and on M9 every 50 um dropped 3.1% on VDD and 3.5% on VSS against 1.8%, most
+# of it along M8, M7 and M9 in that order (run 11). M8 straps are now 2 um wide, the widest
+# that the rules allow, every 12.5 um, which also halves the run of current along the M7
+# straps between M8 crossings, and M9 straps 2 um wide.
 define_pdn_grid -name die -pins $power_pin_layer
 add_pdn_stripe -grid die -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid die -layer M2 -width 0.018 -followpins
@@ -23,8 +28,8 @@ add_pdn_stripe -grid die -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid die -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.62
 lassign $m7_straps m7_offset m7_width m7_spacing m7_pitch
 add_pdn_stripe -grid die -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid die -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.25
-add_pdn_stripe -grid die -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 25.0
+add_pdn_stripe -grid die -layer M8 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 6.25
+add_pdn_stripe -grid die -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 25.0
 add_pdn_connect -grid die -layers {M1 M2}
 add_pdn_connect -grid die -layers {M2 M5}
 add_pdn_connect -grid die -layers {M5 M6}
@@ -46,11 +51,11 @@ check_supplies
 
 # bumps
 # Each rail's bumps stand 50 um apart where its M9 straps (VSS at x = 25 + 50i, VDD at
-# x = 50 + 50i) cross its M8 straps, on every second M8 strap from the first at or above
-# 12.5 um: VDD in rows at y = 18.75 + 50j and VSS at y = 31.25 + 50j. A bump between two M8
+# x = 50 + 50i) cross its M8 straps, in rows 50 um apart from the first M8 strap of the rail
+# at or above 12.5 um: VDD at y = 12.5 + 50j and VSS at y = 18.75 + 50j. A bump between two M8
 # straps fed them through 6 um or more of the thin M9 strap, and the top dropped 4.0% on VDD
 # with bumps at y = 25 + 50j (run 10); on the crossings the same layout dropped 1.5%. The VDD
-# bump at (100, 18.75) falls in the keep-out and is left out. The list serves as the grid's
+# bump at (100, 12.5) falls in the keep-out and is left out. The list serves as the grid's
 # sources for the drop analysis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
