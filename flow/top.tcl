@@ -59,15 +59,19 @@ proc clock_tree_hook {} {}
 # The AXI wires cross the slices on M7 for about 178 um. Routed on neighbouring tracks, three
 # of them ran side by side the whole way, and the middle ones loaded the port with 48.2 and
 # 48.9 fF against a median of 20.3 fF, so their input buffers saw 0.349 and 0.346 ns of slew at
-# SS against 0.32 (run 10). Twice the spacing on M7 keeps a free track between them.
+# SS against 0.32 (run 10). Twice the spacing on M7 keeps a free track beside each AXI input,
+# whose driver is outside; the outputs have buffers of their own, which repair sizes for the
+# wire. With the rule on all 738 AXI nets, the top's first global route overflowed by 5,587
+# tracks (run 11), against 316 without it.
 proc route_hook {} {
   create_ndr -name axi_spacing -spacing {M7 *2}
   set count 0
-  foreach port [get_ports axi_*] {
+  foreach port [all_inputs] {
+    if {![string match axi_* [get_full_name $port]]} continue
     set net [get_nets -quiet -of_objects $port]
     if {![llength $net]} continue
     assign_ndr -ndr axi_spacing -net [get_full_name $net]
     incr count
   }
-  puts "route_hook: $count AXI port nets with double spacing on M7"
+  puts "route_hook: $count AXI input nets with double spacing on M7"
 }
