@@ -64,7 +64,9 @@ if {$kind eq "limits"} {
   report_check_types -max_slew -max_capacitance -violators
 } else {
   report_checks -path_delay min -group_path_count 5 -format end
-  repair_routed_timing -hold_margin $eco_hold_margin -extract_args $rules
+  # The flow's extraction read run 11's top 8.3 ps better in setup than sign-off's (+34.6
+  # against +26.3 ps), so setup is repaired to 15 ps.
+  repair_routed_timing -setup_margin 15 -hold_margin $eco_hold_margin -extract_args $rules
   extract_parasitics -for_timing {*}$rules
 }
 
