@@ -659,9 +659,10 @@ Power grid and IR drop
 ----------------------
 
 Power reaches the top from bumps through M9 (vertical) and M8 (horizontal)
-straps. The bumps stand on the M9 straps, VSS at x = 25 + 50i um and VDD at x =
-50 + 50i um, in rows at y = 25 + 50j um, so the bumps of each rail are 50 um
-apart. The VDD bump at (100, 25) falls in the keep-out and is left out.
+straps. Each bump stands where an M9 strap of its rail crosses an M8 strap of
+the same rail: VSS at x = 25 + 50i um and y = 18.75 + 50j um, VDD at x = 50 + 50i
+um and y = 12.5 + 50j um, so the bumps of each rail are 50 um apart. The VDD
+bump at (100, 12.5) falls in the keep-out and is left out.
 
 Each slice has its own grid of M1 and M2 rails, M5 straps at a 5.4 um pitch
 (1.8 um over the tag SRAMs) and M6 straps at 2.7 um, and its power pins are its

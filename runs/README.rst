@@ -5,7 +5,8 @@ One row for each run that reached a stage. Timing is at SS with 5% OCV derates a
 specification's uncertainty, with ideal clocks before the clock tree; hold is not repaired
 before the clock tree, and with the tree propagated after it, both corners repaired. Routed
 figures are the flow's own, on its extracted wires, unless the stage says sign-off; the
-sign-off figures of run 09 are in ``signoff.csv`` and its record. Cells are synthesis counts.
+sign-off figures of the last run are in ``signoff.csv``, and those of earlier runs in their
+records. Cells are synthesis counts.
 Overflow is the global route's, in tracks, and DRC the router's markers at the end. Area is
 standard-cell area in um2 at the stage reached, macros, slices and fill aside. A record
 beside this table covers each run that decided something.
@@ -33,6 +34,12 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 08   sac_top    routed, extracted    48,544   +15.3     0         +6.9       412        48    10,528  r08
 09   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r09
 09   sac_top    routed, extracted    48,710   +9.9      0         +6.8       624        69    10,210  r09
+10   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r10
+10   sac_top    routed, sign-off     48,710   +17.8     0         -6.4       543        0     10,336  r10
+11   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r11
+11   sac_top    routed, sign-off     48,710   +26.3     0         +7.1       435        0     10,314  r11
+12   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r12
+12   sac_top    routed, sign-off     48,710   +31.3     0         +10.1      1,792      0     10,478  r12
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

@@ -52,8 +52,8 @@ lib = { slow = "build/sac_slice/sac_slice_SS.lib", typical = "build/sac_slice/sa
 # The grid is fed at the bumps, 50 um apart on each rail, less the one in the keep-out.
 [power]
 # bump sources: written by flow/bump_sources.py from the power stage's bump list
-sources.VDD = [["M9", 50.000, 25.000], ["M9", 50.000, 75.000], ["M9", 50.000, 125.000], ["M9", 50.000, 175.000], ["M9", 50.000, 225.000], ["M9", 50.000, 275.000], ["M9", 100.000, 75.000], ["M9", 100.000, 125.000], ["M9", 100.000, 175.000], ["M9", 100.000, 225.000], ["M9", 100.000, 275.000], ["M9", 150.000, 25.000], ["M9", 150.000, 75.000], ["M9", 150.000, 125.000], ["M9", 150.000, 175.000], ["M9", 150.000, 225.000], ["M9", 150.000, 275.000], ["M9", 200.000, 25.000], ["M9", 200.000, 75.000], ["M9", 200.000, 125.000], ["M9", 200.000, 175.000], ["M9", 200.000, 225.000], ["M9", 200.000, 275.000], ["M9", 250.000, 25.000], ["M9", 250.000, 75.000], ["M9", 250.000, 125.000], ["M9", 250.000, 175.000], ["M9", 250.000, 225.000], ["M9", 250.000, 275.000], ["M9", 300.000, 25.000], ["M9", 300.000, 75.000], ["M9", 300.000, 125.000], ["M9", 300.000, 175.000], ["M9", 300.000, 225.000], ["M9", 300.000, 275.000], ["M9", 350.000, 25.000], ["M9", 350.000, 75.000], ["M9", 350.000, 125.000], ["M9", 350.000, 175.000], ["M9", 350.000, 225.000], ["M9", 350.000, 275.000], ["M9", 400.000, 25.000], ["M9", 400.000, 75.000], ["M9", 400.000, 125.000], ["M9", 400.000, 175.000], ["M9", 400.000, 225.000], ["M9", 400.000, 275.000]]
-sources.VSS = [["M9", 25.000, 25.000], ["M9", 25.000, 75.000], ["M9", 25.000, 125.000], ["M9", 25.000, 175.000], ["M9", 25.000, 225.000], ["M9", 25.000, 275.000], ["M9", 75.000, 25.000], ["M9", 75.000, 75.000], ["M9", 75.000, 125.000], ["M9", 75.000, 175.000], ["M9", 75.000, 225.000], ["M9", 75.000, 275.000], ["M9", 125.000, 25.000], ["M9", 125.000, 75.000], ["M9", 125.000, 125.000], ["M9", 125.000, 175.000], ["M9", 125.000, 225.000], ["M9", 125.000, 275.000], ["M9", 175.000, 25.000], ["M9", 175.000, 75.000], ["M9", 175.000, 125.000], ["M9", 175.000, 175.000], ["M9", 175.000, 225.000], ["M9", 175.000, 275.000], ["M9", 225.000, 25.000], ["M9", 225.000, 75.000], ["M9", 225.000, 125.000], ["M9", 225.000, 175.000], ["M9", 225.000, 225.000], ["M9", 225.000, 275.000], ["M9", 275.000, 25.000], ["M9", 275.000, 75.000], ["M9", 275.000, 125.000], ["M9", 275.000, 175.000], ["M9", 275.000, 225.000], ["M9", 275.000, 275.000], ["M9", 325.000, 25.000], ["M9", 325.000, 75.000], ["M9", 325.000, 125.000], ["M9", 325.000, 175.000], ["M9", 325.000, 225.000], ["M9", 325.000, 275.000], ["M9", 375.000, 25.000], ["M9", 375.000, 75.000], ["M9", 375.000, 125.000], ["M9", 375.000, 175.000], ["M9", 375.000, 225.000], ["M9", 375.000, 275.000]]
+sources.VDD = [["M9", 50.000, 12.500], ["M9", 50.000, 62.500], ["M9", 50.000, 112.500], ["M9", 50.000, 162.500], ["M9", 50.000, 212.500], ["M9", 50.000, 262.500], ["M9", 100.000, 62.500], ["M9", 100.000, 112.500], ["M9", 100.000, 162.500], ["M9", 100.000, 212.500], ["M9", 100.000, 262.500], ["M9", 150.000, 12.500], ["M9", 150.000, 62.500], ["M9", 150.000, 112.500], ["M9", 150.000, 162.500], ["M9", 150.000, 212.500], ["M9", 150.000, 262.500], ["M9", 200.000, 12.500], ["M9", 200.000, 62.500], ["M9", 200.000, 112.500], ["M9", 200.000, 162.500], ["M9", 200.000, 212.500], ["M9", 200.000, 262.500], ["M9", 250.000, 12.500], ["M9", 250.000, 62.500], ["M9", 250.000, 112.500], ["M9", 250.000, 162.500], ["M9", 250.000, 212.500], ["M9", 250.000, 262.500], ["M9", 300.000, 12.500], ["M9", 300.000, 62.500], ["M9", 300.000, 112.500], ["M9", 300.000, 162.500], ["M9", 300.000, 212.500], ["M9", 300.000, 262.500], ["M9", 350.000, 12.500], ["M9", 350.000, 62.500], ["M9", 350.000, 112.500], ["M9", 350.000, 162.500], ["M9", 350.000, 212.500], ["M9", 350.000, 262.500], ["M9", 400.000, 12.500], ["M9", 400.000, 62.500], ["M9", 400.000, 112.500], ["M9", 400.000, 162.500], ["M9", 400.000, 212.500], ["M9", 400.000, 262.500]]
+sources.VSS = [["M9", 25.000, 18.750], ["M9", 25.000, 68.750], ["M9", 25.000, 118.750], ["M9", 25.000, 168.750], ["M9", 25.000, 218.750], ["M9", 25.000, 268.750], ["M9", 75.000, 18.750], ["M9", 75.000, 68.750], ["M9", 75.000, 118.750], ["M9", 75.000, 168.750], ["M9", 75.000, 218.750], ["M9", 75.000, 268.750], ["M9", 125.000, 18.750], ["M9", 125.000, 68.750], ["M9", 125.000, 118.750], ["M9", 125.000, 168.750], ["M9", 125.000, 218.750], ["M9", 125.000, 268.750], ["M9", 175.000, 18.750], ["M9", 175.000, 68.750], ["M9", 175.000, 118.750], ["M9", 175.000, 168.750], ["M9", 175.000, 218.750], ["M9", 175.000, 268.750], ["M9", 225.000, 18.750], ["M9", 225.000, 68.750], ["M9", 225.000, 118.750], ["M9", 225.000, 168.750], ["M9", 225.000, 218.750], ["M9", 225.000, 268.750], ["M9", 275.000, 18.750], ["M9", 275.000, 68.750], ["M9", 275.000, 118.750], ["M9", 275.000, 168.750], ["M9", 275.000, 218.750], ["M9", 275.000, 268.750], ["M9", 325.000, 18.750], ["M9", 325.000, 68.750], ["M9", 325.000, 118.750], ["M9", 325.000, 168.750], ["M9", 325.000, 218.750], ["M9", 325.000, 268.750], ["M9", 375.000, 18.750], ["M9", 375.000, 68.750], ["M9", 375.000, 118.750], ["M9", 375.000, 168.750], ["M9", 375.000, 218.750], ["M9", 375.000, 268.750]]
 # end of bump sources
 
 [[inserted]]
