@@ -63,7 +63,8 @@ runs, and these:
 
 A run of slack, electrical limits, drop and routing alone on the first build of the same
 layout, made before the slice's run had written its report, counted no slice power and
-passed the drop at 1.48% (VDD) and 1.68% (VSS). The drop analysis with each slice's 50.9 mW
+passed the drop at 1.48% (VDD) and 1.68% (VSS); its routing check found 1,496 end-of-line
+keep-out markers on M5 at the slices' pins (record r12). The drop analysis with each slice's 50.9 mW
 added read 3.09% and 3.53%, which run 12 answers.
 
 Own checks

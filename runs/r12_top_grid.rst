@@ -61,7 +61,18 @@ byte. The top's full run:
    OPEN  rtl          129 of 13968 registers' next states are undecided ...; the same 16 pins
    FAIL  ir           drop/VDD: 2.2543 % (at most 1.8), 15.8 mV at u_slice3 (384.885, 211.524)
                       drop/VSS: 2.5479 % (at most 1.8), 17.8 mV at u_slice3 (384.885, 211.14)
-   (DRC, routing, mutants and the project checks had not reported at this commit)
+   FAIL  routing      rules/Lef58EolKeepOut/M5: 1490 ...: _03296_ and inst:u_slice0 at 155.232
+                      121.854 um, ...
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed   (the deck ran on 261 of the die's 1302 windows)
+   (clocks, sdc, constrained, exceptions, levels and the figures had not reported at landing:
+   the capture mode's constraint audit had run 40 minutes)
+
+The routing markers are all end-of-line keep-outs on M5 where the top's wires end on the
+slices' M5 pins at their south edges, about 370 at each slice. The top's router reported none
+against the same abstract, and a run of the routing check alone on run 11's layout had found
+1,496 of them, so they came with the abstract whose edge shapes are drawn as they are (run
+10), whose M3 and M5 spacing markers of run 09 they replace.
 
 The drop fell from 3.1% and 3.5% but still misses the top's share. Its worst point is the east
 slice, beside the die's east edge, where no M9 strap of either rail lies east of x = 400 um.
@@ -86,5 +97,5 @@ floorplan-final   fail: slice utilization 60.38%, as in runs 09 to 11
 scan-shift        pass: 16 chains, 2,471 shift cycles on the final netlists
 reset-unknown     pass: 21 control outputs known, RTL and netlist
 mbist-netlist     pass: 27 runs on the flat netlist, 25 on the slice netlist
-ir-split          not run at this commit: it reads the top's sign-off report
+ir-split          not run: it reads the top's sign-off report, which the run had not written
 ================  ======================================================================

@@ -16,8 +16,9 @@ fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz 
 ## Targets and results
 
 Both levels are routed to GDS in run 12 (RTL of commit 06826db, flow of the commit that lands
-this table). The figures come from the sign-off command's full run on each level of run 12,
-which `runs/signoff.csv` records, and from `make own-checks` and `make netlist-checks` on the
+this table). The figures come from the sign-off command's full run on each level of run 12
+(the slice's recorded in `runs/signoff.csv`, the top's from its reports, since its run had
+not ended at landing), and from `make own-checks` and `make netlist-checks` on the
 same layouts. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV derates, 30 ps setup and 8 ps
 hold uncertainty, on extracted wires with propagated clocks. The SRAMs are the kit's fakeram
 macros, whose Liberty has one corner, so every figure that passes through an SRAM is an
@@ -34,7 +35,7 @@ estimate, and so is the drop, which takes the SRAMs' power from the specificatio
 | Slice utilization | 54% | 54% at the floorplan, 56.6% after placement, 60.4% routed | floorplan-final |
 | Channels between slices | at most 12 um | 11.772 um | check-floorplan-top |
 | Outline | 1.4:1, wide side north | 419.958 x 299.970 um | check-floorplan-top |
-| Routing layers | slice to M6, top to M7 | slice M2 to M6, top M2 to M7; no router marker at either level | sign-off routing |
+| Routing layers | slice to M6, top to M7 | slice M2 to M6, top M2 to M7; the top's router ends with no marker, sign-off's check finds 1,490 end-of-line markers on M5 at the slices' pins | sign-off routing |
 | SLVT share | at most 28% of cells | slice 0.5%, top 9.5%, whole block 4.6% | cell-mix |
 | Hold buffers | under 10% of cell area | slice 2.3%, top 7.8%, whole block 4.7% | cell-mix |
 | Scan | 16 chains within 5%, lockup latches at partitions and clocks | 2,213 to 2,215 flip-flops (0.09%); 2,471 shift cycles pass on the final netlists | chain-lengths, scan-shift |
@@ -48,9 +49,15 @@ Signed off: the slice (`signoff run signoff/sac_slice.toml` gives SIGNOFF PASS, 
 passed, on run 11's slice, whose GDS run 12 rebuilt byte for byte; the slice's layout is the
 same as in runs 09 and 10). The top is routed to
 GDS and is not signed off: in its full sign-off run its static drop misses the top's share,
-and the equivalence and RTL checks fail on the slices' scan inputs, which the configuration
-cannot name as inserted (a 'tool:' row); its DRC, routing, mutation and project checks had not reported at this commit. Each miss stands in `signoff/pending`
-with its figure.
+sign-off's routing check finds 1,490 end-of-line markers on M5 where the top's wires meet
+the slices' pins, which the top's router did not report, and the equivalence and RTL checks
+fail on the slices' scan inputs, which the configuration cannot name as inserted (a 'tool:'
+row). Each miss stands in `signoff/pending` with its figure.The DRC deck, run on 261 of the
+top's 1,302 windows as sign-off draws them, found nothing beyond the rules that stock blocks
+break.Its clock, SDC, constraint,
+exception and level checks were still running at landing (the capture mode's constraint
+audit had run 40 minutes), so the run wrote no verdict line and no figures to
+`runs/signoff.csv`, and the IR split, which reads that report, was not run.
 
 RTL freeze: the RTL is frozen at commit 06826db, and the testbench that reaches the coverage
 and mutation bars at commit 4ac7136. A later RTL change needs a reason from a report, the
@@ -70,7 +77,8 @@ Closed:
 - The slice's sign-off, and the top's but for the items below.
 - Own checks: flat timing in every mode at SS and FF, clock skew, chain lengths, scan shift
   through all 16 chains, four-state reset check, MBIST with a fault in each macro on the final
-  netlists, SLVT share, hold-buffer area, channels and keep-out, IR split.
+  netlists, SLVT share, hold-buffer area, channels and keep-out. The IR split was not run on
+  run 12.
 
 Open (each stands in `signoff/pending` with its figure):
 - Top IR drop: 2.25% on VDD and 2.55% on VSS against the top's 1.8%, worst at the east slice
@@ -78,6 +86,10 @@ Open (each stands in `signoff/pending` with its figure):
   Wider and denser M8 straps took it down from 3.1% and 3.5% (run 11); the next step is a
   denser M7 grid over the slices or a bump lattice that reaches the east edge. The IR split
   of both levels fails with it.
+- Top routing: 1,490 end-of-line keep-out markers on M5 (about 370 at each slice's south
+  edge) in sign-off's routing check, which the top's router, against the same abstract, did
+  not report; the same markers were in run 11. The next step is slice pins on M5 spaced for
+  the rule, or a routed ECO that routes those nets again with the rule in view.
 - Top equivalence and RTL check: the slices' scan inputs, joined to the top's chains through
   lockup latches, differ from synthesis and RTL, and the configuration can name only top
   ports as inserted (a 'tool:' row, tried again with sign-off 1.6d). The own chain and shift
