@@ -52,9 +52,9 @@ GDS and is not signed off: in its full sign-off run its static drop misses the t
 sign-off's routing check finds 1,490 end-of-line markers on M5 where the top's wires meet
 the slices' pins, which the top's router did not report, and the equivalence and RTL checks
 fail on the slices' scan inputs, which the configuration cannot name as inserted (a 'tool:'
-row). Each miss stands in `signoff/pending` with its figure.The DRC deck, run on 261 of the
+row). Each miss stands in `signoff/pending` with its figure. The DRC deck, run on 261 of the
 top's 1,302 windows as sign-off draws them, found nothing beyond the rules that stock blocks
-break.Its clock, SDC, constraint,
+break. Its clock, SDC, constraint,
 exception and level checks were still running at landing (the capture mode's constraint
 audit had run 40 minutes), so the run wrote no verdict line and no figures to
 `runs/signoff.csv`, and the IR split, which reads that report, was not run.
@@ -74,7 +74,8 @@ Closed:
   of 30 (15 of 20 in control) at the top and 28 of 30 (18 of 20) in the slice.
 - The flow to GDS at both levels, with clock trees, routing, a routed ECO one corner a
   session, fill, GDS merge and the slice's views written one corner a session.
-- The slice's sign-off, and the top's but for the items below.
+- The slice's sign-off. At the top: timing in every mode at SS, TT and FF, electrical limits,
+  power, LVS, sampled DRC, crossings, gate-level runs, coverage and mutants.
 - Own checks: flat timing in every mode at SS and FF, clock skew, chain lengths, scan shift
   through all 16 chains, four-state reset check, MBIST with a fault in each macro on the final
   netlists, SLVT share, hold-buffer area, channels and keep-out. The IR split was not run on
@@ -85,7 +86,7 @@ Open (each stands in `signoff/pending` with its figure):
   beside the die's edge, with each slice drawing its own run's power through the top's grid.
   Wider and denser M8 straps took it down from 3.1% and 3.5% (run 11); the next step is a
   denser M7 grid over the slices or a bump lattice that reaches the east edge. The IR split
-  of both levels fails with it.
+  of both levels was not run on run 12.
 - Top routing: 1,490 end-of-line keep-out markers on M5 (about 370 at each slice's south
   edge) in sign-off's routing check, which the top's router, against the same abstract, did
   not report; the same markers were in run 11. The next step is slice pins on M5 spaced for
