@@ -276,7 +276,7 @@ while {[llength $pending]} {
     if {![$iterm isInputSignal]} continue
     if {[string match BUF* $master]} {
       lappend pending [list [[$inst getFirstOutput] getNet] $inverted]
-    } elseif {[string match INV* $master]} {
+    } elseif {[regexp {^(CK)?INV} $master]} {
       lappend pending [list [[$inst getFirstOutput] getNet] [expr {!$inverted}]]
     }
   }
@@ -330,7 +330,7 @@ proc chain_steps {net index} {
         lappend steps [list latch [[$inst findITerm Q] getNet]]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend steps [list block [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend pending [[$inst getFirstOutput] getNet]
       }
     }

@@ -39,7 +39,7 @@ while True:
     path.append(instance)
     if re.match(r"(SDF|DFF)", cell):
         break
-    if not re.match(r"(BUF|INV|HB)", cell):
+    if not re.match(r"(BUF|INV|CKINV|HB)", cell):
         sys.exit(f"{arguments.port} is driven through {cell} {instance}, not a buffer or a flip-flop")
     net = inputs[(instance, "A")]
 

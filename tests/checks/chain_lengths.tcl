@@ -48,7 +48,7 @@ proc next_steps {net index} {
         lappend steps [list flop [$output getNet] $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend steps [list latch [[$inst findITerm Q] getNet] $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         lappend pending [[$inst getFirstOutput] getNet]
       }
     }
