@@ -77,7 +77,7 @@ $(eval $(call content,$(1)/final,flow/final.tcl flow/load.tcl flow/$(2).tcl))
 endef
 $(eval $(call level_sums,sac_slice,slice))
 $(eval $(call level_sums,sac_top,top))
-$(eval $(call content,sac_slice/abstract,flow/abstract.tcl flow/load.tcl flow/slice.tcl))
+$(eval $(call content,sac_slice/abstract,flow/abstract.tcl flow/pin_metal.py flow/load.tcl flow/slice.tcl))
 
 # synthesis
 $(SLICE)/synth.v: $(SUMS)/slice_synth.md5
@@ -173,6 +173,7 @@ export VIEW_STAGE
 $(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib &: $(SLICE)/$(VIEW_STAGE).odb $(SUMS)/sac_slice/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=SS $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_SS.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_SS.log; exit 1)
+	python3 flow/pin_metal.py $(SLICE)/sac_slice_drawn.lef $(SLICE)/sac_slice.lef
 $(SLICE)/sac_slice_TT.lib $(SLICE)/sac_slice_FF.lib: $(SLICE)/sac_slice_%.lib: $(SLICE)/$(VIEW_STAGE).odb $(SUMS)/sac_slice/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=$* $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_$*.log; exit 1)

@@ -24,5 +24,5 @@ if {$corner eq "SS"} {
   # faults along the slices' south edges (run 08). The edge's shapes are not grown either: grown
   # to merge, they closed the empty tracks between the pins, and the router's check found 57
   # markers on the top's routed wires of run 09; against the shapes as drawn, the same wires had 3.
-  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/$design.lef
+  write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/${design}_drawn.lef
 }
