@@ -163,7 +163,7 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/stream.py
 
 # the top's bumps as the drop analysis' sources in the sign-off configuration
 bump-sources: $(TOP)/2_power.odb
-	python3 flow/bump_sources.py $(TOP)/bumps.csv signoff/sac_top.toml
+	python3 flow/bump_sources.py $(TOP)/bump_feeds.csv signoff/sac_top.toml
 
 # slice views for the top, one corner a session
 # They come from the routed slice; a check of the top's placement alone may take them from the

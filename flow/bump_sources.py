@@ -1,8 +1,8 @@
 import csv
 import sys
 
-# The bump list that the top's power stage writes becomes the drop analysis' sources in the
-# sign-off configuration, between the two marker lines, which are kept.
+# The feed points under the bumps' pads, which the top's power stage writes, become the drop
+# analysis' sources in the sign-off configuration, between the two marker lines, which are kept.
 bumps_file, config_file = sys.argv[1:3]
 begin = "# bump sources: written by flow/bump_sources.py from the power stage's bump list\n"
 end = "# end of bump sources\n"
@@ -29,4 +29,4 @@ last = text.index(end)
 text[first:last + 1] = lines
 with open(config_file, "w") as config:
     config.writelines(text)
-print(f"{config_file}: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS bumps")
+print(f"{config_file}: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS feed points")

@@ -25,8 +25,12 @@ set unscanned_clocks {tck}
 # power
 set power_pin_layer M9
 # M7 straps, a VDD and VSS pair every pitch: offset, width, spacing, pitch
-set m7_straps {2.16 0.544 0.544 10.8}
+set m7_straps {2.16 0.544 0.544 5.4}
+# two M9 pairs every 50 um, so that each bump lands on two straps of its rail
+set m9_offsets {21.5 28.5}
 set bump_pitch 50.0
+set bump_pad 10.0
+set bump_feed_step 2.0
 
 # routing
 # The global route leaves a few hundred tracks of overflow, scattered along the slices' south

@@ -89,31 +89,47 @@ if {![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\
 set width [expr {double($x1 - $x0) / $dbu}]
 set height [expr {double($y1 - $y0) / $dbu}]
 lassign $keep_out keep_left keep_bottom keep_right keep_top
+
+# A bump is lost when its pad reaches into the keep-out.
+proc in_keep_out {x y pad} {
+  global keep_left keep_bottom keep_right keep_top
+  set half [expr {$pad / 2.0}]
+  expr {$x + $half > $keep_left && $x - $half < $keep_right && $y + $half > $keep_bottom
+    && $y - $half < $keep_top}
+}
+
+set listed 0
+set inside {}
+set pads {}
+foreach line [lrange [split [string trim [contents $bump_list]] \n] 1 end] {
+  if {![regexp {^(\w+),(\w+),([0-9.]+),([0-9.]+),([0-9.]+)$} $line -> net layer x y pad]} {
+    error "bump line not understood: $line"
+  }
+  incr listed
+  dict set pads $pad 1
+  if {[in_keep_out $x $y $pad]} {
+    lappend inside "$net ($x, $y)"
+  }
+}
+if {[dict size $pads] != 1} {
+  error "bump list: pads of [join [dict keys $pads] {, }] um, not one size"
+}
+set pad [lindex [dict keys $pads] 0]
+
 set grid 0
 set lost {}
 dict for {net offset} $bump_offsets {
   for {set x $offset} {$x < $width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$bump_pitch / 2}]} {$y < $height} {set y [expr {$y + $bump_pitch}]} {
       incr grid
-      if {$x >= $keep_left && $x <= $keep_right && $y >= $keep_bottom && $y <= $keep_top} {
+      if {[in_keep_out $x $y $pad]} {
         lappend lost "$net ($x, $y)"
       }
     }
   }
 }
-set listed 0
-set inside {}
-foreach line [lrange [split [string trim [contents $bump_list]] \n] 1 end] {
-  if {![regexp {^(\w+),(\w+),([0-9.]+),([0-9.]+)$} $line -> net layer x y]} {
-    error "bump line not understood: $line"
-  }
-  incr listed
-  if {$x >= $keep_left && $x <= $keep_right && $y >= $keep_bottom && $y <= $keep_top} {
-    lappend inside "$net ($x, $y)"
-  }
-}
-puts [format "bumps: %d on the 50 um grid of the %.3f x %.3f um die, %d lost to the keep-out: %s" \
-  $grid $width $height [llength $lost] [join $lost {, }]]
+puts [format "bumps: %d on the 50 um grid of the %.3f x %.3f um die, %d with a %.1f um pad lost to the keep-out: %s" \
+  $grid $width $height [llength $lost] $pad [join $lost {, }]]
 puts "bump list: $listed bumps, [llength $inside] in the keep-out"
 if {[llength $inside] || $listed != $grid - [llength $lost]} {
   puts "FAIL bump list does not match the grid less the keep-out"
