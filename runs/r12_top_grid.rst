@@ -65,8 +65,12 @@ byte. The top's full run:
                       121.854 um, ...
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed   (the deck ran on 261 of the die's 1302 windows)
-   (clocks, sdc, constrained, exceptions, levels and the figures had not reported at landing:
-   the capture mode's constraint audit had run 40 minutes)
+   PASS  exceptions, clocks, constrained, sdc, levels, goals
+   SIGNOFF FAIL sac_top (not signed off): 25 passed; failed: routing, ir; open: equiv, rtl
+
+The run ended after 6,261 s, once the landing above had been made, so its figures reached
+``runs/signoff.csv`` with the next commit. The ir and routing rows had been added to the
+pending list while it ran, which it reads at its start, so its verdict is FAIL and not OPEN.
 
 The routing markers are all end-of-line keep-outs on M5 where the top's wires end on the
 slices' M5 pins at their south edges, about 370 at each slice. The top's router reported none
