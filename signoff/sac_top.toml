@@ -58,10 +58,10 @@ sources.VSS = [["M9", 21.500, 14.750], ["M9", 21.500, 16.750], ["M9", 21.500, 18
 # end of bump sources
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the slices' scan inputs are rewired to the top's chains through lockup latches"
 
 [[allow]]
 what = "latch"
