@@ -117,6 +117,20 @@ foreach layer $keep_out_layers {
     [expr {round($keep_right * $dbu)}] [expr {round($keep_top * $dbu)}]
 }
 
+# slices' north strip
+# The abstract leaves a micron along each slice edge open where the slice drew nothing, and
+# along the north edge the router used it to move AXI wires sideways under their M7 pins. The
+# longest input, axi_rdata[76], ran about 25 um of M2 to M6 there and reached 0.324 ns of slew
+# at its buffer against 0.32 (run 13). Closed below M7, the strip leaves each AXI wire on its
+# pin's track down to the band.
+foreach slice $slices {
+  set box [$slice getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [expr {[$box yMax] - round(1.0 * $dbu)}] [$box xMax] [$box yMax]
+  }
+}
+
 # pins
 source $flow/pins_top.tcl
 constrain_ports
