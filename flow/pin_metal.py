@@ -15,6 +15,11 @@ def touches(first, second):
     return (across > 0 and along >= 0) or (across >= 0 and along > 0)
 
 
+def inside(inner, outer):
+    return (inner[0] >= outer[0] and inner[1] >= outer[1] and inner[2] <= outer[2]
+            and inner[3] <= outer[3])
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("drawn")
 parser.add_argument("output")
@@ -23,7 +28,8 @@ arguments = parser.parse_args()
 
 lines = open(arguments.drawn).read().split("\n")
 
-# pin shapes by layer
+# signal pin shapes by layer
+# Supply pins keep their drawn shapes, since the drop analysis feeds a block over them.
 pins = {}
 pin = None
 layer = None
@@ -33,6 +39,8 @@ for index, line in enumerate(lines):
         continue
     if words[0] == "PIN":
         pin = words[1]
+    elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+        pin = None
     elif words[0] == "OBS":
         pin = None
     elif words[0] == "LAYER":
@@ -44,8 +52,8 @@ for index, line in enumerate(lines):
 # The abstract lists the router's wire on a pin as an obstruction too. A top wire that ends on
 # an M5 pin then meets that obstruction inside its end-of-line keep-out, though both are one
 # piece of metal in the merged layout. Two nets' metal never touch, so a shape that touches a
-# pin is written as part of the pin. Shapes that reach the edge-detail limit stay obstructions,
-# or the closed layer beyond would abut the pin.
+# pin is written as part of the pin, or left out where the pin covers it. Shapes that reach
+# the edge-detail limit stay obstructions, or the closed layer beyond would abut the pin.
 joined = {}
 moved = set()
 obstruction = False
@@ -67,7 +75,8 @@ for index, line in enumerate(lines):
             continue
         for pin_shape, where in pins.get(layer, []):
             if touches(shape, pin_shape):
-                joined.setdefault(where, []).append(line)
+                if not inside(shape, pin_shape):
+                    joined.setdefault(where, []).append(line)
                 moved.add(index)
                 break
 
@@ -81,4 +90,4 @@ for index, line in enumerate(lines):
     output.append(line)
     output.extend(joined.get(index, []))
 open(arguments.output, "w").write("\n".join(output))
-print(f"{len(moved)} obstruction shapes moved into pins")
+print(f"{len(moved)} obstruction shapes on signal pins, {sum(map(len, joined.values()))} of them beyond the pin")
