@@ -659,15 +659,16 @@ Power grid and IR drop
 ----------------------
 
 Power reaches the top from bumps through M9 (vertical) and M8 (horizontal)
-straps. Each bump stands where an M9 strap of its rail crosses an M8 strap of
-the same rail: VSS at x = 25 + 50i um and y = 18.75 + 50j um, VDD at x = 50 + 50i
-um and y = 12.5 + 50j um, so the bumps of each rail are 50 um apart. The VDD
-bump at (100, 12.5) falls in the keep-out and is left out.
+straps. Each bump has a 10 um pad over a pair of M9 straps of its rail, 7 um
+apart, and stands where they cross an M8 strap of the same rail: VSS at
+x = 25 + 50i um and y = 18.75 + 50j um, VDD at x = 50 + 50i um and
+y = 12.5 + 50j um, so the bumps of each rail are 50 um apart. A bump whose pad
+reaches into the keep-out is left out, which is the VDD bump at (100, 12.5).
 
 Each slice has its own grid of M1 and M2 rails, M5 straps at a 5.4 um pitch
 (1.8 um over the tag SRAMs) and M6 straps at 2.7 um, and its power pins are its
-M6 straps. The top joins them with M7 straps
-over the slices, and the M7 straps also feed the rows of the band.
+M6 straps. The top joins them with pairs of M7 straps every 5.4 um over the
+whole die, which also feed the rows of the band.
 
 The static drop limit is 3% per rail at 1.25 times the MBIST power with all
 macros active. Static drop scales with current, so the limit is 2.4% at the
