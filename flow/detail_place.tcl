@@ -16,19 +16,22 @@ repair_design
 repair_timing -setup -setup_margin 10 -max_passes 6
 
 # Setup repair can remove a buffer that placement's repair had put on an input, where
-# buffer_ports then added none: jtag_tdi reached the TAP's logic unbuffered in run 13. Each
-# input that still meets logic gets a buffer, which later repairs keep.
-foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} continue
-  set loads [$net getITerms]
-  set logic [lsearch -all -inline -not -regexp [lmap load $loads {[[$load getInst] getMaster] getName}] {^(BUF|INV)}]
-  if {![llength $loads] || ![llength $logic]} continue
-  insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_port
-  foreach load [$net getITerms] {
-    [$load getInst] setDoNotTouch 1
+# buffer_ports then added none: jtag_tdi reached the TAP's logic unbuffered in run 13. Where
+# the level asks for it, each input that still meets logic gets a buffer, which later repairs
+# keep.
+if {[info exists buffer_logic_inputs] && $buffer_logic_inputs} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$port getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    set logic [lsearch -all -inline -not -regexp [lmap load $loads {[[$load getInst] getMaster] getName}] {^(BUF|INV)}]
+    if {![llength $loads] || ![llength $logic]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_port
+    foreach load [$net getITerms] {
+      [$load getInst] setDoNotTouch 1
+    }
+    puts "input [$port getName]: buffered"
   }
-  puts "input [$port getName]: buffered"
 }
 detailed_placement
 optimize_mirroring

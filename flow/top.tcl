@@ -32,6 +32,12 @@ set bump_pitch 50.0
 set bump_pad 10.0
 set bump_feed_step 2.0
 
+# detailed placement
+# The slice's one input that meets logic, op_valid, passes sign-off's port check. A buffer on it
+# moved the slice's placement, and its drop rose to 0.71% at the SRAM clock buffers beside the
+# west SRAM column (run 14), so only the top buffers such inputs.
+set buffer_logic_inputs 1
+
 # routing
 # The global route leaves a few hundred tracks of overflow, scattered along the slices' south
 # edges and the AXI pins (run 07), which the detailed router takes up.
