@@ -104,7 +104,7 @@ covers it.
      - The top's IR-drop analysis counts only the top's own cells and macros while the slices draw their current through the top's grid, so the top's figure is optimistic.
      - major
      - Each slice instance loads the top's grid with the power of the slice's own run.
-     - sign-off ir of run 12, where each slice counts with its 50.9 mW; the top then drops 2.25% and 2.55% against its 1.8%, which stands open in signoff/pending
+     - sign-off ir of run 15, where each slice counts with its 50.9 mW; the top drops 1.40% on VDD and 1.39% on VSS against its 1.8%
    * - DR-19
      - A tag parity error has no defined outcome, so a lookup can hit another SA's line and return its key and counter.
      - major

@@ -40,6 +40,12 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 11   sac_top    routed, sign-off     48,710   +26.3     0         +7.1       435        0     10,314  r11
 12   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r12
 12   sac_top    routed, sign-off     48,710   +31.3     0         +10.1      1,792      0     10,478  r12
+13   sac_slice  routed, sign-off     17,871   +53.0     0         +9.4       0          0     3,422   r13
+13   sac_top    routed, extracted    48,704   +15.7     0         +6.1       217        0     n/a     r13
+14   sac_slice  routed, extracted    17,871   +29.5     0         +11.7      0          0     n/a     r14
+14   sac_top    routed, extracted    48,704   +20.6     0         +9.2       128        0     n/a     r14
+15   sac_slice  routed, sign-off     17,865   +53.0     0         +9.4       0          0     3,422   r15
+15   sac_top    routed, sign-off     48,704   +26.0     0         +9.9       109        0     10,371  r15
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

@@ -77,10 +77,14 @@ The slice (run 12's layout, the abstract aside) passed in full:
    SIGNOFF PASS sac_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
    faults, record
 
-The top's full run, on the layout that GDS came from:
+The top's run, on the layout that GDS came from, was stopped after 4,074 s, once its misses
+were known and mended; drc, clocks, sdc, constrained, exceptions, mutants, levels and goals
+had not reported, and the run wrote no report or figures:
 
 ::
 
+   PASS  placement, size, design, structure, grid, bench, crossings, coverage, lvs, power,
+         parasitics, corners, macros, gatesim
    PASS  equiv        6 of 6 items passed
    PASS  rtl          6 of 6 items passed
    FAIL  electrical   25 of 31 items passed
@@ -89,6 +93,10 @@ The top's full run, on the layout that GDS came from:
    PASS  slack        105 of 105 items passed
    FAIL  ir           2 of 3 items passed
            fail pending/*: nothing fails under the pending row sac_top:ir: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row sac_top:routing: remove the row
+
+The routing check found no marker, so the end-of-line markers of run 12 are gone.
 
 The slew miss is the AXI input axi_rdata[76]: its wire ran about 25 um sideways on M2 to M6
 through the micron along the slices' north edge that the abstract leaves open, where the

@@ -15,10 +15,9 @@ fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz 
 
 ## Targets and results
 
-Both levels are routed to GDS in run 12 (RTL of commit 06826db, flow of the commit that lands
-this table). The figures come from the sign-off command's full run on each level of run 12
-(the slice's recorded in `runs/signoff.csv`, the top's from its reports, since its run had
-not ended at landing), and from `make own-checks` and `make netlist-checks` on the
+Both levels are routed to GDS in run 15 (RTL of commit 06826db, layout and flow of commit
+b3d45fb). The figures come from the sign-off command's full run on each level of run 15,
+recorded in `runs/signoff.csv`, and from `make own-checks` and `make netlist-checks` on the
 same layouts. Timing is at SS (0.63 V, 100 C) and FF with 5% OCV derates, 30 ps setup and 8 ps
 hold uncertainty, on extracted wires with propagated clocks. The SRAMs are the kit's fakeram
 macros, whose Liberty has one corner, so every figure that passes through an SRAM is an
@@ -27,37 +26,35 @@ estimate, and so is the drop, which takes the SRAMs' power from the specificatio
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +53.0 ps at SS, hold +9.4 ps at FF; skew 21.6 ps | slice sign-off |
-| Core clock, top | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +31.3 ps at SS, hold +10.1 ps at FF | top sign-off |
-| Timing across both levels | every mode at SS and FF | met in every mode: setup +18.2 ps at SS (func, mbist, jtag), hold +10.2 ps at FF | flat-timing |
+| Core clock, top | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +26.0 ps at SS, hold +9.9 ps at FF | top sign-off |
+| Timing across both levels | every mode at SS and FF | met in every mode: setup +7.2 ps at SS (func, mbist, jtag), hold +10.1 ps at FF | flat-timing |
 | Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
 | Hot SA, two SAs alternating in one slice | one per cycle | 1,000 and 1,000 Mpps | test=hot |
 | Hit latency without contention | at most 12 cycles | 11 cycles, handshake to handshake | test=workload |
 | Slice utilization | 54% | 54% at the floorplan, 56.6% after placement, 60.4% routed | floorplan-final |
-| Channels between slices | at most 12 um | 11.772 um | check-floorplan-top |
+| Channels between slices | at most 12 um | 11.718 um | check-floorplan-top |
 | Outline | 1.4:1, wide side north | 419.958 x 299.970 um | check-floorplan-top |
-| Routing layers | slice to M6, top to M7 | slice M2 to M6, top M2 to M7; the top's router ends with no marker, sign-off's check finds 1,490 end-of-line markers on M5 at the slices' pins | sign-off routing |
-| SLVT share | at most 28% of cells | slice 0.5%, top 9.5%, whole block 4.6% | cell-mix |
-| Hold buffers | under 10% of cell area | slice 2.3%, top 7.8%, whole block 4.7% | cell-mix |
+| Routing layers | slice to M6, top to M7 | slice M2 to M6, top M2 to M7; no marker in sign-off's routing check at either level | sign-off routing |
+| SLVT share | at most 28% of cells | slice 0.5%, top 10.1%, whole block 4.8% | cell-mix |
+| Hold buffers | under 10% of cell area | slice 2.3%, top 6.5%, whole block 4.1% | cell-mix |
 | Scan | 16 chains within 5%, lockup latches at partitions and clocks | 2,213 to 2,215 flip-flops (0.09%); 2,471 shift cycles pass on the final netlists | chain-lengths, scan-shift |
 | MBIST | every macro, from the TAP, on each level's final netlist | 26 of 26 on the flat netlist and 24 of 24 on the slice netlist, each fault reported with macro and address | mbist-netlist |
-| Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.39 mV); top 2.25% on VDD and 2.55% on VSS, with each slice's own power (50.9 mW) drawn through the top's grid: missed | sign-off ir, ir-split |
-| Cells | slice 24,000, top 18,000 (estimates) | slice 17,865, top 48,710 (synthesis) | sign-off size |
+| Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.39 mV); top 1.40% on VDD (9.8 mV) and 1.39% on VSS (9.7 mV), with each slice's own power (50.9 mW) drawn through the top's grid; at 1.25 times, 2.36% on VDD and 2.34% on VSS for both levels, with the one bump lost to the keep-out | sign-off ir, ir-split |
+| Cells | slice 24,000, top 18,000 (estimates) | slice 17,865, top 48,704 (synthesis) | sign-off size |
 
 ## Status
 
-Signed off: the slice (`signoff run signoff/sac_slice.toml` gives SIGNOFF PASS, 27 checks
-passed, on run 11's slice, whose GDS run 12 rebuilt byte for byte; the slice's layout is the
-same as in runs 09 and 10). The top is routed to
-GDS and is not signed off: in its full sign-off run its static drop misses the top's share,
-sign-off's routing check finds 1,490 end-of-line markers on M5 where the top's wires meet
-the slices' pins, which the top's router did not report, and the equivalence and RTL checks
-fail on the slices' scan inputs, which the configuration cannot name as inserted (a 'tool:'
-row). Each miss stands in `signoff/pending` with its figure. The DRC deck, run on 261 of the
-top's 1,302 windows as sign-off draws them, found nothing beyond the rules that stock blocks
-break. Its clock, SDC, constraint,
-exception and level checks were still running at landing (the capture mode's constraint
-audit had run 40 minutes), so the run wrote no verdict line and no figures to
-`runs/signoff.csv`, and the IR split, which reads that report, was not run.
+Signed off: the slice. `signoff run signoff/sac_slice.toml` gives SIGNOFF PASS (27 checks
+passed) on run 15's slice, whose layout is that of runs 09 to 13, rebuilt byte for byte.
+
+The top is routed to GDS and passes every sign-off check but one in its full run of run 15:
+timing in every mode at SS, TT and FF, electrical limits, power, the drop (1.40% and 1.39%
+against the top's 1.8%), routing with no marker, LVS, equivalence with synthesis and with the
+RTL, crossings, gate-level runs, coverage and mutants. The DRC deck, run on 261 of the die's
+1,302 windows as sign-off draws them, found two V4 spacing markers at the slices' south edges
+(`V4.S.1-2-3`, 33 nm): the top drops a V4 via onto a slice pin within 30 nm of the slice's
+own V4, which the slice's abstract does not show. The top is therefore not signed off, and
+the miss stands in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 06826db, and the testbench that reaches the coverage
 and mutation bars at commit 4ac7136. A later RTL change needs a reason from a report, the
@@ -74,29 +71,34 @@ Closed:
   of 30 (15 of 20 in control) at the top and 28 of 30 (18 of 20) in the slice.
 - The flow to GDS at both levels, with clock trees, routing, a routed ECO one corner a
   session, fill, GDS merge and the slice's views written one corner a session.
-- The slice's sign-off. At the top: timing in every mode at SS, TT and FF, electrical limits,
-  power, LVS, sampled DRC, crossings, gate-level runs, coverage and mutants.
+- The slice's sign-off. At the top: timing in every mode at SS, TT and FF, electrical
+  limits, power and drop, routing, LVS, equivalence with synthesis and with the RTL,
+  crossings, gate-level runs, coverage, mutants, clocks, SDC, constraints and exceptions
+  (run 15).
 - Own checks: flat timing in every mode at SS and FF, clock skew, chain lengths, scan shift
   through all 16 chains, four-state reset check, MBIST with a fault in each macro on the final
-  netlists, SLVT share, hold-buffer area, channels and keep-out. The IR split was not run on
-  run 12.
+  netlists, SLVT share, hold-buffer area, channels and keep-out, and the IR split of both
+  levels with the bump lost to the keep-out.
 
 Open (each stands in `signoff/pending` with its figure):
-- Top IR drop: 2.25% on VDD and 2.55% on VSS against the top's 1.8%, worst at the east slice
-  beside the die's edge, with each slice drawing its own run's power through the top's grid.
-  Wider and denser M8 straps took it down from 3.1% and 3.5% (run 11); the next step is a
-  denser M7 grid over the slices or a bump lattice that reaches the east edge. The IR split
-  of both levels was not run on run 12.
-- Top routing: 1,490 end-of-line keep-out markers on M5 (about 370 at each slice's south
-  edge) in sign-off's routing check, which the top's router, against the same abstract, did
-  not report; the same markers were in run 11. The next step is slice pins on M5 spaced for
-  the rule, or a routed ECO that routes those nets again with the rule in view.
-- Top equivalence and RTL check: the slices' scan inputs, joined to the top's chains through
-  lockup latches, differ from synthesis and RTL, and the configuration can name only top
-  ports as inserted (a 'tool:' row, tried again with sign-off 1.6d). The own chain and shift
-  checks stand in.
+- Top DRC: two V4 spacing markers (33 nm) where the top's V4 vias land on the slices' M5
+  pins next to the slices' own V4 vias, at (224.12, 121.86) and (358.72, 121.91), in the 261
+  windows that sign-off's sample drew. They came with run 13's abstract, whose pins may be
+  reached anywhere along the slice's wire on them; the next step is the slice's cut shapes near
+  its edge in the abstract, or no V4 on the pins inside the slice's outline.
 - Slice utilization 60.4% after repair, against 54% at the floorplan and the own check's
-  allowance of 57%.
+  allowance of 57%. A slice sized for its routed area (68.1 um wide, run 13) came to 53.4%,
+  with more setup slack, but its drop rose to 0.63% against the slice's 0.6%.
+
+Weaknesses found and not yet mended:
+- The slice's grid is weak at the west and east ends of the logic column's rows, which stop
+  a halo short of the data SRAMs about 5 um from the nearest M5 strap. The slice of runs 09 to
+  15 drops 0.48%, but a placement that put the SRAMs' BUFx12f clock buffers there dropped
+  0.71% (run 14); an M5 strap at each end of those rows would remove it.
+- The top's flow reports setup with both corners loaded in its final stage, and there it read
+  -21.6 ps on scan_en paths into SE pins, which no sign-off mode times (scan_en is held by case
+  analysis in every mode); the ECO's sessions, one corner each, and sign-off read the top as
+  met.
 
 ## Building and testing
 
@@ -144,4 +146,4 @@ programs, their versions and the step each one runs.
 - `doc/design_review.rst`: the review of the plan
 - `flow/README.rst`: the layout flow and the derivation of both floorplans
 - `runs/`: the table of runs and the record of each run that decided something
-- `doc/pictures/`: drawn by `flow/picture.py` from run 12's final DEFs
+- `doc/pictures/`: drawn by `flow/picture.py` from run 15's final DEFs
