@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 SYNTHESIZE = THREADS=$(THREADS) $(GATESYN) tools/synth.tcl
 
 # one layout stage: an OpenROAD-command script, run to its end or its first error
-LAYOUT = $(LAYPNR) -threads $(THREADS) -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYPNR) -threads $(THREADS) -exit
 
 # equivalence of a placed netlist: the netlist without scan outputs, then the check
 EQUIVALENCE_NETLIST = $(LAYPNR) -exit tools/equivalence_netlist.tcl
