@@ -45,7 +45,7 @@ signoff: slice top
 
 # continuous integration, every step with its verdict
 ci:
-	BUILD=$(BUILD) THREADS=$(THREADS) bash tests/ci.sh
+	BUILD=$(BUILD) THREADS=6 bash tests/ci.sh
 
 slice-ci: $(SLICE)/4_global_place.odb
 
@@ -65,15 +65,15 @@ $(eval $(call content,slice_synth,$(SLICE_RTL) $(CONSTRAINTS) tools/synth.tcl))
 $(eval $(call content,top_synth,$(TOP_RTL) rtl/sac_slice.v $(CONSTRAINTS) tools/synth.tcl))
 # layout stages, each level with its own settings
 define level_sums
-$(eval $(call content,$(1)/floorplan,flow/floorplan_$(2).tcl flow/pins_$(2).tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/power,flow/power_$(2).tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/scan,flow/scan_swap.tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins_$(2).tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/detail_place,flow/detail_place.tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/clock_tree,flow/clock_tree.tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/route,flow/route.tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/eco,flow/eco.tcl flow/load.tcl flow/$(2).tcl))
-$(eval $(call content,$(1)/final,flow/final.tcl flow/load.tcl flow/$(2).tcl))
+$(eval $(call content,$(1)/floorplan,flow/floorplan_$(2).tcl flow/pins_$(2).tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/power,flow/power_$(2).tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/scan,flow/scan_swap.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/global_place,flow/global_place.tcl flow/scan_stitch.tcl flow/pins_$(2).tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/detail_place,flow/detail_place.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/clock_tree,flow/clock_tree.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/route,flow/route.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/eco,flow/eco.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
+$(eval $(call content,$(1)/final,flow/final.tcl flow/load.tcl flow/$(2).tcl tools/layout_hooks.tcl))
 endef
 $(eval $(call level_sums,sac_slice,slice))
 $(eval $(call level_sums,sac_top,top))
@@ -173,7 +173,7 @@ export VIEW_STAGE
 $(SLICE)/sac_slice.lef $(SLICE)/sac_slice_SS.lib &: $(SLICE)/$(VIEW_STAGE).odb $(SUMS)/sac_slice/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=SS $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_SS.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_SS.log; exit 1)
-	python3 flow/pin_metal.py $(SLICE)/sac_slice_drawn.lef $(SLICE)/sac_slice.lef
+	python3 flow/pin_metal.py --cuts $(SLICE)/sac_slice_edge_cuts.txt $(SLICE)/sac_slice_drawn.lef $(SLICE)/sac_slice.lef
 $(SLICE)/sac_slice_TT.lib $(SLICE)/sac_slice_FF.lib: $(SLICE)/sac_slice_%.lib: $(SLICE)/$(VIEW_STAGE).odb $(SUMS)/sac_slice/abstract.md5
 	DESIGN=sac_slice RESULTS=$(SLICE) CORNER=$* $(LAYOUT) flow/abstract.tcl > $(SLICE)/abstract_$*.log 2>&1 \
 	  || (tail -20 $(SLICE)/abstract_$*.log; exit 1)

@@ -3,8 +3,9 @@ source $constraints/slice_clocks_scan.sdc
 
 # scan mode on the tester
 set_case_analysis 1 [get_ports scan_mode]
-# shift, so only the chains are timed
-set_case_analysis 1 [get_ports scan_en]
+# Shift leaves scan_en free, so that its tree is timed from the port into every SE pin with
+# the tester's budget, which changes it between the last shift edge and the capture edge. The
+# functional arms are timed too, at the tester clock.
 
 source $constraints/derates.sdc
 source $constraints/srams_slice.sdc

@@ -25,4 +25,40 @@ if {$corner eq "SS"} {
   # to merge, they closed the empty tracks between the pins, and the router's check found 57
   # markers on the top's routed wires of run 09; against the shapes as drawn, the same wires had 3.
   write_abstract_lef -edge_detail 1.0 -bloat_factor 0 $results/${design}_drawn.lef
+
+  # cuts near the edge
+  # The abstract carries no cut shapes, so the top's router could drop a V4 onto a pin within
+  # 30 nm of the slice's own V4 on it, and sign-off's DRC found two such V4.S.1-2-3 markers at
+  # the slices' edges (run 15). Every cut within the open edge strip is listed, for the LEF's
+  # obstructions.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set strip [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
+  set cuts [open $results/${design}_edge_cuts.txt w]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia]} continue
+      if {[$shape xMin] > [$die xMin] + $strip && [$shape xMax] < [$die xMax] - $strip
+          && [$shape yMin] > [$die yMin] + $strip && [$shape yMax] < [$die yMax] - $strip} continue
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set frame [$via getBBox]
+      set x [expr {[$shape xMin] - [$frame xMin]}]
+      set y [expr {[$shape yMin] - [$frame yMin]}]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "CUT"} continue
+        puts $cuts [format "%s %.3f %.3f %.3f %.3f" [$layer getName] \
+          {*}[lmap value [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] {ord::dbu_to_microns $value}]]
+      }
+    }
+  }
+  close $cuts
 }

@@ -9,6 +9,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # synthesized port buffers out of 35 of the slice's inputs (run 07).
 buffer_ports
 
+# ports under a block
+# A pin under a slice stands at the far end of a wire that crosses the slice on M7. Its buffer,
+# placed beside the pin, went to the nearest row along the south edge, 115 um away (run 16). It
+# goes to the first row past the block's far edge, straight above the pin, and the port's net
+# keeps out further buffers, which would find no row over the block.
+foreach block_master $blocks {
+  foreach inst [instances_of $block_master] {
+    set box [$inst getBBox]
+    foreach port [[ord::get_db_block] getBTerms] {
+      set net [$port getNet]
+      if {$net eq "NULL" || [$port getSigType] ne "SIGNAL"} continue
+      set pin [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      if {[$pin xMin] < [$box xMin] || [$pin xMax] > [$box xMax] || [$pin yMax] > [$box yMin] + 1000} continue
+      foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] [$box yMax]
+        $buffer setPlacementStatus PLACED
+      }
+      set_dont_touch [get_nets [$net getName]]
+      puts "port [$port getName]: buffer above [$inst getName]"
+    }
+  }
+}
+
 # electrical repair on placed wires
 estimate_parasitics -placement
 repair_design

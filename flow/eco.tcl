@@ -66,7 +66,7 @@ if {$kind eq "limits"} {
   report_checks -path_delay min -group_path_count 5 -format end
   # The flow's extraction read run 11's top 8.3 ps better in setup than sign-off's (+34.6
   # against +26.3 ps), so setup is repaired to 15 ps.
-  repair_routed_timing -setup_margin 15 -hold_margin $eco_hold_margin -extract_args $rules
+  repair_extracted_timing -setup_margin 15 -hold_margin $eco_hold_margin -extract_args $rules
   extract_parasitics -for_timing {*}$rules
 }
 
@@ -76,6 +76,6 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 detailed_route -check_only -output_drc $results/${stage}_drc.rpt
-check_wiring
+wiring_faults
 
 save_stage $stage

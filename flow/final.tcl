@@ -18,7 +18,7 @@ filler_placement $fillers
 global_connect
 check_placement
 check_supplies
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} {
   error "$faults wiring faults"
 }

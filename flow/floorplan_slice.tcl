@@ -8,9 +8,10 @@ read_constraints $sdc
 check_constraints
 
 # outline
-# The core is as tall as two data SRAMs plus a strip at each edge, and as wide as the logic
-# needs at the target utilization over the core less the SRAMs. Flip-flops count with the area
-# of their scan twins, since they are swapped before placement.
+# The core is as tall as two data SRAMs plus a strip at each edge, and as wide as the routed
+# logic needs at the target utilization over the core less the SRAMs. Flip-flops count with the
+# area of their scan twins, since they are swapped before placement, and the whole netlist
+# grows by the routed share that repair and the clock tree add.
 set block [ord::get_db_block]
 set site [core_site]
 set site_width [ord::dbu_to_microns [$site getWidth]]
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set sites [expr {int(ceil(($cell_area / $utilization + $sram_area) / $core_height / $site_width))}]
+set sites [expr {int(ceil(($cell_area * $routed_growth / $utilization + $sram_area) / $core_height / $site_width))}]
 set core_width [expr {max($sites * $site_width, $least_core_width)}]
 puts [format "outline: cells %.1f um2, srams %.1f um2, core %.3f x %.3f um" $cell_area $sram_area $core_width $core_height]
 

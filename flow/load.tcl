@@ -5,6 +5,16 @@ file mkdir $results
 set flow [file dirname [file normalize [info script]]]
 source $flow/[string map {sac_ {}} $design].tcl
 
+# Settings, checks and the routed repair that only the layout program in use has come from its
+# hooks (tools/), which define layout_settings, wiring_faults, close_routing and
+# repair_extracted_timing. Without them the settings are left alone and the rest stops the
+# stage that calls it.
+if {[info exists env(LAYOUT_HOOKS)]} {
+  source $env(LAYOUT_HOOKS)
+} else {
+  proc layout_settings {} {}
+}
+
 # technology, cells and macros
 proc read_views {{corners SS}} {
   global platform
@@ -160,8 +170,14 @@ proc read_constraints {sdc} {
 # The modes hold scan_en (and the slice's bist_active) by case analysis, which leaves their nets
 # out of every repair and of port buffering. The layout stages free them, so that each gets a
 # port buffer and a buffer tree against its slew limit, and the shift paths get hold repair.
+#
+# Freed, scan_en kept the functional modes' 400 ps input delay, which at 1 GHz left its tree
+# to the top's APB registers 97 ps short (run 16) where the tester gives it 4 ns at 100 MHz
+# (shift mode). The stages time it with no outside delay at the core clock instead, which is
+# still far tighter than the tester's budget.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}$::core_clock -max 0 [get_ports scan_en]
   set bist_active [get_ports -quiet bist_active]
   if {[llength $bist_active]} {
     unset_case_analysis $bist_active

@@ -24,6 +24,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("drawn")
 parser.add_argument("output")
 parser.add_argument("--edge-detail", type=float, default=1.0)
+parser.add_argument("--cuts", help="cut shapes near the edge, one 'LAYER x0 y0 x1 y1' a line")
 arguments = parser.parse_args()
 
 lines = open(arguments.drawn).read().split("\n")
@@ -83,11 +84,36 @@ for index, line in enumerate(lines):
 if not pins:
     raise SystemExit(f"no pin shapes in {arguments.drawn}")
 
+# cuts near the edge, as obstructions on their cut layers
+cut_lines = []
+if arguments.cuts:
+    by_layer = {}
+    for number, line in enumerate(open(arguments.cuts), 1):
+        words = line.split()
+        if len(words) != 5:
+            raise SystemExit(f"{arguments.cuts}:{number}: unparsed line: {line.rstrip()}")
+        by_layer.setdefault(words[0], set()).add(tuple(words[1:]))
+    for layer in sorted(by_layer):
+        cut_lines.append(f"      LAYER {layer} ;")
+        cut_lines.extend(f"        RECT  {' '.join(box)} ;" for box in sorted(by_layer[layer]))
+
 output = []
+obstruction = False
+placed = not cut_lines
 for index, line in enumerate(lines):
+    words = line.split()
     if index in moved:
         continue
+    if words and words[0] == "OBS":
+        obstruction = True
+    elif obstruction and words and words[0] == "END":
+        output.extend(cut_lines)
+        obstruction = False
+        placed = True
     output.append(line)
     output.extend(joined.get(index, []))
+if not placed:
+    raise SystemExit(f"no obstruction section in {arguments.drawn} for the cuts")
 open(arguments.output, "w").write("\n".join(output))
-print(f"{len(moved)} obstruction shapes on signal pins, {sum(map(len, joined.values()))} of them beyond the pin")
+print(f"{len(moved)} obstruction shapes on signal pins, {sum(map(len, joined.values()))} of them beyond the pin, "
+      f"{sum(1 for line in cut_lines if 'RECT' in line)} cuts near the edge")

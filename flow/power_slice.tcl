@@ -24,6 +24,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.62
+
+# logic row ends
+# The regular M5 straps fall on the SRAMs' halos, which hold no rows, so the rows' ends beside
+# the data SRAM columns were about 5 um from a strap that meets their rails. With the SRAMs'
+# clock buffers placed there the slice dropped 0.71% against its 0.6% (run 14). A pair stands
+# just inside each end.
+set core_box [[ord::get_db_block] getCoreArea]
+set logic_left 0
+set logic_right [$core_box xMax]
+foreach lane [instances_of fakeram_256x128] {
+  set box [$lane getBBox]
+  if {[$box xMin] - [$core_box xMin] < [$core_box xMax] - [$box xMax]} {
+    set logic_left [expr {max($logic_left, [$box xMax])}]
+  } else {
+    set logic_right [expr {min($logic_right, [$box xMin])}]
+  }
+}
+set end_inset [expr {$macro_halo + 0.216}]
+set end_first [expr {[ord::dbu_to_microns [expr {$logic_left - [$core_box xMin]}]] + $end_inset}]
+set end_pitch [expr {[ord::dbu_to_microns [expr {$logic_right - $logic_left}]] - 2 * $end_inset - 0.312}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset $end_first -pitch $end_pitch -number_of_straps 2
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -38,10 +38,10 @@ report_worst_slack -min
 
 # wires
 detailed_route -output_drc $results/7_route_drc.rpt -verbose 1
-finish_route
+close_routing
 
 # repair on extracted wires
-repair_routed_timing -hold_margin 4 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_extracted_timing -hold_margin 4 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
@@ -50,6 +50,6 @@ report_worst_slack -min
 report_clock_skew
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
-check_wiring
+wiring_faults
 
 save_stage 7_route

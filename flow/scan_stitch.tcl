@@ -142,6 +142,13 @@ proc stitch_chains {chains {blocks {}}} {
       set slice [lindex $blocks [expr {$index / 4}]]
       set pin [$slice findITerm "scan_in\[[expr {$index % 4}]\]"]
       set net [lockup_latch $last scan_lockup_${index}_exit]
+      # The latch passes its bit on the falling edge, and the slice's first flip-flop takes it
+      # on the next rising edge. Left beside the chain's last flip-flop, up to 75 um from the
+      # slice's pin, that half cycle missed by 15.7 ps at 1 GHz in the functional mode (run 16),
+      # so the latch stands at the pin and the full cycle before it takes the wire.
+      set latch [$block findInst scan_lockup_${index}_exit]
+      set box [$pin getBBox]
+      $latch setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
       $pin disconnect
       $pin connect $net
       set slice_out [$slice findITerm "scan_out\[[expr {$index % 4}]\]"]

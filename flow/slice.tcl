@@ -5,6 +5,9 @@ set sdc constraints/slice_func.sdc
 
 # floorplan
 set utilization 0.54
+# routed cell area over the scan netlist's: repair, the clock tree and hold buffers added 9.5%
+# at a 67.716 um core (run 13's trial) and 12.5% at 67.5 um (run 16)
+set routed_growth 1.12
 set edge_strip 5.13
 set core_height 178.2
 set tag_gap 2.7

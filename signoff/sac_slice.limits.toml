@@ -30,3 +30,7 @@ ir_drop_pct = 0.6
 mode = "mbist"
 workload = "test=mbist"
 macro_mw = { fakeram_256x128 = 5.0, fakeram7_64x28 = 1.0 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 12250

@@ -89,3 +89,7 @@ min = 595
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 92000

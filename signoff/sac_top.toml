@@ -2,9 +2,13 @@ include = "signoff/sac_top.limits.toml"
 design = "designs/sac_top.json"
 patience = 3.0
 
+# the layout that is judged: final, or a placed stage for an early read (-D stage=...)
+[vars]
+stage = "final"
+
 [files]
 synth = "build/sac_top/synth.v"
-def = "build/sac_top/final.def"
+def = "build/sac_top/$stage.def"
 gds = "build/sac_top/final.gds"
 
 [[mode]]

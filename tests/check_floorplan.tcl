@@ -109,28 +109,34 @@ if {$design eq "sac_slice"} {
 } else {
   set slices [instances_of sac_slice]
   foreach slice $slices {
-    if {[$slice getOrient] ne "R0" || [[$slice getBBox] yMax] != [$die yMax]} {
+    if {[$slice getOrient] ne "MX" || [[$slice getBBox] yMin] != [$die yMin]} {
       lappend macro_faults "[$slice getName] [$slice getOrient]"
     }
   }
-  foreach inst [instances_of fakeram_256x64] {
-    if {[$inst getOrient] ne "MY"} { lappend macro_faults "[$inst getName] [$inst getOrient]" }
-  }
-  foreach inst [instances_of fakeram7_64x256] {
-    if {[$inst getOrient] ne "R0"} { lappend macro_faults "[$inst getName] [$inst getOrient]" }
+  # the top's SRAMs between slices 0 and 1, above the keep-out and below the band
+  set region_left [[[lindex $slices 0] getBBox] xMax]
+  set region_right [[[lindex $slices 1] getBBox] xMin]
+  set band_bottom [[[lindex $slices 0] getBBox] yMax]
+  foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeram7_64x256]] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne "R0" || [$box xMin] < $region_left || [$box xMax] > $region_right
+        || [$box yMax] > $band_bottom || [microns [$box yMin]] < [lindex $keep_out 3]} {
+      lappend macro_faults "[$inst getName] [$inst getOrient]"
+    }
   }
   check macros [expr {[llength $slices] == 4 && ![llength $macro_faults]}] \
-    "slices R0 on the north edge, park SRAM MY, fill buffer R0 [join $macro_faults {, }]"
+    "slices MX on the south edge, park SRAM and fill buffer R0 above the keep-out [join $macro_faults {, }]"
 
-  # channels and outline
-  set widest 0.0
-  set ordered [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
-  foreach west [lrange $ordered 0 end-1] east [lrange $ordered 1 end] {
-    set widest [expr {max($widest, [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]])}]
-  }
-  check channels [expr {$widest > 0 && $widest <= 12.0}] [format "widest channel %.3f um" $widest]
+  # channels, the region above the keep-out and the outline
+  source [file join [file dirname [file normalize [info script]]] checks slice_row.tcl]
+  lassign [slice_row $block $slices $keep_out] channels gaps region_cells rowed_channels
+  set widest [tcl::mathfunc::max {*}$channels {*}$gaps]
+  check channels [expr {[llength $channels] == 2 && [tcl::mathfunc::min {*}$channels] > 0 && $widest <= 12.0 && !$rowed_channels}] \
+    [format "channels %s um, gaps beside the keep-out region %s um, %d rows in channels" \
+      [join [lmap width $channels {format %.3f $width}] {, }] [join [lmap width $gaps {format %.3f $width}] {, }] $rowed_channels]
   set ratio [expr {double([$die dx]) / [$die dy]}]
   check outline [expr {abs($ratio - 1.4) < 0.001}] [format "die %.3f x %.3f um, %.4f:1" [microns [$die dx]] [microns [$die dy]] $ratio]
+  puts [format "note  region above the keep-out: %d cells" $region_cells]
 }
 
 # utilization
@@ -149,11 +155,12 @@ if {$design eq "sac_slice"} {
   set free [expr {[microns [$core dx]] * [microns [$core dy]] - $srams}]
   set share [expr {$cells / $free}]
 
-  # The outline is set for 54% before placement, and placement's buffers and sizing may add up
-  # to 3 points.
+  # The outline is set for 54% of the routed cells, which are the scan netlist grown by the
+  # routed share, and placement's buffers and sizing take part of that growth.
   set placed [regexp {^[45]_} $env(STAGE)]
-  set least 0.535
-  set most [expr {$placed ? 0.57 : 0.545}]
+  set expected [expr {$utilization / $routed_growth}]
+  set least [expr {$expected - 0.005}]
+  set most [expr {$placed ? $utilization + 0.01 : $expected + 0.005}]
   check utilization [expr {$share >= $least && $share <= $most}] \
     [format "%.1f%% of the core less the SRAMs (%.0f of %.0f um2)" [expr {100 * $share}] $cells $free]
 }
@@ -226,20 +233,23 @@ foreach bterm [$block getBTerms] {
     set wanted left
   } elseif {[string match ctx_* $name]} {
     set wanted right
-  } elseif {[string match axi_* $name]} {
+  } elseif {[string match axi_* $name] || $name in {clk rst_n scan_en scan_mode}} {
     set wanted top
     if {[[[pin_box $bterm] getTechLayer] getName] ne "M7"} {
       lappend misplaced "$name off M7"
     }
-  } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain]} {
     set wanted bottom
-    if {[microns [[pin_box $bterm] xMin]] < [lindex $keep_out 2]} {
-      lappend misplaced "$name west of the keep-out's east side"
+    set box [[lindex $slices [expr {$chain / 4}]] getBBox]
+    set pin [pin_box $bterm]
+    if {[[$pin getTechLayer] getName] ne "M7" || [$pin xMin] < [$box xMin] || [$pin xMax] > [$box xMax]} {
+      lappend misplaced "$name off M7 under its slice"
     }
   } else {
     set wanted bottom
-    if {[microns [[pin_box $bterm] xMax]] > [lindex $keep_out 0]} {
-      lappend misplaced "$name east of the keep-out"
+    set west [[[lindex $slices 0] getBBox] xMax]
+    if {[[pin_box $bterm] xMin] < $west || [microns [[pin_box $bterm] xMax]] > [lindex $keep_out 0]} {
+      lappend misplaced "$name outside the strip west of the keep-out"
     }
   }
   if {$side ne $wanted} {

@@ -8,7 +8,10 @@ CHECK_MODES ?= func mbist jtag shift capture
 CHECK_CONSTRAINTS ?= constraints
 CHECK_CORNERS ?= SS FF
 SKEW_SDC ?= $(CHECK_CONSTRAINTS)/func.sdc
-SKEW_LIMIT_PS ?=
+# clk across both levels: each tree is built to 30 ps of skew, and the top's tree meets each
+# slice's pin at the slice's own insertion (doc/plan.rst, Clocks)
+SKEW_LIMIT_PS ?= 60
+INSERTION_LIMIT_PS ?= 450
 TCLSH ?= tclsh
 
 CHECK_BLOCK_VIEWS ?= $(BUILD)/sac_slice
@@ -59,7 +62,7 @@ define flat_session
 	mkdir -p $(@D)
 	DESIGN=sac_top RESULTS=$(@D) CORNER=$(3) SDC=$(4) CLOCKS=$(5) RESULT=$(2) \
 	  TOP_NETLIST=$(TOP_CHECKED).v SLICE_NETLIST=$(SLICE_CHECKED).v \
-	  TOP_SPEF=$(TOP_CHECKED)$(SPEF_$(3)) SLICE_SPEF=$(SLICE_CHECKED)$(SPEF_$(3)) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) \
+	  TOP_SPEF=$(TOP_CHECKED)$(SPEF_$(3)) SLICE_SPEF=$(SLICE_CHECKED)$(SPEF_$(3)) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
 	  $(LAYOUT) $(1) > $(basename $(2)).log 2>&1 || (tail -20 $(basename $(2)).log; exit 1)
 endef
 
@@ -127,3 +130,28 @@ own-checks: flat-timing clock-skew chain-lengths floorplan-final cell-mix ir-spl
 FORCE:
 
 .PHONY: flat-timing clock-skew chain-lengths floorplan-final cell-mix ir-split own-checks FORCE
+
+# each floorplan check on a bad top made from the given database, where it must fail
+CASES_OUT = $(CHECKS)/cases
+floorplan-cases: $(TOP_DB)
+	mkdir -p $(CASES_OUT)
+	DATABASE=$(TOP_DB) OUTPUT=$(CASES_OUT)/slice_gap.def $(LAYOUT) tests/cases/slice_gap.tcl > $(CASES_OUT)/slice_gap_make.log 2>&1
+	bash tests/cases/expect_failure.sh "gaps from the slices to the keep-out .* at most 12" $(CASES_OUT)/slice_gap.log \
+	  env DESIGN=sac_top RESULTS=$(CASES_OUT) BLOCK_VIEWS=$(CHECK_BLOCK_VIEWS) DATABASE=$(CASES_OUT)/slice_gap.def ROUTED=0 \
+	  RESULT=$(CASES_OUT)/slice_gap.txt $(LAYOUT) tests/checks/floorplan_final.tcl
+	DATABASE=$(TOP_DB) OUTPUT=$(CASES_OUT)/keep_out_wire.def $(LAYOUT) tests/cases/keep_out_wire.tcl > $(CASES_OUT)/keep_out_wire_make.log 2>&1
+	bash tests/cases/expect_failure.sh "signal nets .* in the keep-out" $(CASES_OUT)/keep_out_wire.log \
+	  env DESIGN=sac_top RESULTS=$(CASES_OUT) BLOCK_VIEWS=$(CHECK_BLOCK_VIEWS) DATABASE=$(CASES_OUT)/keep_out_wire.def ROUTED=0 \
+	  RESULT=$(CASES_OUT)/keep_out_wire.txt $(LAYOUT) tests/checks/floorplan_final.tcl
+
+# the skew check on the final layouts with a bound below their skew
+skew-case:
+	mkdir -p $(CASES_OUT)
+	$(MAKE) --no-print-directory -f Makefile CHECKS=$(CASES_OUT)/skew SKEW_LIMIT_PS=20 CHECK_CORNERS=SS clock-skew \
+	  > $(CASES_OUT)/skew_make.log 2>&1; status=$$?; \
+	  bash tests/cases/expect_failure.sh "clk skew .* over 20 ps" $(CASES_OUT)/skew.log \
+	    sh -c "cat $(CASES_OUT)/skew/$(CHECK_STAGE)/skew/SS.log; exit $$status"
+
+check-cases: floorplan-cases skew-case
+
+.PHONY: floorplan-cases skew-case check-cases

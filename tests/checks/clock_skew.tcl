@@ -3,9 +3,12 @@ source [file join [file dirname [file normalize [info script]]] flat_load.tcl]
 
 set sdc [input_file SDC]
 set mode [file rootname [file tail $sdc]]
-set limit [expr {[info exists env(SKEW_LIMIT_PS)] ? $env(SKEW_LIMIT_PS) : ""}]
-if {$limit ne "" && ![string is double -strict $limit]} {
-  error "SKEW_LIMIT_PS is not a number: $limit"
+set limit [setting SKEW_LIMIT_PS]
+set insertion_limit [setting INSERTION_LIMIT_PS]
+foreach value [list $limit $insertion_limit] {
+  if {![string is double -strict $value]} {
+    error "clock bounds must be numbers: $limit, $insertion_limit"
+  }
 }
 # Skew takes the clock network's own delays, also before a tree is built.
 set env(CLOCKS) propagated
@@ -37,6 +40,9 @@ foreach clock [all_clocks] {
   foreach {option edge} {-rise_clock rise -fall_clock fall} {
     foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
       if {[get_property [get_cells -of_objects $pin] is_clock_gate]} continue
+      # a register behind the clock mux is listed under both of its clocks, and is the sink of
+      # the one that the mode selects
+      if {$name ni [lmap reaching [get_property $pin clocks] {get_name $reaching}]} continue
       dict set sinks $name [get_full_name $pin] [list $pin $edge]
     }
   }
@@ -82,6 +88,7 @@ if {$macro_pins != 26} {
 
 dict for {clock pins} $sinks {
   set arrivals {}
+  set named {}
   set missing {}
   dict for {name entry} $pins {
     lassign $entry pin edge
@@ -92,6 +99,7 @@ dict for {clock pins} $sinks {
     }
     dict lappend arrivals all $arrival
     dict lappend arrivals [partition_of $pin] $arrival
+    dict lappend named [partition_of $pin] [list $arrival $name]
   }
   if {[llength $missing]} {
     lappend faults "$clock: [llength $missing] sinks without an arrival, such as [lrange $missing 0 2]"
@@ -105,6 +113,11 @@ dict for {clock pins} $sinks {
       $clock $part [llength $values] $low $high $mean [expr {$high - $low}]]
   }
   if {$clock eq "clk"} {
+    # the top's earliest and latest sinks, by name
+    set ranked [lsort -real -index 0 [dict get $named top]]
+    foreach item [concat [lrange $ranked 0 7] [lrange $ranked end-2 end]] {
+      lappend lines [format "      top sink %8.1f ps  %s" {*}$item]
+    }
     foreach slice $slice_instances {
       if {![dict exists $arrivals $slice]} {
         lappend faults "clk reaches no sink in $slice"
@@ -112,12 +125,15 @@ dict for {clock pins} $sinks {
     }
     set values [dict get $arrivals all]
     set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    if {$limit ne "" && $skew > $limit} {
+    if {$skew > $limit} {
       lappend faults [format "clk skew %.1f ps over %s ps" $skew $limit]
+    }
+    if {[tcl::mathfunc::max {*}$values] > $insertion_limit} {
+      lappend faults [format "clk insertion %.1f ps over %s ps" [tcl::mathfunc::max {*}$values] $insertion_limit]
     }
   }
 }
-lappend lines "bound on clk skew: [expr {$limit eq "" ? "none given" : "$limit ps"}]"
+lappend lines "bounds on clk across both levels: skew $limit ps, insertion $insertion_limit ps"
 
 # register pairs joined by a path, with uncertainty and pessimism removal
 report_clock_skew -setup

@@ -1,10 +1,9 @@
 # environment: that of level_load.tcl, ROUTED (1 where the layout must be routed) and RESULT
 source [file join [file dirname [file normalize [info script]]] level_load.tcl]
 
-# The core is sized for 54% before placement (the floorplan check holds that); repair, the
-# clock tree and hold buffers may take it to 57%.
-set utilization_least 0.535
-set utilization_most 0.57
+# 54% of the routed slice's cells over the core less the SRAMs
+set utilization_least 0.53
+set utilization_most 0.55
 set widest_channel 12.0
 set keep_out {80.0 0.0 120.0 40.0}
 set lowest_free_layer 8
@@ -39,31 +38,45 @@ if {$design eq "sac_slice"} {
     error "no cells or no free core area in $database"
   }
   set share [expr {$cells / $free}]
+  set halos 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set grown [odb::Rect]
+    $grown init [expr {max([$box xMin] - round($macro_halo * $dbu), [$core xMin])}] \
+      [expr {max([$box yMin] - round($macro_halo * $dbu), [$core yMin])}] \
+      [expr {min([$box xMax] + round($macro_halo * $dbu), [$core xMax])}] \
+      [expr {min([$box yMax] + round($macro_halo * $dbu), [$core yMax])}]
+    set halos [expr {$halos + [microns [$grown dx]] * [microns [$grown dy]] - [microns [$box dx]] * [microns [$box dy]]}]
+  }
+  lappend lines [format "note utilization over the core less the SRAMs and their halos %.2f%% (%.0f um2)" \
+    [expr {100 * $cells / ($free - $halos)}] [expr {$free - $halos}]]
   judge [expr {$share >= $utilization_least && $share <= $utilization_most}] \
     [format "utilization %.2f%% (%d cells, %.0f of %.0f um2 of the core less the SRAMs), %.1f%% to %.0f%%" \
       [expr {100 * $share}] $count $cells $free [expr {100 * $utilization_least}] [expr {100 * $utilization_most}]]
 
 } else {
 
-  # channels between the slices
+  # channels, the gaps beside the keep-out and the region above it
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sac_slice"} {
-      lappend slices [list [[$inst getBBox] xMin] $inst]
+      lappend slices $inst
     }
   }
   if {[llength $slices] != 4} {
     error "expected four slices, found [llength $slices]"
   }
-  set widths {}
-  set slices [lmap item [lsort -integer -index 0 $slices] {lindex $item 1}]
-  foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
-    lappend widths [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-  }
-  set widest [tcl::mathfunc::max {*}$widths]
-  set narrowest [tcl::mathfunc::min {*}$widths]
-  judge [expr {$narrowest > 0 && $widest <= $widest_channel}] \
-    [format "channels %s um, at most %.1f um" [join [lmap width $widths {format %.3f $width}] {, }] $widest_channel]
+  source [file join [file dirname [file normalize [info script]]] slice_row.tcl]
+  lassign [slice_row $block $slices $keep_out] channels gaps region_cells rowed_channels
+  set widest [tcl::mathfunc::max {*}$channels]
+  judge [expr {[llength $channels] == 2 && [tcl::mathfunc::min {*}$channels] > 0 && $widest <= $widest_channel && !$rowed_channels}] \
+    [format "channels %s um with %d rows, at most %.1f um and none" [join [lmap width $channels {format %.3f $width}] {, }] \
+      $rowed_channels $widest_channel]
+  judge [expr {[tcl::mathfunc::max {*}$gaps] <= $widest_channel && [tcl::mathfunc::min {*}$gaps] >= 0}] \
+    [format "gaps from the slices to the keep-out %s um, at most %.1f um" [join [lmap width $gaps {format %.3f $width}] {, }] \
+      $widest_channel]
+  judge [expr {$region_cells > 0}] "$region_cells cells in the region above the keep-out"
 
   # keep-out
   set area [odb::Rect]
