@@ -436,11 +436,14 @@ fail_macro  bits 7:3      bits 8:4             lowest failing macro index in the
 fail_addr   bits 15:8     bits 23:16           address of that read
 ==========  ============  ===================  ==========================================
 
-An accepted start clears done, fail, fail_macro and fail_addr and sets running.
+An accepted start clears done, fail, fail_macro and fail_addr of BIST_RESULT and
+sets running. MBIST_STATUS at the TAP keeps the previous fail_macro and fail_addr
+until done is set again, and running falls one tck before done shows there, so a
+tester polls for done rather than for running to fall.
 At the end of the run running falls, done is set and the MBIST done interrupt
 event is raised. fail_macro and fail_addr are valid when done and fail are both
 set. A 64-deep macro reports addresses 0 to 63. A refused start clears done and
-changes nothing else. A run takes about 2,580 clk cycles.
+changes nothing else. A run takes 2,570 clk cycles.
 
 =========  =======================  =============  ======
 Index      Unit                     Macro          Depth

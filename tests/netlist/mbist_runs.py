@@ -62,6 +62,21 @@ def run(item):
     text = log.read_text()
     failures = re.findall(r"^BENCH FAIL.*$", text, re.M)
     ended = re.search(r"^FIGURE mbist_end_ns (\d+)", text, re.M)
+
+    # the result as the TAP and APB reads gave it, against this table
+    expected = (1, 0, None, None) if fault is None else (1, 1, fault[0], fault[2])
+    wanted = " ".join(f"{field} {value}" for field, value in zip(("done", "fail", "macro", "address"), expected)
+                      if value is not None)
+    for port in ("TAP", "APB"):
+        reads = re.findall(rf"^MBIST RESULT {port.lower()} done (\d+) fail (\d+) macro (\d+) address (\d+)$",
+                           text, re.M)
+        if not reads:
+            failures.append(f"no MBIST result read at the {port} port")
+            continue
+        found = tuple(map(int, reads[-1]))
+        if any(want is not None and value != want for value, want in zip(found, expected)):
+            failures.append(f"{port} reads done {found[0]} fail {found[1]} macro {found[2]} address {found[3]}, "
+                            f"expected {wanted}")
     passed = code == 0 and "\nBENCH PASS" in text and not failures and ended is not None
     return name, fault, passed, code, seconds, failures, log
 
@@ -72,7 +87,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) a
         if fault is None:
             what = "no fault, all 26 macros must pass"
         else:
-            what = f"fault in macro {fault[0]} ({fault[1]}) at address {fault[2]}, must be reported"
+            what = (f"fault in macro {fault[0]} ({fault[1]}) at address {fault[2]}, "
+                    "to be reported at the TAP and APB")
         print(f"{arguments.level} {name}: {'pass' if passed else 'FAIL'} in {seconds:.0f} s, {what}")
         if not passed:
             failed += 1

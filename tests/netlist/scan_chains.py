@@ -14,7 +14,8 @@ parser.add_argument("--slice-instance", default="u_slice{}")
 parser.add_argument("--library", action="append", default=[], type=pathlib.Path,
                     help="cell or macro models, read for pin directions only")
 parser.add_argument("--spread", type=float, default=5.0, help="largest length difference, percent of the shortest")
-parser.add_argument("--table", type=pathlib.Path, help="chain lengths and inversions for the shift bench")
+parser.add_argument("--description", type=pathlib.Path,
+                    help="chain description for the tester: ports, length and every cell in shift order")
 parser.add_argument("netlists", nargs="+", type=pathlib.Path)
 arguments = parser.parse_args()
 
@@ -46,10 +47,16 @@ cell_of = design.cell_of
 
 top = modules[arguments.top]
 port_of = {}
+input_port_of = {}
 for port, kind in top.ports.items():
-    if kind == "output":
-        for name in bits(top, [port]):
+    for name in bits(top, [port]):
+        if kind == "output":
             port_of[find(name)] = name
+        elif kind == "input":
+            input_port_of[find(name)] = name
+
+# hardened blocks inside this level, whose cells are named below their instance
+blocks = [instance for cell, instance, connections in top.instances if cell in modules]
 
 
 def is_scan_flop(cell):
@@ -68,10 +75,63 @@ def inverts(cell):
     return cell.startswith("INV") or cell.startswith("CKINV")
 
 
+def level_of(name):
+    head = name.split(".", 1)[0]
+    return head if "." in name and head in blocks else "top"
+
+
+def path_of(name):
+    level = level_of(name)
+    return name if level == "top" else f"{level}/{name[len(level) + 1:]}"
+
+
 repeater_output = {}
+driver = {}
 for (instance, pin), net in output_net.items():
+    driver[net] = (instance, pin)
     if is_repeater(cell_of[instance]):
         repeater_output[instance] = net
+
+
+# Clock source of a clock pin, followed back through the tree, clock gates and the pclk mux.
+# The mux passes A1 in functional modes and B1 in scan modes.
+clock_cache = {}
+
+
+def clock_source(net):
+    net = find(net)
+    if net not in clock_cache:
+        clock_cache[net] = clock_driver(net)
+    return clock_cache[net]
+
+
+def clock_driver(net):
+    if net in input_port_of:
+        return input_port_of[net], input_port_of[net], 0
+    if net not in driver:
+        return f"undriven net {net}", f"undriven net {net}", 0
+    instance, pin = driver[net]
+    cell = cell_of[instance]
+    if is_repeater(cell):
+        functional, scan, inverted = clock_source(design.input_net[(instance, "A")])
+        return functional, scan, inverted ^ inverts(cell)
+    if cell.startswith("ICG"):
+        return clock_source(design.input_net[(instance, "CLK")])
+    if cell.startswith("AO22"):
+        functional = clock_source(design.input_net[(instance, "A1")])
+        scan = clock_source(design.input_net[(instance, "B1")])
+        return functional[0], scan[1], functional[2]
+    return f"{cell} {instance}", f"{cell} {instance}", 0
+
+
+def clock_label(instance):
+    functional, scan, inverted = clock_source(design.input_net[(instance, "CLK")])
+    ports = set(input_port_of.values())
+    if functional not in ports or scan not in ports:
+        fail(f"the clock of {instance} comes from {functional}, in scan modes from {scan}, not from a port")
+    label = functional if functional == scan else f"{functional} ({scan} in scan modes)"
+    return label + (", inverted" if inverted else "")
+
 
 # nets of the slices' own scan inputs
 slice_inputs = {}
@@ -111,10 +171,12 @@ all_flops = {instance for instance, cell in cell_of.items() if is_scan_flop(cell
 chained = set()
 lengths = []
 report = []
+traced = []
 for chain in range(arguments.chains):
     net = find(f"scan_in[{chain}]")
     flops = collections.Counter()
     latches = []
+    elements = []
     last = None
     inversions = 0
     slice_entry = None
@@ -133,15 +195,17 @@ for chain in range(arguments.chains):
         inversions += through
         if kind == "port":
             end = name
-            if last is None or last[0] != "latch" or not last[1].startswith("u_slice"):
+            if blocks and (last is None or last[0] != "latch" or not last[1].startswith("u_slice")):
                 faults.append(f"chain {chain} leaves its slice without a lockup latch")
+            if not blocks and (last is None or last[0] != "latch"):
+                faults.append(f"chain {chain} ends without a lockup latch")
             break
         if name in chained:
             fail(f"chain {chain} reaches {name} a second time")
         chained.add(name)
-        level = name.split(".", 1)[0] if "." in name and name.startswith("u_slice") else "top"
+        elements.append((kind, name, inversions % 2))
         if kind == "flop":
-            flops[level] += 1
+            flops[level_of(name)] += 1
             inversions += 1
             net = output_net.get((name, "QN"))
         else:
@@ -152,15 +216,18 @@ for chain in range(arguments.chains):
         last = (kind, name)
     if end != f"scan_out[{chain}]":
         faults.append(f"chain {chain} ends at {end}")
-    expected_slice = (arguments.slice_instance.format(chain // arguments.slice_chains)
-                      + f".scan_in[{chain % arguments.slice_chains}]")
-    if slice_entry != expected_slice:
-        faults.append(f"chain {chain} passes through {slice_entry}, expected {expected_slice}")
+    if blocks:
+        expected_slice = (arguments.slice_instance.format(chain // arguments.slice_chains)
+                          + f".scan_in[{chain % arguments.slice_chains}]")
+        if slice_entry != expected_slice:
+            faults.append(f"chain {chain} passes through {slice_entry}, expected {expected_slice}")
     length = sum(flops.values())
     lengths.append((length, inversions % 2))
+    traced.append(elements)
     segments = " + ".join(f"{count} {level}" for level, count in flops.items())
+    entering = f", entering {slice_entry}" if blocks else ""
     report.append(f"chain {chain:2d}: {length} flip-flops ({segments}), {len(latches)} lockup latches, "
-                  f"{'inverted' if inversions % 2 else 'true'} at scan_out[{chain}], entering {slice_entry}")
+                  f"{'inverted' if inversions % 2 else 'true'} at scan_out[{chain}]{entering}")
 
 print("\n".join(report))
 unchained = sorted(all_flops - chained)
@@ -176,7 +243,49 @@ if unchained:
 if faults:
     fail("; ".join(faults))
 
-if arguments.table:
-    lines = [f"{chain} {length} {inverted}" for chain, (length, inverted) in enumerate(lengths)]
-    arguments.table.write_text("\n".join(lines) + "\n")
+# description
+# A segment is a run of flip-flops of one level and one clock, and a lockup latch closes it.
+if arguments.description:
+    sources = " and ".join(str(path) for path in arguments.netlists)
+    lines = [f"# generated by tests/netlist/scan_chains.py from {sources}",
+             "# positions count flip-flops from scan_in, and a lockup latch takes no shift cycle",
+             "# polarity: the value a cell takes against the bit shifted in at scan_in",
+             f"design {arguments.top}",
+             f"chains {arguments.chains}",
+             ""]
+    for chain, elements in enumerate(traced):
+        length, inverted = lengths[chain]
+        lines += [f"chain {chain}",
+                  f"scan_in scan_in[{chain}]",
+                  f"scan_out scan_out[{chain}] {'inverted' if inverted else 'true'}",
+                  f"length {length}",
+                  f"lockup_latches {sum(kind == 'latch' for kind, _, _ in elements)}"]
+        segments = []
+        for kind, name, polarity in elements:
+            level = level_of(name)
+            key = (arguments.top if level == "top" else level, clock_label(name))
+            if kind == "flop" and (not segments or segments[-1]["closed"] or segments[-1]["key"] != key):
+                segments.append({"key": key, "cells": [], "closed": False})
+            if not segments:
+                fail(f"chain {chain} starts with lockup latch {name}")
+            segments[-1]["cells"].append((kind, name, polarity))
+            if kind == "latch":
+                segments[-1]["closed"] = True
+        position = 0
+        for number, segment in enumerate(segments, 1):
+            level, clock = segment["key"]
+            count = sum(kind == "flop" for kind, _, _ in segment["cells"])
+            lines.append(f"segment {number} {level} clock {clock} positions {position + 1} to {position + count}")
+            for kind, name, polarity in segment["cells"]:
+                cell = cell_of[name]
+                state = "inverted" if polarity else "true"
+                if kind == "flop":
+                    position += 1
+                    lines.append(f"  {position} {path_of(name)} {cell} {state}")
+                else:
+                    lines.append(f"  lockup {path_of(name)} {cell} {state} clock {clock_label(name)}")
+        lines += [f"end chain {chain}", ""]
+    arguments.description.parent.mkdir(parents=True, exist_ok=True)
+    arguments.description.write_text("\n".join(lines))
+    print(f"description of {arguments.chains} chains written to {arguments.description}")
 print("SCAN CHAINS PASS")

@@ -3,8 +3,11 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam int MARGIN = 256;
   localparam realtime PERIOD = 10.0;
+
+  // one random load, then loads that give every cell of the design a code of its own
+  localparam int CODE_BITS = 16;
+  localparam int LOADS = 1 + CODE_BITS;
 
   logic clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
@@ -26,80 +29,112 @@ module scan_shift_tb;
     .scan_in(scan_in), .scan_out(scan_out), .scan_en(1'b1), .scan_mode(1'b1)
   );
 
-  int length [CHAINS];
-  bit inverted [CHAINS];
-  bit pattern [CHAINS][];
+  // every scan cell, in the order of the chain description
+  scan_cells cells ();
+
+  bit stream [CHAINS][];
+  bit held [CHAINS][];
+  int window;
+  int cycles;
   int checked [CHAINS];
   int wrong [CHAINS];
+  int misplaced [CHAINS];
   int unknown [CHAINS];
 
-  initial begin
-    string table_path;
-    int file;
-    int rows;
-    int listed;
-    int inverted_value;
-    int longest;
-    int cycles;
-    int value;
-    int failed;
+  // the value that a load leaves in a cell
+  function automatic bit wanted(int load, int chain, int position);
+    int code;
+    if (load == 0)
+      return stream[chain][window - position] ^ cells.inverted[chain][position];
+    code = chain * window + position - 1;
+    return code[load - 1];
+  endfunction
 
-    // chain lengths from the netlist, a line "chain length inverted" for each
-    if (!$value$plusargs("chain_table=%s", table_path))
-      $fatal(1, "SCAN FAIL no +chain_table given");
-    file = $fopen(table_path, "r");
-    if (file == 0)
-      $fatal(1, "SCAN FAIL cannot read %s", table_path);
-    foreach (length[index])
-      length[index] = 0;
-    rows = 0;
-    while ($fscanf(file, "%d %d %d", listed, value, inverted_value) == 3) begin
-      if (listed < 0 || listed >= CHAINS || length[listed] != 0 || value < 1)
-        $fatal(1, "SCAN FAIL bad row for chain %0d in %s", listed, table_path);
-      length[listed] = value;
-      inverted[listed] = inverted_value[0];
-      rows++;
+  task automatic report(int chain, ref int count, input string text);
+    count++;
+    if (count <= 3)
+      $display("chain %0d: %s", chain, text);
+  endtask
+
+  // Each load fills one window of cycles and is read in the cycle after it: a cell at position
+  // p then holds the bit shifted in p cycles earlier.
+  task automatic read_cells(int load);
+    logic value;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 1; position <= cells.length[chain]; position++) begin
+        value = ~cells.qn[chain][position];
+        checked[chain]++;
+        held[chain][position] = value;
+        if (value !== 1'b0 && value !== 1'b1)
+          report(chain, unknown[chain], $sformatf("position %0d is %b after load %0d", position, value, load));
+        else if (value !== wanted(load, chain, position))
+          report(chain, misplaced[chain], $sformatf("position %0d holds %b after load %0d, the description expects %b",
+                                                    position, value, load, wanted(load, chain, position)));
+      end
+  endtask
+
+  // scan_out during the unload that follows a load, against the cells in the described order
+  task automatic check_unload(int load, int cycle);
+    int position;
+    logic expected;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      position = cells.length[chain] - cycle;
+      if (position < 1)
+        continue;
+      expected = held[chain][position] ^ cells.inverted[chain][position] ^ cells.scan_out_inverted[chain];
+      checked[chain]++;
+      if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1)
+        report(chain, unknown[chain], $sformatf("scan_out is %b in cycle %0d after load %0d", scan_out[chain],
+                                                cycle, load));
+      else if (scan_out[chain] !== expected)
+        report(chain, wrong[chain], $sformatf("scan_out is %b in cycle %0d after load %0d, position %0d held %b",
+                                              scan_out[chain], cycle, load, position, held[chain][position]));
     end
-    $fclose(file);
-    if (rows != CHAINS)
-      $fatal(1, "SCAN FAIL %s gives %0d chains, expected %0d", table_path, rows, CHAINS);
-    longest = 0;
-    foreach (length[index])
-      if (length[index] > longest)
-        longest = length[index];
-    cycles = longest + MARGIN;
+  endtask
 
-    // a random pattern for each chain
+  initial begin
+    int load;
+    int position;
+    int failed;
+    int incomplete;
+
+    if (cells.CHAINS != CHAINS)
+      $fatal(1, "SCAN FAIL the description gives %0d chains, expected %0d", cells.CHAINS, CHAINS);
+    window = cells.LONGEST;
+    if (CHAINS * window >= 1 << CODE_BITS)
+      $fatal(1, "SCAN FAIL %0d cells per chain need more than %0d code bits", window, CODE_BITS);
+    cycles = LOADS * window + window;
+
+    // patterns
     void'($urandom(32'h5CA1));
     for (int chain = 0; chain < CHAINS; chain++) begin
-      pattern[chain] = new[cycles];
-      for (int bit_index = 0; bit_index < cycles; bit_index++)
-        pattern[chain][bit_index] = $urandom_range(0, 1);
+      stream[chain] = new[cycles];
+      held[chain] = new[window + 1];
+      for (int cycle = 0; cycle < cycles; cycle++)
+        stream[chain][cycle] = $urandom_range(0, 1);
+      for (int load_index = 1; load_index < LOADS; load_index++)
+        for (int position = 1; position <= cells.length[chain]; position++)
+          stream[chain][(load_index + 1) * window - position] =
+            wanted(load_index, chain, position) ^ cells.inverted[chain][position];
     end
 
     // shift
     // scan_in changes and scan_out is read while clk is low, when the lockup latches at the
-    // chain ends are open, so bit n reaches scan_out in the cycle n + length.
+    // chain ends are open, so the last cell shows at scan_out before the edge that moves it.
     for (int cycle = 0; cycle < cycles; cycle++) begin
+      // a failing run stops at the end of the unload in which it failed
+      if (cycle > window && cycle % window == 0 && (misplaced.sum() + wrong.sum() + unknown.sum()) > 0)
+        break;
       #(PERIOD / 10);
       for (int chain = 0; chain < CHAINS; chain++)
-        scan_in[chain] = pattern[chain][cycle];
+        scan_in[chain] = stream[chain][cycle];
       #(PERIOD * 3 / 10);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= length[chain]) begin
-          checked[chain]++;
-          if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
-            unknown[chain]++;
-            if (unknown[chain] <= 3)
-              $display("chain %0d: scan_out is %b in cycle %0d", chain, scan_out[chain], cycle);
-          end
-          else if (scan_out[chain] !== (pattern[chain][cycle - length[chain]] ^ inverted[chain])) begin
-            wrong[chain]++;
-            if (wrong[chain] <= 3)
-              $display("chain %0d: scan_out is %b in cycle %0d, expected %b", chain, scan_out[chain], cycle,
-                       pattern[chain][cycle - length[chain]] ^ inverted[chain]);
-          end
-        end
+      if (cycle >= window) begin
+        load = cycle / window - 1;
+        position = cycle % window;
+        if (position == 0)
+          read_cells(load);
+        check_unload(load, position);
       end
       #(PERIOD / 10);
       clk = 1'b1;
@@ -109,15 +144,21 @@ module scan_shift_tb;
 
     // verdict
     failed = 0;
+    incomplete = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %2d: length %0d, %0d bits checked, %0d wrong, %0d unknown", chain, length[chain],
-               checked[chain], wrong[chain], unknown[chain]);
-      if (wrong[chain] > 0 || unknown[chain] > 0 || checked[chain] < MARGIN)
+      $display("chain %2d: length %0d, %0d bits checked, %0d misplaced, %0d wrong at scan_out, %0d unknown", chain,
+               cells.length[chain], checked[chain], misplaced[chain], wrong[chain], unknown[chain]);
+      if (misplaced[chain] > 0 || wrong[chain] > 0 || unknown[chain] > 0)
         failed++;
+      else if (checked[chain] < 2 * LOADS * cells.length[chain])
+        incomplete++;
     end
     if (failed > 0)
       $fatal(1, "SCAN FAIL %0d of %0d chains do not shift", failed, CHAINS);
-    $display("SCAN PASS %0d chains, %0d shift cycles", CHAINS, cycles);
+    if (incomplete > 0)
+      $fatal(1, "SCAN FAIL %0d chains were not read in every load", incomplete);
+    $display("SCAN PASS %0d chains, %0d loads of %0d cycles, every cell at its described position", CHAINS, LOADS,
+             window);
     $finish;
   end
 
