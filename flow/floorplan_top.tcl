@@ -137,16 +137,24 @@ foreach layer $keep_out_layers {
     [expr {round($keep_right * $dbu)}] [expr {round($keep_top * $dbu)}]
 }
 
-# slices' south strip
+# slices' edge strips
 # The abstract leaves a micron along each slice edge open where the slice drew nothing. Along
 # the die's south edge the router used that strip to move wires sideways under their M7 pins,
 # and an input ran about 25 um of M2 to M6 there to 0.324 ns of slew against 0.32 (run 13).
-# Closed below M7, the strip leaves each scan wire on its pin's track up to the band.
+# Along the west and east edges the grid's M6 straps reached into it, and where an M7 pair
+# crossed them there, its via arrays stood 8 nm apart: 528 cut-spacing faults (runs 19 and
+# 20). All three strips are closed below M7; the north strip, which holds the pins, stays open.
 foreach slice $slices {
   set box [$slice getBBox]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + round(1.0 * $dbu)}]
+  set strip [expr {round(1.0 * $dbu)}]
+  set strips [list \
+    [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]] \
+    [list [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [expr {[$box yMax] - $strip}]] \
+    [list [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [expr {[$box yMax] - $strip}]]]
+  foreach area $strips {
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$area
+    }
   }
 }
 

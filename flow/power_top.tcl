@@ -51,6 +51,33 @@ add_pdn_connect -grid srams -layers {M4 M5}
 pdngen
 check_supplies
 
+# no M7 strap over a slice's edge, and no grid shape below M7 inside a slice
+set edge_straps {}
+foreach slice [instances_of sac_slice] {
+  set box [$slice getBBox]
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        set level [[$wire getTechLayer] getRoutingLevel]
+        set inside [expr {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]}]
+        if {$level < 7 && $inside} {
+          lappend edge_straps "$net_name on [[$wire getTechLayer] getName] at [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire yMin]] in [$slice getName]"
+        }
+        if {$level != 7} continue
+        foreach edge [list [$box xMin] [$box xMax]] {
+          if {[$wire xMin] < $edge && [$wire xMax] > $edge && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+            lappend edge_straps "$net_name on M7 at [ord::dbu_to_microns [$wire xMin]] over [$slice getName]"
+          }
+        }
+      }
+    }
+  }
+}
+if {[llength $edge_straps]} {
+  error "grid shapes over slice edges or inside slices: [lrange [lsort -unique $edge_straps] 0 9]"
+}
+
 # bumps
 # Each rail's bumps stand 50 um apart over a pair of its M9 straps (VSS at x = 25 + 50i and
 # VDD at x = 50 + 50i, 3.5 um to either side), where they cross its M8 straps, in rows 50 um

@@ -23,7 +23,11 @@ set unscanned_clocks {tck}
 # power
 set power_pin_layer M9
 # M7 straps, a VDD and VSS pair every pitch: offset, width, spacing, pitch
-set m7_straps {2.16 0.544 0.544 5.4}
+# No pair stands over a slice's west or east edge, where run 19's pairs crossing slice 0's west
+# edge and three more edges took the ends of M6 shapes with via arrays 8 nm apart. The slices'
+# edges fall at 1.404 to 4.32 um past a multiple of 5.4 um, so the pairs (1.632 um) start 4.752
+# um past one, at least 0.42 um clear of every edge.
+set m7_straps {4.752 0.544 0.544 5.4}
 # two M9 pairs every 50 um, so that each bump lands on two straps of its rail
 set m9_offsets {21.5 28.5}
 set bump_pitch 50.0
