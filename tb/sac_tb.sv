@@ -42,9 +42,12 @@ module sac_tb;
     forever #(period_ns / 2.0) clk = !clk;
   end
 
+  // pclk_held stops pclk high, as a tester may hold it in scan modes
+  bit pclk_held = 0;
+
   initial begin
     #1.3;
-    forever #2.5 pclk = !pclk;
+    forever #2.5 pclk = pclk_held ? 1'b1 : !pclk;
   end
 
   initial begin
@@ -109,6 +112,7 @@ module sac_tb;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
   logic [15:0] scan_out;
+  logic scan_mode = 1'b0;
 
   sac_top dut (
     .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn), .tck(tck), .trst_n(trst_n),
@@ -129,7 +133,7 @@ module sac_tb;
     .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata), .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
     .apb_irq(apb_irq),
     .jtag_tms(jtag_tms), .jtag_tdi(jtag_tdi), .jtag_tdo(jtag_tdo),
-    .scan_in(16'd0), .scan_out(scan_out), .scan_en(1'b0), .scan_mode(1'b0)
+    .scan_in(16'd0), .scan_out(scan_out), .scan_en(1'b0), .scan_mode(scan_mode)
   );
 
   sac_tb_axi u_host (
@@ -284,6 +288,14 @@ module sac_tb;
     end
   end
 
+  // write address ids in issue order, while aw_log_on is set
+  bit aw_log_on = 0;
+  logic [5:0] aw_log[$];
+
+  always @(posedge clk)
+    if (aw_log_on && rst_n && axi_awvalid && axi_awready)
+      aw_log.push_back(axi_awid);
+
   // readies in reset
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -394,24 +406,31 @@ module sac_tb;
     feed_mode = 0;
   endtask
 
-  // apb manager
+  // apb manager, on clk in scan modes where the register block runs on it
+  task automatic apb_edge();
+    if (scan_mode)
+      @(posedge clk);
+    else
+      @(posedge pclk);
+  endtask
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
     int waited;
-    @(posedge pclk);
+    apb_edge();
     apb_psel <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
-    @(posedge pclk);
+    apb_edge();
     apb_penable <= 1'b1;
     waited = 0;
     rdata = '0;
     error = 1'b0;
     apb_aborted = 0;
     forever begin
-      @(posedge pclk);
+      apb_edge();
       if (!presetn) begin
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
@@ -954,6 +973,135 @@ module sac_tb;
     feed_sas = {sa_of(0, 1, 1), sa_of(1, 1, 1), sa_of(2, 1, 1), sa_of(3, 1, 1)};
     feed(2, 1000);
     wait_drained();
+
+    replay_miss_without_slot();
+    deep_park();
+  endtask
+
+  // One SA parks 201 lookups, and each append takes the lowest free row as the new tail,
+  // which brings the tail of entry 0 to row 200 from an empty park. Entries 1 and 2 are then
+  // taken and released beside it, a new miss takes the lowest free row, and the deep entry
+  // appends once more.
+  task automatic deep_park();
+    logic [19:0] deep;
+    longint reads_before;
+    int waited;
+
+    step("a deep park entry beside entries that come and go");
+    deep = sa_of(0, 56, 1);
+    model.read_latency_min = 900;
+    model.read_latency_max = 900;
+    reads_before = model.reads_issued;
+    for (int i = 0; i < 201; i++)
+      lookup(deep, STATUS_OK);
+    wait_reads(reads_before + 1);
+    for (int i = 0; i < 1000 && (lookup_queue.size() > 0 || lkp_valid); i++)
+      @(posedge clk);
+    wait_cycles(20);
+    model.read_latency_min = 60;
+    model.read_latency_max = 60;
+    lookup(sa_of(1, 56, 1), STATUS_OK);
+    lookup(sa_of(2, 56, 1), STATUS_OK);
+    waited = 0;
+    while ((model.association(sa_of(2, 56, 1)).reads == 0 || model.association(sa_of(2, 56, 1)).pending.size() > 0)
+           && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(model.association(deep).pending.size() == 201, "the deep entry was answered before its last append");
+    model.read_latency_min = 400;
+    model.read_latency_max = 400;
+    lookup(sa_of(3, 56, 1), STATUS_OK);
+    wait_cycles(20);
+    lookup(deep, STATUS_OK);
+    wait_drained();
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+  endtask
+
+  // A lookup dispatched just before the install of a doorbell's fetch of its SA joins the
+  // slot after the install was issued, so the line is installed without a lock. The replay
+  // of that lookup waits for an output credit while three parked lookups lock the other ways
+  // of the set, a prefetch of a fifth SA then evicts the line, and the replay misses while
+  // doorbell fetches hold all but one fetch slot. The lookup must still be answered once a
+  // slot frees. Seven more misses in other slices wait beside them, so that the target takes
+  // park entry 10. The lookup is driven as the fetch's read data arrive, which dispatches it
+  // just ahead of the install, and a round is repeated one cycle later until the target is
+  // fetched a second time.
+  task automatic replay_miss_without_slot();
+    logic [19:0] hit;
+    logic [19:0] target;
+    longint reads_before;
+    longint fetched;
+    bit reached;
+
+    step("a replay that misses while no fetch slot is spare");
+    hit = sa_of(0, 21, 1);
+    lookup(hit, STATUS_OK);
+    wait_drained();
+    reached = 0;
+    for (int round = 0; round < 3 && !reached; round++) begin
+      target = sa_of(2, 20 + round, 4);
+      model.read_latency_min = 300;
+      model.read_latency_max = 300;
+      reads_before = model.reads_issued;
+      for (int way = 1; way < 4; way++) begin
+        lookup(sa_of(2, 20 + round, way), STATUS_OK);
+        lookup(sa_of(2, 20 + round, way), STATUS_OK);
+      end
+      for (int i = 0; i < 7; i++)
+        lookup(sa_of(i % 2 == 0 ? 1 : 3, 30 + i, 9 + round), STATUS_OK);
+      wait_reads(reads_before + 10);
+      model.read_latency_min = 100;
+      model.read_latency_max = 100;
+      reads_before = model.reads_issued;
+      doorbell(target);
+      wait_reads(reads_before + 1);
+      fetched = cycle;
+      ready_mode = 1;
+      ready_percent = 0;
+      for (int i = 0; i < 11; i++)
+        lookup(hit, STATUS_OK);
+      while (cycle < fetched + 100 + round)
+        @(posedge clk);
+      lookup(target, STATUS_OK);
+      wait_cycles(4);
+      for (int i = 0; i < 4; i++)
+        lookup(hit, STATUS_OK);
+      wait_cycles(300);
+      model.read_latency_min = 30;
+      model.read_latency_max = 30;
+      reads_before = model.reads_issued;
+      doorbell(sa_of(2, 20 + round, 5));
+      wait_reads(reads_before + 1);
+      wait_cycles(60);
+      model.read_latency_min = 600;
+      model.read_latency_max = 600;
+      for (int i = 0; i < 36; i++) begin
+        doorbell(sa_of(i % 3 == 2 ? 3 : i % 3, 50 + i / 3, 2 + round));
+        wait_cycles(2);
+      end
+      wait_cycles(100);
+      ready_mode = 0;
+      wait_drained();
+      reached = model.association(target).reads == 2;
+      $display("round %0d: SA %h read %0d times", round, target, model.association(target).reads);
+    end
+    check(reached, "no replay missed, so the step no longer tests a replay miss without a spare slot");
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+  endtask
+
+  // A dirty line of the SA is evicted by a fifth SA of its set, without waiting for the write
+  task automatic evict_later(input logic [19:0] sa);
+    lookup(sa);
+    lookup(sa);
+    wait_drained();
+    for (int round = 0; round < 2; round++)
+      for (int tag = 1; tag < 4; tag++)
+        lookup(sa ^ 20'(tag << 8));
+    lookup(sa ^ 20'(4 << 8));
+    wait_drained();
   endtask
 
   // misses, dirty evictions, refetches and locked sets
@@ -1033,6 +1181,29 @@ module sac_tb;
     wait_drained();
     check_flushed();
     apb_expect(REG_STATUS, 32'h21, 32'h0, "STATUS after flush");
+
+    // Slice 2's write-back (entry 8 of the pick) is held in its W beats while slices 3 and 0
+    // queue theirs. The round-robin pick after entry 8 takes entry 12 before entry 0.
+    step("write-backs of three slices in round-robin order");
+    model.write_latency_min = 20;
+    model.write_latency_max = 20;
+    model.w_ready_percent = 0;
+    aw_log.delete();
+    aw_log_on = 1;
+    evict_dirty(sa_of(2, 50, 1));
+    evict_later(sa_of(3, 50, 1));
+    evict_later(sa_of(0, 50, 1));
+    wait_cycles(20);
+    model.w_ready_percent = 100;
+    wait_writes_idle();
+    aw_log_on = 0;
+    check(aw_log.size() == 3 && aw_log[0] == 6'd40 && aw_log[1] == 6'd44 && aw_log[2] == 6'd32,
+          $sformatf("write-backs issued as AWID %p, expected 40, 44, 32", aw_log));
+
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
   endtask
 
   // doorbells and maintenance racing lookups
@@ -1489,6 +1660,38 @@ module sac_tb;
     wait_writes_idle();
     check_flushed();
 
+    // The ERROR_REPLAY answers of a failed fetch leave the park between installs of the same
+    // slice, so each answer must keep off the tag port in the cycle after an install. The set
+    // of the failing SA is full, so a tag word read in the cycle of an install's write would
+    // poison it and fail the lookups of that set that follow.
+    step("error answers between installs of one slice");
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    for (int tag = 1; tag < 5; tag++)
+      lookup(sa_of(1, 40, tag), STATUS_OK);
+    wait_drained();
+    sa = sa_of(1, 40, 9);
+    model.read_error_sa[int'(sa)] = 1;
+    model.read_latency_min = 100;
+    model.read_latency_max = 100;
+    for (int i = 0; i < 6; i++)
+      lookup(sa, STATUS_ERROR);
+    for (int i = 0; i < 8; i++)
+      doorbell(sa_of(1, 41 + i, 9));
+    wait_drained();
+    wait_cycles(200);
+    model.read_error_sa.delete();
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+    for (int tag = 1; tag < 5; tag++)
+      lookup(sa_of(1, 40, tag), STATUS_OK);
+    wait_drained();
+    apb_expect(REG_IRQ_STATUS, 32'h4, 32'h0, "no parity event after error answers between installs");
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+
     // checked last so that a miscount leaves the steps above running
     foreach (drops[i])
       check(drops[i] == 2, $sformatf("STAT_DB_DROPPED rose by %0d for two doorbells of SA %h at cycle %0d, %s",
@@ -1653,6 +1856,23 @@ module sac_tb;
     wait_writes_idle();
     check_flushed();
     apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done after presetn");
+
+    // The mode changes while clk and pclk are both high, so that the register block's clock
+    // has no extra edge.
+    step("APB on clk in scan capture mode with pclk held high");
+    pclk_held = 1;
+    #6;
+    @(posedge clk);
+    #(period_ns * 0.25);
+    scan_mode = 1'b1;
+    apb_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID in scan capture mode");
+    apb_write(REG_IRQ_ENABLE, 32'h15);
+    apb_expect(REG_IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE written in scan capture mode");
+    @(posedge clk);
+    #(period_ns * 0.25);
+    scan_mode = 1'b0;
+    pclk_held = 0;
+    apb_expect(REG_IRQ_ENABLE, 32'h1F, 32'h15, "IRQ_ENABLE after scan capture mode");
   endtask
 
   task automatic test_reset_tap();
@@ -2158,6 +2378,63 @@ module sac_tb;
     check_flushed();
   endtask
 
+  // Way 3 of a set holds a line that three parked lookups have locked, and their replays wait
+  // for output credits. Probes of ways 2 and 0 turn the pseudo-LRU tree to way 3, so the
+  // install of a fifth SA must pass over the locked line and take way 2.
+  task automatic locked_way_kept();
+    logic [19:0] locked;
+    logic [19:0] newcomer;
+    logic [19:0] busy;
+    longint reads_before;
+
+    step("a locked way passed over while its replays wait for credits");
+    busy = sa_of(1, 31, 1);
+    lookup(busy, STATUS_OK);
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    for (int way = 0; way < 3; way++) begin
+      reads_before = model.reads_issued;
+      doorbell(sa_of(0, 30, 40 + way));
+      wait_reads(reads_before + 1);
+      wait_cycles(60);
+    end
+    wait_drained();
+
+    locked = sa_of(0, 30, 43);
+    newcomer = sa_of(0, 30, 44);
+    model.read_latency_min = 200;
+    model.read_latency_max = 200;
+    reads_before = model.reads_issued;
+    for (int i = 0; i < 3; i++)
+      lookup(locked, STATUS_OK);
+    wait_reads(reads_before + 1);
+    ready_mode = 1;
+    ready_percent = 0;
+    for (int i = 0; i < 16; i++)
+      lookup(busy, STATUS_OK);
+    wait_cycles(250);
+    doorbell(sa_of(0, 30, 42));
+    wait_cycles(10);
+    doorbell(sa_of(0, 30, 40));
+    wait_cycles(10);
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+    reads_before = model.reads_issued;
+    doorbell(newcomer);
+    wait_reads(reads_before + 1);
+    wait_cycles(60);
+    ready_mode = 0;
+    wait_drained();
+    check(model.association(locked).reads == 1 && model.association(newcomer).reads == 1,
+          $sformatf("the locked SA was read %0d times and the newcomer %0d times, expected once each",
+                    model.association(locked).reads, model.association(newcomer).reads));
+
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
   // directed cases that the random runs reach too seldom
   task automatic test_directed();
     string text;
@@ -2169,6 +2446,7 @@ module sac_tb;
     doorbells_behind_lookups();
     invalidate_in_stream();
     full_sets();
+    locked_way_kept();
 
     // last, because the MBIST writes would count towards the upset
     set_enable(0);
