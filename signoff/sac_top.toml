@@ -57,8 +57,8 @@ lib = { slow = "build/sac_slice/sac_slice_SS.lib", typical = "build/sac_slice/sa
 # bump's 10 um pad feeds both M9 straps of its rail under it, every 2 um.
 [power]
 # bump sources: written by flow/bump_sources.py from the power stage's bump list
-sources.VDD = [["M9", 46.500, 8.500], ["M9", 46.500, 10.500], ["M9", 46.500, 12.500], ["M9", 46.500, 14.500], ["M9", 46.500, 16.500], ["M9", 53.500, 8.500], ["M9", 53.500, 10.500], ["M9", 53.500, 12.500], ["M9", 53.500, 14.500], ["M9", 53.500, 16.500], ["M9", 46.500, 58.500], ["M9", 46.500, 60.500], ["M9", 46.500, 62.500], ["M9", 46.500, 64.500], ["M9", 46.500, 66.500], ["M9", 53.500, 58.500], ["M9", 53.500, 60.500], ["M9", 53.500, 62.500], ["M9", 53.500, 64.500], ["M9", 53.500, 66.500], ["M9", 46.500, 108.500], ["M9", 46.500, 110.500], ["M9", 46.500, 112.500], ["M9", 46.500, 114.500], ["M9", 46.500, 116.500], ["M9", 53.500, 108.500], ["M9", 53.500, 110.500], ["M9", 53.500, 112.500], ["M9", 53.500, 114.500], ["M9", 53.500, 116.500], ["M9", 46.500, 158.500], ["M9", 46.500, 160.500], ["M9", 46.500, 162.500], ["M9", 46.500, 164.500], ["M9", 46.500, 166.500], ["M9", 53.500, 158.500], ["M9", 53.500, 160.500], ["M9", 53.500, 162.500], ["M9", 53.500, 164.500], ["M9", 53.500, 166.500], ["M9", 46.500, 208.500], ["M9", 46.500, 210.500], ["M9", 46.500, 212.500], ["M9", 46.500, 214.500], ["M9", 46.500, 216.500], ["M9", 53.500, 208.500], ["M9", 53.500, 210.500], ["M9", 53.500, 212.500], ["M9", 53.500, 214.500], ["M9", 53.500, 216.500], ["M9", 46.500, 258.500], ["M9", 46.500, 260.500], ["M9", 46.500, 262.500], ["M9", 46.500, 264.500], ["M9", 46.500, 266.500], ["M9", 53.500, 258.500], ["M9", 53.500, 260.500], ["M9", 53.500, 262.500], ["M9", 53.500, 264.500], ["M9", 53.500, 266.500], ["M9", 96.500, 58.500], ["M9", 96.500, 60.500], ["M9", 96.500, 62.500], ["M9", 96.500, 64.500], ["M9", 96.500, 66.500], ["M9", 103.500, 58.500], ["M9", 103.500, 60.500], ["M9", 103.500, 62.500], ["M9", 103.500, 64.500], ["M9", 103.500, 66.500], ["M9", 96.500, 108.500], ["M9", 96.500, 110.500], ["M9", 96.500, 112.500], ["M9", 96.500, 114.500], ["M9", 96.500, 116.500], ["M9", 103.500, 108.500], ["M9", 103.500, 110.500], ["M9", 103.500, 112.500], ["M9", 103.500, 114.500], ["M9", 103.500, 116.500], ["M9", 96.500, 158.500], ["M9", 96.500, 160.500], ["M9", 96.500, 162.500], ["M9", 96.500, 164.500], ["M9", 96.500, 166.500], ["M9", 103.500, 158.500], ["M9", 103.500, 160.500], ["M9", 103.500, 162.500], ["M9", 103.500, 164.500], ["M9", 103.500, 166.500], ["M9", 96.500, 208.500], ["M9", 96.500, 210.500], ["M9", 96.500, 212.500], ["M9", 96.500, 214.500], ["M9", 96.500, 216.500], ["M9", 103.500, 208.500], ["M9", 103.500, 210.500], ["M9", 103.500, 212.500], ["M9", 103.500, 214.500], ["M9", 103.500, 216.500], ["M9", 96.500, 258.500], ["M9", 96.500, 260.500], ["M9", 96.500, 262.500], ["M9", 96.500, 264.500], ["M9", 96.500, 266.500], ["M9", 103.500, 258.500], ["M9", 103.500, 260.500], ["M9", 103.500, 262.500], ["M9", 103.500, 264.500], ["M9", 103.500, 266.500], ["M9", 146.500, 8.500], ["M9", 146.500, 10.500], ["M9", 146.500, 12.500], ["M9", 146.500, 14.500], ["M9", 146.500, 16.500], ["M9", 153.500, 8.500], ["M9", 153.500, 10.500], ["M9", 153.500, 12.500], ["M9", 153.500, 14.500], ["M9", 153.500, 16.500], ["M9", 146.500, 58.500], ["M9", 146.500, 60.500], ["M9", 146.500, 62.500], ["M9", 146.500, 64.500], ["M9", 146.500, 66.500], ["M9", 153.500, 58.500], ["M9", 153.500, 60.500], ["M9", 153.500, 62.500], ["M9", 153.500, 64.500], ["M9", 153.500, 66.500], ["M9", 146.500, 108.500], ["M9", 146.500, 110.500], ["M9", 146.500, 112.500], ["M9", 146.500, 114.500], ["M9", 146.500, 116.500], ["M9", 153.500, 108.500], ["M9", 153.500, 110.500], ["M9", 153.500, 112.500], ["M9", 153.500, 114.500], ["M9", 153.500, 116.500], ["M9", 146.500, 158.500], ["M9", 146.500, 160.500], ["M9", 146.500, 162.500], ["M9", 146.500, 164.500], ["M9", 146.500, 166.500], ["M9", 153.500, 158.500], ["M9", 153.500, 160.500], ["M9", 153.500, 162.500], ["M9", 153.500, 164.500], ["M9", 153.500, 166.500], ["M9", 146.500, 208.500], ["M9", 146.500, 210.500], ["M9", 146.500, 212.500], ["M9", 146.500, 214.500], ["M9", 146.500, 216.500], ["M9", 153.500, 208.500], ["M9", 153.500, 210.500], ["M9", 153.500, 212.500], ["M9", 153.500, 214.500], ["M9", 153.500, 216.500], ["M9", 146.500, 258.500], ["M9", 146.500, 260.500], ["M9", 146.500, 262.500], ["M9", 146.500, 264.500], ["M9", 146.500, 266.500], ["M9", 153.500, 258.500], ["M9", 153.500, 260.500], ["M9", 153.500, 262.500], ["M9", 153.500, 264.500], ["M9", 153.500, 266.500], ["M9", 196.500, 8.500], ["M9", 196.500, 10.500], ["M9", 196.500, 12.500], ["M9", 196.500, 14.500], ["M9", 196.500, 16.500], ["M9", 203.500, 8.500], ["M9", 203.500, 10.500], ["M9", 203.500, 12.500], ["M9", 203.500, 14.500], ["M9", 203.500, 16.500], ["M9", 196.500, 58.500], ["M9", 196.500, 60.500], ["M9", 196.500, 62.500], ["M9", 196.500, 64.500], ["M9", 196.500, 66.500], ["M9", 203.500, 58.500], ["M9", 203.500, 60.500], ["M9", 203.500, 62.500], ["M9", 203.500, 64.500], ["M9", 203.500, 66.500], ["M9", 196.500, 108.500], ["M9", 196.500, 110.500], ["M9", 196.500, 112.500], ["M9", 196.500, 114.500], ["M9", 196.500, 116.500], ["M9", 203.500, 108.500], ["M9", 203.500, 110.500], ["M9", 203.500, 112.500], ["M9", 203.500, 114.500], ["M9", 203.500, 116.500], ["M9", 196.500, 158.500], ["M9", 196.500, 160.500], ["M9", 196.500, 162.500], ["M9", 196.500, 164.500], ["M9", 196.500, 166.500], ["M9", 203.500, 158.500], ["M9", 203.500, 160.500], ["M9", 203.500, 162.500], ["M9", 203.500, 164.500], ["M9", 203.500, 166.500], ["M9", 196.500, 208.500], ["M9", 196.500, 210.500], ["M9", 196.500, 212.500], ["M9", 196.500, 214.500], ["M9", 196.500, 216.500], ["M9", 203.500, 208.500], ["M9", 203.500, 210.500], ["M9", 203.500, 212.500], ["M9", 203.500, 214.500], ["M9", 203.500, 216.500], ["M9", 196.500, 258.500], ["M9", 196.500, 260.500], ["M9", 196.500, 262.500], ["M9", 196.500, 264.500], ["M9", 196.500, 266.500], ["M9", 203.500, 258.500], ["M9", 203.500, 260.500], ["M9", 203.500, 262.500], ["M9", 203.500, 264.500], ["M9", 203.500, 266.500], ["M9", 246.500, 8.500], ["M9", 246.500, 10.500], ["M9", 246.500, 12.500], ["M9", 246.500, 14.500], ["M9", 246.500, 16.500], ["M9", 253.500, 8.500], ["M9", 253.500, 10.500], ["M9", 253.500, 12.500], ["M9", 253.500, 14.500], ["M9", 253.500, 16.500], ["M9", 246.500, 58.500], ["M9", 246.500, 60.500], ["M9", 246.500, 62.500], ["M9", 246.500, 64.500], ["M9", 246.500, 66.500], ["M9", 253.500, 58.500], ["M9", 253.500, 60.500], ["M9", 253.500, 62.500], ["M9", 253.500, 64.500], ["M9", 253.500, 66.500], ["M9", 246.500, 108.500], ["M9", 246.500, 110.500], ["M9", 246.500, 112.500], ["M9", 246.500, 114.500], ["M9", 246.500, 116.500], ["M9", 253.500, 108.500], ["M9", 253.500, 110.500], ["M9", 253.500, 112.500], ["M9", 253.500, 114.500], ["M9", 253.500, 116.500], ["M9", 246.500, 158.500], ["M9", 246.500, 160.500], ["M9", 246.500, 162.500], ["M9", 246.500, 164.500], ["M9", 246.500, 166.500], ["M9", 253.500, 158.500], ["M9", 253.500, 160.500], ["M9", 253.500, 162.500], ["M9", 253.500, 164.500], ["M9", 253.500, 166.500], ["M9", 246.500, 208.500], ["M9", 246.500, 210.500], ["M9", 246.500, 212.500], ["M9", 246.500, 214.500], ["M9", 246.500, 216.500], ["M9", 253.500, 208.500], ["M9", 253.500, 210.500], ["M9", 253.500, 212.500], ["M9", 253.500, 214.500], ["M9", 253.500, 216.500], ["M9", 246.500, 258.500], ["M9", 246.500, 260.500], ["M9", 246.500, 262.500], ["M9", 246.500, 264.500], ["M9", 246.500, 266.500], ["M9", 253.500, 258.500], ["M9", 253.500, 260.500], ["M9", 253.500, 262.500], ["M9", 253.500, 264.500], ["M9", 253.500, 266.500], ["M9", 296.500, 8.500], ["M9", 296.500, 10.500], ["M9", 296.500, 12.500], ["M9", 296.500, 14.500], ["M9", 296.500, 16.500], ["M9", 303.500, 8.500], ["M9", 303.500, 10.500], ["M9", 303.500, 12.500], ["M9", 303.500, 14.500], ["M9", 303.500, 16.500], ["M9", 296.500, 58.500], ["M9", 296.500, 60.500], ["M9", 296.500, 62.500], ["M9", 296.500, 64.500], ["M9", 296.500, 66.500], ["M9", 303.500, 58.500], ["M9", 303.500, 60.500], ["M9", 303.500, 62.500], ["M9", 303.500, 64.500], ["M9", 303.500, 66.500], ["M9", 296.500, 108.500], ["M9", 296.500, 110.500], ["M9", 296.500, 112.500], ["M9", 296.500, 114.500], ["M9", 296.500, 116.500], ["M9", 303.500, 108.500], ["M9", 303.500, 110.500], ["M9", 303.500, 112.500], ["M9", 303.500, 114.500], ["M9", 303.500, 116.500], ["M9", 296.500, 158.500], ["M9", 296.500, 160.500], ["M9", 296.500, 162.500], ["M9", 296.500, 164.500], ["M9", 296.500, 166.500], ["M9", 303.500, 158.500], ["M9", 303.500, 160.500], ["M9", 303.500, 162.500], ["M9", 303.500, 164.500], ["M9", 303.500, 166.500], ["M9", 296.500, 208.500], ["M9", 296.500, 210.500], ["M9", 296.500, 212.500], ["M9", 296.500, 214.500], ["M9", 296.500, 216.500], ["M9", 303.500, 208.500], ["M9", 303.500, 210.500], ["M9", 303.500, 212.500], ["M9", 303.500, 214.500], ["M9", 303.500, 216.500], ["M9", 296.500, 258.500], ["M9", 296.500, 260.500], ["M9", 296.500, 262.500], ["M9", 296.500, 264.500], ["M9", 296.500, 266.500], ["M9", 303.500, 258.500], ["M9", 303.500, 260.500], ["M9", 303.500, 262.500], ["M9", 303.500, 264.500], ["M9", 303.500, 266.500], ["M9", 346.500, 8.500], ["M9", 346.500, 10.500], ["M9", 346.500, 12.500], ["M9", 346.500, 14.500], ["M9", 346.500, 16.500], ["M9", 353.500, 8.500], ["M9", 353.500, 10.500], ["M9", 353.500, 12.500], ["M9", 353.500, 14.500], ["M9", 353.500, 16.500], ["M9", 346.500, 58.500], ["M9", 346.500, 60.500], ["M9", 346.500, 62.500], ["M9", 346.500, 64.500], ["M9", 346.500, 66.500], ["M9", 353.500, 58.500], ["M9", 353.500, 60.500], ["M9", 353.500, 62.500], ["M9", 353.500, 64.500], ["M9", 353.500, 66.500], ["M9", 346.500, 108.500], ["M9", 346.500, 110.500], ["M9", 346.500, 112.500], ["M9", 346.500, 114.500], ["M9", 346.500, 116.500], ["M9", 353.500, 108.500], ["M9", 353.500, 110.500], ["M9", 353.500, 112.500], ["M9", 353.500, 114.500], ["M9", 353.500, 116.500], ["M9", 346.500, 158.500], ["M9", 346.500, 160.500], ["M9", 346.500, 162.500], ["M9", 346.500, 164.500], ["M9", 346.500, 166.500], ["M9", 353.500, 158.500], ["M9", 353.500, 160.500], ["M9", 353.500, 162.500], ["M9", 353.500, 164.500], ["M9", 353.500, 166.500], ["M9", 346.500, 208.500], ["M9", 346.500, 210.500], ["M9", 346.500, 212.500], ["M9", 346.500, 214.500], ["M9", 346.500, 216.500], ["M9", 353.500, 208.500], ["M9", 353.500, 210.500], ["M9", 353.500, 212.500], ["M9", 353.500, 214.500], ["M9", 353.500, 216.500], ["M9", 346.500, 258.500], ["M9", 346.500, 260.500], ["M9", 346.500, 262.500], ["M9", 346.500, 264.500], ["M9", 346.500, 266.500], ["M9", 353.500, 258.500], ["M9", 353.500, 260.500], ["M9", 353.500, 262.500], ["M9", 353.500, 264.500], ["M9", 353.500, 266.500], ["M9", 396.500, 8.500], ["M9", 396.500, 10.500], ["M9", 396.500, 12.500], ["M9", 396.500, 14.500], ["M9", 396.500, 16.500], ["M9", 403.500, 8.500], ["M9", 403.500, 10.500], ["M9", 403.500, 12.500], ["M9", 403.500, 14.500], ["M9", 403.500, 16.500], ["M9", 396.500, 58.500], ["M9", 396.500, 60.500], ["M9", 396.500, 62.500], ["M9", 396.500, 64.500], ["M9", 396.500, 66.500], ["M9", 403.500, 58.500], ["M9", 403.500, 60.500], ["M9", 403.500, 62.500], ["M9", 403.500, 64.500], ["M9", 403.500, 66.500], ["M9", 396.500, 108.500], ["M9", 396.500, 110.500], ["M9", 396.500, 112.500], ["M9", 396.500, 114.500], ["M9", 396.500, 116.500], ["M9", 403.500, 108.500], ["M9", 403.500, 110.500], ["M9", 403.500, 112.500], ["M9", 403.500, 114.500], ["M9", 403.500, 116.500], ["M9", 396.500, 158.500], ["M9", 396.500, 160.500], ["M9", 396.500, 162.500], ["M9", 396.500, 164.500], ["M9", 396.500, 166.500], ["M9", 403.500, 158.500], ["M9", 403.500, 160.500], ["M9", 403.500, 162.500], ["M9", 403.500, 164.500], ["M9", 403.500, 166.500], ["M9", 396.500, 208.500], ["M9", 396.500, 210.500], ["M9", 396.500, 212.500], ["M9", 396.500, 214.500], ["M9", 396.500, 216.500], ["M9", 403.500, 208.500], ["M9", 403.500, 210.500], ["M9", 403.500, 212.500], ["M9", 403.500, 214.500], ["M9", 403.500, 216.500], ["M9", 396.500, 258.500], ["M9", 396.500, 260.500], ["M9", 396.500, 262.500], ["M9", 396.500, 264.500], ["M9", 396.500, 266.500], ["M9", 403.500, 258.500], ["M9", 403.500, 260.500], ["M9", 403.500, 262.500], ["M9", 403.500, 264.500], ["M9", 403.500, 266.500]]
-sources.VSS = [["M9", 21.500, 14.750], ["M9", 21.500, 16.750], ["M9", 21.500, 18.750], ["M9", 21.500, 20.750], ["M9", 21.500, 22.750], ["M9", 28.500, 14.750], ["M9", 28.500, 16.750], ["M9", 28.500, 18.750], ["M9", 28.500, 20.750], ["M9", 28.500, 22.750], ["M9", 21.500, 64.750], ["M9", 21.500, 66.750], ["M9", 21.500, 68.750], ["M9", 21.500, 70.750], ["M9", 21.500, 72.750], ["M9", 28.500, 64.750], ["M9", 28.500, 66.750], ["M9", 28.500, 68.750], ["M9", 28.500, 70.750], ["M9", 28.500, 72.750], ["M9", 21.500, 114.750], ["M9", 21.500, 116.750], ["M9", 21.500, 118.750], ["M9", 21.500, 120.750], ["M9", 21.500, 122.750], ["M9", 28.500, 114.750], ["M9", 28.500, 116.750], ["M9", 28.500, 118.750], ["M9", 28.500, 120.750], ["M9", 28.500, 122.750], ["M9", 21.500, 164.750], ["M9", 21.500, 166.750], ["M9", 21.500, 168.750], ["M9", 21.500, 170.750], ["M9", 21.500, 172.750], ["M9", 28.500, 164.750], ["M9", 28.500, 166.750], ["M9", 28.500, 168.750], ["M9", 28.500, 170.750], ["M9", 28.500, 172.750], ["M9", 21.500, 214.750], ["M9", 21.500, 216.750], ["M9", 21.500, 218.750], ["M9", 21.500, 220.750], ["M9", 21.500, 222.750], ["M9", 28.500, 214.750], ["M9", 28.500, 216.750], ["M9", 28.500, 218.750], ["M9", 28.500, 220.750], ["M9", 28.500, 222.750], ["M9", 21.500, 264.750], ["M9", 21.500, 266.750], ["M9", 21.500, 268.750], ["M9", 21.500, 270.750], ["M9", 21.500, 272.750], ["M9", 28.500, 264.750], ["M9", 28.500, 266.750], ["M9", 28.500, 268.750], ["M9", 28.500, 270.750], ["M9", 28.500, 272.750], ["M9", 71.500, 14.750], ["M9", 71.500, 16.750], ["M9", 71.500, 18.750], ["M9", 71.500, 20.750], ["M9", 71.500, 22.750], ["M9", 78.500, 14.750], ["M9", 78.500, 16.750], ["M9", 78.500, 18.750], ["M9", 78.500, 20.750], ["M9", 78.500, 22.750], ["M9", 71.500, 64.750], ["M9", 71.500, 66.750], ["M9", 71.500, 68.750], ["M9", 71.500, 70.750], ["M9", 71.500, 72.750], ["M9", 78.500, 64.750], ["M9", 78.500, 66.750], ["M9", 78.500, 68.750], ["M9", 78.500, 70.750], ["M9", 78.500, 72.750], ["M9", 71.500, 114.750], ["M9", 71.500, 116.750], ["M9", 71.500, 118.750], ["M9", 71.500, 120.750], ["M9", 71.500, 122.750], ["M9", 78.500, 114.750], ["M9", 78.500, 116.750], ["M9", 78.500, 118.750], ["M9", 78.500, 120.750], ["M9", 78.500, 122.750], ["M9", 71.500, 164.750], ["M9", 71.500, 166.750], ["M9", 71.500, 168.750], ["M9", 71.500, 170.750], ["M9", 71.500, 172.750], ["M9", 78.500, 164.750], ["M9", 78.500, 166.750], ["M9", 78.500, 168.750], ["M9", 78.500, 170.750], ["M9", 78.500, 172.750], ["M9", 71.500, 214.750], ["M9", 71.500, 216.750], ["M9", 71.500, 218.750], ["M9", 71.500, 220.750], ["M9", 71.500, 222.750], ["M9", 78.500, 214.750], ["M9", 78.500, 216.750], ["M9", 78.500, 218.750], ["M9", 78.500, 220.750], ["M9", 78.500, 222.750], ["M9", 71.500, 264.750], ["M9", 71.500, 266.750], ["M9", 71.500, 268.750], ["M9", 71.500, 270.750], ["M9", 71.500, 272.750], ["M9", 78.500, 264.750], ["M9", 78.500, 266.750], ["M9", 78.500, 268.750], ["M9", 78.500, 270.750], ["M9", 78.500, 272.750], ["M9", 121.500, 14.750], ["M9", 121.500, 16.750], ["M9", 121.500, 18.750], ["M9", 121.500, 20.750], ["M9", 121.500, 22.750], ["M9", 128.500, 14.750], ["M9", 128.500, 16.750], ["M9", 128.500, 18.750], ["M9", 128.500, 20.750], ["M9", 128.500, 22.750], ["M9", 121.500, 64.750], ["M9", 121.500, 66.750], ["M9", 121.500, 68.750], ["M9", 121.500, 70.750], ["M9", 121.500, 72.750], ["M9", 128.500, 64.750], ["M9", 128.500, 66.750], ["M9", 128.500, 68.750], ["M9", 128.500, 70.750], ["M9", 128.500, 72.750], ["M9", 121.500, 114.750], ["M9", 121.500, 116.750], ["M9", 121.500, 118.750], ["M9", 121.500, 120.750], ["M9", 121.500, 122.750], ["M9", 128.500, 114.750], ["M9", 128.500, 116.750], ["M9", 128.500, 118.750], ["M9", 128.500, 120.750], ["M9", 128.500, 122.750], ["M9", 121.500, 164.750], ["M9", 121.500, 166.750], ["M9", 121.500, 168.750], ["M9", 121.500, 170.750], ["M9", 121.500, 172.750], ["M9", 128.500, 164.750], ["M9", 128.500, 166.750], ["M9", 128.500, 168.750], ["M9", 128.500, 170.750], ["M9", 128.500, 172.750], ["M9", 121.500, 214.750], ["M9", 121.500, 216.750], ["M9", 121.500, 218.750], ["M9", 121.500, 220.750], ["M9", 121.500, 222.750], ["M9", 128.500, 214.750], ["M9", 128.500, 216.750], ["M9", 128.500, 218.750], ["M9", 128.500, 220.750], ["M9", 128.500, 222.750], ["M9", 121.500, 264.750], ["M9", 121.500, 266.750], ["M9", 121.500, 268.750], ["M9", 121.500, 270.750], ["M9", 121.500, 272.750], ["M9", 128.500, 264.750], ["M9", 128.500, 266.750], ["M9", 128.500, 268.750], ["M9", 128.500, 270.750], ["M9", 128.500, 272.750], ["M9", 171.500, 14.750], ["M9", 171.500, 16.750], ["M9", 171.500, 18.750], ["M9", 171.500, 20.750], ["M9", 171.500, 22.750], ["M9", 178.500, 14.750], ["M9", 178.500, 16.750], ["M9", 178.500, 18.750], ["M9", 178.500, 20.750], ["M9", 178.500, 22.750], ["M9", 171.500, 64.750], ["M9", 171.500, 66.750], ["M9", 171.500, 68.750], ["M9", 171.500, 70.750], ["M9", 171.500, 72.750], ["M9", 178.500, 64.750], ["M9", 178.500, 66.750], ["M9", 178.500, 68.750], ["M9", 178.500, 70.750], ["M9", 178.500, 72.750], ["M9", 171.500, 114.750], ["M9", 171.500, 116.750], ["M9", 171.500, 118.750], ["M9", 171.500, 120.750], ["M9", 171.500, 122.750], ["M9", 178.500, 114.750], ["M9", 178.500, 116.750], ["M9", 178.500, 118.750], ["M9", 178.500, 120.750], ["M9", 178.500, 122.750], ["M9", 171.500, 164.750], ["M9", 171.500, 166.750], ["M9", 171.500, 168.750], ["M9", 171.500, 170.750], ["M9", 171.500, 172.750], ["M9", 178.500, 164.750], ["M9", 178.500, 166.750], ["M9", 178.500, 168.750], ["M9", 178.500, 170.750], ["M9", 178.500, 172.750], ["M9", 171.500, 214.750], ["M9", 171.500, 216.750], ["M9", 171.500, 218.750], ["M9", 171.500, 220.750], ["M9", 171.500, 222.750], ["M9", 178.500, 214.750], ["M9", 178.500, 216.750], ["M9", 178.500, 218.750], ["M9", 178.500, 220.750], ["M9", 178.500, 222.750], ["M9", 171.500, 264.750], ["M9", 171.500, 266.750], ["M9", 171.500, 268.750], ["M9", 171.500, 270.750], ["M9", 171.500, 272.750], ["M9", 178.500, 264.750], ["M9", 178.500, 266.750], ["M9", 178.500, 268.750], ["M9", 178.500, 270.750], ["M9", 178.500, 272.750], ["M9", 221.500, 14.750], ["M9", 221.500, 16.750], ["M9", 221.500, 18.750], ["M9", 221.500, 20.750], ["M9", 221.500, 22.750], ["M9", 228.500, 14.750], ["M9", 228.500, 16.750], ["M9", 228.500, 18.750], ["M9", 228.500, 20.750], ["M9", 228.500, 22.750], ["M9", 221.500, 64.750], ["M9", 221.500, 66.750], ["M9", 221.500, 68.750], ["M9", 221.500, 70.750], ["M9", 221.500, 72.750], ["M9", 228.500, 64.750], ["M9", 228.500, 66.750], ["M9", 228.500, 68.750], ["M9", 228.500, 70.750], ["M9", 228.500, 72.750], ["M9", 221.500, 114.750], ["M9", 221.500, 116.750], ["M9", 221.500, 118.750], ["M9", 221.500, 120.750], ["M9", 221.500, 122.750], ["M9", 228.500, 114.750], ["M9", 228.500, 116.750], ["M9", 228.500, 118.750], ["M9", 228.500, 120.750], ["M9", 228.500, 122.750], ["M9", 221.500, 164.750], ["M9", 221.500, 166.750], ["M9", 221.500, 168.750], ["M9", 221.500, 170.750], ["M9", 221.500, 172.750], ["M9", 228.500, 164.750], ["M9", 228.500, 166.750], ["M9", 228.500, 168.750], ["M9", 228.500, 170.750], ["M9", 228.500, 172.750], ["M9", 221.500, 214.750], ["M9", 221.500, 216.750], ["M9", 221.500, 218.750], ["M9", 221.500, 220.750], ["M9", 221.500, 222.750], ["M9", 228.500, 214.750], ["M9", 228.500, 216.750], ["M9", 228.500, 218.750], ["M9", 228.500, 220.750], ["M9", 228.500, 222.750], ["M9", 221.500, 264.750], ["M9", 221.500, 266.750], ["M9", 221.500, 268.750], ["M9", 221.500, 270.750], ["M9", 221.500, 272.750], ["M9", 228.500, 264.750], ["M9", 228.500, 266.750], ["M9", 228.500, 268.750], ["M9", 228.500, 270.750], ["M9", 228.500, 272.750], ["M9", 271.500, 14.750], ["M9", 271.500, 16.750], ["M9", 271.500, 18.750], ["M9", 271.500, 20.750], ["M9", 271.500, 22.750], ["M9", 278.500, 14.750], ["M9", 278.500, 16.750], ["M9", 278.500, 18.750], ["M9", 278.500, 20.750], ["M9", 278.500, 22.750], ["M9", 271.500, 64.750], ["M9", 271.500, 66.750], ["M9", 271.500, 68.750], ["M9", 271.500, 70.750], ["M9", 271.500, 72.750], ["M9", 278.500, 64.750], ["M9", 278.500, 66.750], ["M9", 278.500, 68.750], ["M9", 278.500, 70.750], ["M9", 278.500, 72.750], ["M9", 271.500, 114.750], ["M9", 271.500, 116.750], ["M9", 271.500, 118.750], ["M9", 271.500, 120.750], ["M9", 271.500, 122.750], ["M9", 278.500, 114.750], ["M9", 278.500, 116.750], ["M9", 278.500, 118.750], ["M9", 278.500, 120.750], ["M9", 278.500, 122.750], ["M9", 271.500, 164.750], ["M9", 271.500, 166.750], ["M9", 271.500, 168.750], ["M9", 271.500, 170.750], ["M9", 271.500, 172.750], ["M9", 278.500, 164.750], ["M9", 278.500, 166.750], ["M9", 278.500, 168.750], ["M9", 278.500, 170.750], ["M9", 278.500, 172.750], ["M9", 271.500, 214.750], ["M9", 271.500, 216.750], ["M9", 271.500, 218.750], ["M9", 271.500, 220.750], ["M9", 271.500, 222.750], ["M9", 278.500, 214.750], ["M9", 278.500, 216.750], ["M9", 278.500, 218.750], ["M9", 278.500, 220.750], ["M9", 278.500, 222.750], ["M9", 271.500, 264.750], ["M9", 271.500, 266.750], ["M9", 271.500, 268.750], ["M9", 271.500, 270.750], ["M9", 271.500, 272.750], ["M9", 278.500, 264.750], ["M9", 278.500, 266.750], ["M9", 278.500, 268.750], ["M9", 278.500, 270.750], ["M9", 278.500, 272.750], ["M9", 321.500, 14.750], ["M9", 321.500, 16.750], ["M9", 321.500, 18.750], ["M9", 321.500, 20.750], ["M9", 321.500, 22.750], ["M9", 328.500, 14.750], ["M9", 328.500, 16.750], ["M9", 328.500, 18.750], ["M9", 328.500, 20.750], ["M9", 328.500, 22.750], ["M9", 321.500, 64.750], ["M9", 321.500, 66.750], ["M9", 321.500, 68.750], ["M9", 321.500, 70.750], ["M9", 321.500, 72.750], ["M9", 328.500, 64.750], ["M9", 328.500, 66.750], ["M9", 328.500, 68.750], ["M9", 328.500, 70.750], ["M9", 328.500, 72.750], ["M9", 321.500, 114.750], ["M9", 321.500, 116.750], ["M9", 321.500, 118.750], ["M9", 321.500, 120.750], ["M9", 321.500, 122.750], ["M9", 328.500, 114.750], ["M9", 328.500, 116.750], ["M9", 328.500, 118.750], ["M9", 328.500, 120.750], ["M9", 328.500, 122.750], ["M9", 321.500, 164.750], ["M9", 321.500, 166.750], ["M9", 321.500, 168.750], ["M9", 321.500, 170.750], ["M9", 321.500, 172.750], ["M9", 328.500, 164.750], ["M9", 328.500, 166.750], ["M9", 328.500, 168.750], ["M9", 328.500, 170.750], ["M9", 328.500, 172.750], ["M9", 321.500, 214.750], ["M9", 321.500, 216.750], ["M9", 321.500, 218.750], ["M9", 321.500, 220.750], ["M9", 321.500, 222.750], ["M9", 328.500, 214.750], ["M9", 328.500, 216.750], ["M9", 328.500, 218.750], ["M9", 328.500, 220.750], ["M9", 328.500, 222.750], ["M9", 321.500, 264.750], ["M9", 321.500, 266.750], ["M9", 321.500, 268.750], ["M9", 321.500, 270.750], ["M9", 321.500, 272.750], ["M9", 328.500, 264.750], ["M9", 328.500, 266.750], ["M9", 328.500, 268.750], ["M9", 328.500, 270.750], ["M9", 328.500, 272.750], ["M9", 371.500, 14.750], ["M9", 371.500, 16.750], ["M9", 371.500, 18.750], ["M9", 371.500, 20.750], ["M9", 371.500, 22.750], ["M9", 378.500, 14.750], ["M9", 378.500, 16.750], ["M9", 378.500, 18.750], ["M9", 378.500, 20.750], ["M9", 378.500, 22.750], ["M9", 371.500, 64.750], ["M9", 371.500, 66.750], ["M9", 371.500, 68.750], ["M9", 371.500, 70.750], ["M9", 371.500, 72.750], ["M9", 378.500, 64.750], ["M9", 378.500, 66.750], ["M9", 378.500, 68.750], ["M9", 378.500, 70.750], ["M9", 378.500, 72.750], ["M9", 371.500, 114.750], ["M9", 371.500, 116.750], ["M9", 371.500, 118.750], ["M9", 371.500, 120.750], ["M9", 371.500, 122.750], ["M9", 378.500, 114.750], ["M9", 378.500, 116.750], ["M9", 378.500, 118.750], ["M9", 378.500, 120.750], ["M9", 378.500, 122.750], ["M9", 371.500, 164.750], ["M9", 371.500, 166.750], ["M9", 371.500, 168.750], ["M9", 371.500, 170.750], ["M9", 371.500, 172.750], ["M9", 378.500, 164.750], ["M9", 378.500, 166.750], ["M9", 378.500, 168.750], ["M9", 378.500, 170.750], ["M9", 378.500, 172.750], ["M9", 371.500, 214.750], ["M9", 371.500, 216.750], ["M9", 371.500, 218.750], ["M9", 371.500, 220.750], ["M9", 371.500, 222.750], ["M9", 378.500, 214.750], ["M9", 378.500, 216.750], ["M9", 378.500, 218.750], ["M9", 378.500, 220.750], ["M9", 378.500, 222.750], ["M9", 371.500, 264.750], ["M9", 371.500, 266.750], ["M9", 371.500, 268.750], ["M9", 371.500, 270.750], ["M9", 371.500, 272.750], ["M9", 378.500, 264.750], ["M9", 378.500, 266.750], ["M9", 378.500, 268.750], ["M9", 378.500, 270.750], ["M9", 378.500, 272.750]]
+sources.VDD = [["M9", 46.500, 8.500], ["M9", 46.500, 10.500], ["M9", 46.500, 12.500], ["M9", 46.500, 14.500], ["M9", 46.500, 16.500], ["M9", 53.500, 8.500], ["M9", 53.500, 10.500], ["M9", 53.500, 12.500], ["M9", 53.500, 14.500], ["M9", 53.500, 16.500], ["M9", 46.500, 58.500], ["M9", 46.500, 60.500], ["M9", 46.500, 62.500], ["M9", 46.500, 64.500], ["M9", 46.500, 66.500], ["M9", 53.500, 58.500], ["M9", 53.500, 60.500], ["M9", 53.500, 62.500], ["M9", 53.500, 64.500], ["M9", 53.500, 66.500], ["M9", 46.500, 108.500], ["M9", 46.500, 110.500], ["M9", 46.500, 112.500], ["M9", 46.500, 114.500], ["M9", 46.500, 116.500], ["M9", 53.500, 108.500], ["M9", 53.500, 110.500], ["M9", 53.500, 112.500], ["M9", 53.500, 114.500], ["M9", 53.500, 116.500], ["M9", 46.500, 158.500], ["M9", 46.500, 160.500], ["M9", 46.500, 162.500], ["M9", 46.500, 164.500], ["M9", 46.500, 166.500], ["M9", 53.500, 158.500], ["M9", 53.500, 160.500], ["M9", 53.500, 162.500], ["M9", 53.500, 164.500], ["M9", 53.500, 166.500], ["M9", 46.500, 208.500], ["M9", 46.500, 210.500], ["M9", 46.500, 212.500], ["M9", 46.500, 214.500], ["M9", 46.500, 216.500], ["M9", 53.500, 208.500], ["M9", 53.500, 210.500], ["M9", 53.500, 212.500], ["M9", 53.500, 214.500], ["M9", 53.500, 216.500], ["M9", 96.500, 58.500], ["M9", 96.500, 60.500], ["M9", 96.500, 62.500], ["M9", 96.500, 64.500], ["M9", 96.500, 66.500], ["M9", 103.500, 58.500], ["M9", 103.500, 60.500], ["M9", 103.500, 62.500], ["M9", 103.500, 64.500], ["M9", 103.500, 66.500], ["M9", 96.500, 108.500], ["M9", 96.500, 110.500], ["M9", 96.500, 112.500], ["M9", 96.500, 114.500], ["M9", 96.500, 116.500], ["M9", 103.500, 108.500], ["M9", 103.500, 110.500], ["M9", 103.500, 112.500], ["M9", 103.500, 114.500], ["M9", 103.500, 116.500], ["M9", 96.500, 158.500], ["M9", 96.500, 160.500], ["M9", 96.500, 162.500], ["M9", 96.500, 164.500], ["M9", 96.500, 166.500], ["M9", 103.500, 158.500], ["M9", 103.500, 160.500], ["M9", 103.500, 162.500], ["M9", 103.500, 164.500], ["M9", 103.500, 166.500], ["M9", 96.500, 208.500], ["M9", 96.500, 210.500], ["M9", 96.500, 212.500], ["M9", 96.500, 214.500], ["M9", 96.500, 216.500], ["M9", 103.500, 208.500], ["M9", 103.500, 210.500], ["M9", 103.500, 212.500], ["M9", 103.500, 214.500], ["M9", 103.500, 216.500], ["M9", 146.500, 8.500], ["M9", 146.500, 10.500], ["M9", 146.500, 12.500], ["M9", 146.500, 14.500], ["M9", 146.500, 16.500], ["M9", 153.500, 8.500], ["M9", 153.500, 10.500], ["M9", 153.500, 12.500], ["M9", 153.500, 14.500], ["M9", 153.500, 16.500], ["M9", 146.500, 58.500], ["M9", 146.500, 60.500], ["M9", 146.500, 62.500], ["M9", 146.500, 64.500], ["M9", 146.500, 66.500], ["M9", 153.500, 58.500], ["M9", 153.500, 60.500], ["M9", 153.500, 62.500], ["M9", 153.500, 64.500], ["M9", 153.500, 66.500], ["M9", 146.500, 108.500], ["M9", 146.500, 110.500], ["M9", 146.500, 112.500], ["M9", 146.500, 114.500], ["M9", 146.500, 116.500], ["M9", 153.500, 108.500], ["M9", 153.500, 110.500], ["M9", 153.500, 112.500], ["M9", 153.500, 114.500], ["M9", 153.500, 116.500], ["M9", 146.500, 158.500], ["M9", 146.500, 160.500], ["M9", 146.500, 162.500], ["M9", 146.500, 164.500], ["M9", 146.500, 166.500], ["M9", 153.500, 158.500], ["M9", 153.500, 160.500], ["M9", 153.500, 162.500], ["M9", 153.500, 164.500], ["M9", 153.500, 166.500], ["M9", 146.500, 208.500], ["M9", 146.500, 210.500], ["M9", 146.500, 212.500], ["M9", 146.500, 214.500], ["M9", 146.500, 216.500], ["M9", 153.500, 208.500], ["M9", 153.500, 210.500], ["M9", 153.500, 212.500], ["M9", 153.500, 214.500], ["M9", 153.500, 216.500], ["M9", 196.500, 8.500], ["M9", 196.500, 10.500], ["M9", 196.500, 12.500], ["M9", 196.500, 14.500], ["M9", 196.500, 16.500], ["M9", 203.500, 8.500], ["M9", 203.500, 10.500], ["M9", 203.500, 12.500], ["M9", 203.500, 14.500], ["M9", 203.500, 16.500], ["M9", 196.500, 58.500], ["M9", 196.500, 60.500], ["M9", 196.500, 62.500], ["M9", 196.500, 64.500], ["M9", 196.500, 66.500], ["M9", 203.500, 58.500], ["M9", 203.500, 60.500], ["M9", 203.500, 62.500], ["M9", 203.500, 64.500], ["M9", 203.500, 66.500], ["M9", 196.500, 108.500], ["M9", 196.500, 110.500], ["M9", 196.500, 112.500], ["M9", 196.500, 114.500], ["M9", 196.500, 116.500], ["M9", 203.500, 108.500], ["M9", 203.500, 110.500], ["M9", 203.500, 112.500], ["M9", 203.500, 114.500], ["M9", 203.500, 116.500], ["M9", 196.500, 158.500], ["M9", 196.500, 160.500], ["M9", 196.500, 162.500], ["M9", 196.500, 164.500], ["M9", 196.500, 166.500], ["M9", 203.500, 158.500], ["M9", 203.500, 160.500], ["M9", 203.500, 162.500], ["M9", 203.500, 164.500], ["M9", 203.500, 166.500], ["M9", 196.500, 208.500], ["M9", 196.500, 210.500], ["M9", 196.500, 212.500], ["M9", 196.500, 214.500], ["M9", 196.500, 216.500], ["M9", 203.500, 208.500], ["M9", 203.500, 210.500], ["M9", 203.500, 212.500], ["M9", 203.500, 214.500], ["M9", 203.500, 216.500], ["M9", 246.500, 8.500], ["M9", 246.500, 10.500], ["M9", 246.500, 12.500], ["M9", 246.500, 14.500], ["M9", 246.500, 16.500], ["M9", 253.500, 8.500], ["M9", 253.500, 10.500], ["M9", 253.500, 12.500], ["M9", 253.500, 14.500], ["M9", 253.500, 16.500], ["M9", 246.500, 58.500], ["M9", 246.500, 60.500], ["M9", 246.500, 62.500], ["M9", 246.500, 64.500], ["M9", 246.500, 66.500], ["M9", 253.500, 58.500], ["M9", 253.500, 60.500], ["M9", 253.500, 62.500], ["M9", 253.500, 64.500], ["M9", 253.500, 66.500], ["M9", 246.500, 108.500], ["M9", 246.500, 110.500], ["M9", 246.500, 112.500], ["M9", 246.500, 114.500], ["M9", 246.500, 116.500], ["M9", 253.500, 108.500], ["M9", 253.500, 110.500], ["M9", 253.500, 112.500], ["M9", 253.500, 114.500], ["M9", 253.500, 116.500], ["M9", 246.500, 158.500], ["M9", 246.500, 160.500], ["M9", 246.500, 162.500], ["M9", 246.500, 164.500], ["M9", 246.500, 166.500], ["M9", 253.500, 158.500], ["M9", 253.500, 160.500], ["M9", 253.500, 162.500], ["M9", 253.500, 164.500], ["M9", 253.500, 166.500], ["M9", 246.500, 208.500], ["M9", 246.500, 210.500], ["M9", 246.500, 212.500], ["M9", 246.500, 214.500], ["M9", 246.500, 216.500], ["M9", 253.500, 208.500], ["M9", 253.500, 210.500], ["M9", 253.500, 212.500], ["M9", 253.500, 214.500], ["M9", 253.500, 216.500], ["M9", 296.500, 8.500], ["M9", 296.500, 10.500], ["M9", 296.500, 12.500], ["M9", 296.500, 14.500], ["M9", 296.500, 16.500], ["M9", 303.500, 8.500], ["M9", 303.500, 10.500], ["M9", 303.500, 12.500], ["M9", 303.500, 14.500], ["M9", 303.500, 16.500], ["M9", 296.500, 58.500], ["M9", 296.500, 60.500], ["M9", 296.500, 62.500], ["M9", 296.500, 64.500], ["M9", 296.500, 66.500], ["M9", 303.500, 58.500], ["M9", 303.500, 60.500], ["M9", 303.500, 62.500], ["M9", 303.500, 64.500], ["M9", 303.500, 66.500], ["M9", 296.500, 108.500], ["M9", 296.500, 110.500], ["M9", 296.500, 112.500], ["M9", 296.500, 114.500], ["M9", 296.500, 116.500], ["M9", 303.500, 108.500], ["M9", 303.500, 110.500], ["M9", 303.500, 112.500], ["M9", 303.500, 114.500], ["M9", 303.500, 116.500], ["M9", 296.500, 158.500], ["M9", 296.500, 160.500], ["M9", 296.500, 162.500], ["M9", 296.500, 164.500], ["M9", 296.500, 166.500], ["M9", 303.500, 158.500], ["M9", 303.500, 160.500], ["M9", 303.500, 162.500], ["M9", 303.500, 164.500], ["M9", 303.500, 166.500], ["M9", 296.500, 208.500], ["M9", 296.500, 210.500], ["M9", 296.500, 212.500], ["M9", 296.500, 214.500], ["M9", 296.500, 216.500], ["M9", 303.500, 208.500], ["M9", 303.500, 210.500], ["M9", 303.500, 212.500], ["M9", 303.500, 214.500], ["M9", 303.500, 216.500], ["M9", 346.500, 8.500], ["M9", 346.500, 10.500], ["M9", 346.500, 12.500], ["M9", 346.500, 14.500], ["M9", 346.500, 16.500], ["M9", 353.500, 8.500], ["M9", 353.500, 10.500], ["M9", 353.500, 12.500], ["M9", 353.500, 14.500], ["M9", 353.500, 16.500], ["M9", 346.500, 58.500], ["M9", 346.500, 60.500], ["M9", 346.500, 62.500], ["M9", 346.500, 64.500], ["M9", 346.500, 66.500], ["M9", 353.500, 58.500], ["M9", 353.500, 60.500], ["M9", 353.500, 62.500], ["M9", 353.500, 64.500], ["M9", 353.500, 66.500], ["M9", 346.500, 108.500], ["M9", 346.500, 110.500], ["M9", 346.500, 112.500], ["M9", 346.500, 114.500], ["M9", 346.500, 116.500], ["M9", 353.500, 108.500], ["M9", 353.500, 110.500], ["M9", 353.500, 112.500], ["M9", 353.500, 114.500], ["M9", 353.500, 116.500], ["M9", 346.500, 158.500], ["M9", 346.500, 160.500], ["M9", 346.500, 162.500], ["M9", 346.500, 164.500], ["M9", 346.500, 166.500], ["M9", 353.500, 158.500], ["M9", 353.500, 160.500], ["M9", 353.500, 162.500], ["M9", 353.500, 164.500], ["M9", 353.500, 166.500], ["M9", 346.500, 208.500], ["M9", 346.500, 210.500], ["M9", 346.500, 212.500], ["M9", 346.500, 214.500], ["M9", 346.500, 216.500], ["M9", 353.500, 208.500], ["M9", 353.500, 210.500], ["M9", 353.500, 212.500], ["M9", 353.500, 214.500], ["M9", 353.500, 216.500]]
+sources.VSS = [["M9", 21.500, 14.750], ["M9", 21.500, 16.750], ["M9", 21.500, 18.750], ["M9", 21.500, 20.750], ["M9", 21.500, 22.750], ["M9", 28.500, 14.750], ["M9", 28.500, 16.750], ["M9", 28.500, 18.750], ["M9", 28.500, 20.750], ["M9", 28.500, 22.750], ["M9", 21.500, 64.750], ["M9", 21.500, 66.750], ["M9", 21.500, 68.750], ["M9", 21.500, 70.750], ["M9", 21.500, 72.750], ["M9", 28.500, 64.750], ["M9", 28.500, 66.750], ["M9", 28.500, 68.750], ["M9", 28.500, 70.750], ["M9", 28.500, 72.750], ["M9", 21.500, 114.750], ["M9", 21.500, 116.750], ["M9", 21.500, 118.750], ["M9", 21.500, 120.750], ["M9", 21.500, 122.750], ["M9", 28.500, 114.750], ["M9", 28.500, 116.750], ["M9", 28.500, 118.750], ["M9", 28.500, 120.750], ["M9", 28.500, 122.750], ["M9", 21.500, 164.750], ["M9", 21.500, 166.750], ["M9", 21.500, 168.750], ["M9", 21.500, 170.750], ["M9", 21.500, 172.750], ["M9", 28.500, 164.750], ["M9", 28.500, 166.750], ["M9", 28.500, 168.750], ["M9", 28.500, 170.750], ["M9", 28.500, 172.750], ["M9", 21.500, 214.750], ["M9", 21.500, 216.750], ["M9", 21.500, 218.750], ["M9", 21.500, 220.750], ["M9", 21.500, 222.750], ["M9", 28.500, 214.750], ["M9", 28.500, 216.750], ["M9", 28.500, 218.750], ["M9", 28.500, 220.750], ["M9", 28.500, 222.750], ["M9", 71.500, 14.750], ["M9", 71.500, 16.750], ["M9", 71.500, 18.750], ["M9", 71.500, 20.750], ["M9", 71.500, 22.750], ["M9", 78.500, 14.750], ["M9", 78.500, 16.750], ["M9", 78.500, 18.750], ["M9", 78.500, 20.750], ["M9", 78.500, 22.750], ["M9", 71.500, 64.750], ["M9", 71.500, 66.750], ["M9", 71.500, 68.750], ["M9", 71.500, 70.750], ["M9", 71.500, 72.750], ["M9", 78.500, 64.750], ["M9", 78.500, 66.750], ["M9", 78.500, 68.750], ["M9", 78.500, 70.750], ["M9", 78.500, 72.750], ["M9", 71.500, 114.750], ["M9", 71.500, 116.750], ["M9", 71.500, 118.750], ["M9", 71.500, 120.750], ["M9", 71.500, 122.750], ["M9", 78.500, 114.750], ["M9", 78.500, 116.750], ["M9", 78.500, 118.750], ["M9", 78.500, 120.750], ["M9", 78.500, 122.750], ["M9", 71.500, 164.750], ["M9", 71.500, 166.750], ["M9", 71.500, 168.750], ["M9", 71.500, 170.750], ["M9", 71.500, 172.750], ["M9", 78.500, 164.750], ["M9", 78.500, 166.750], ["M9", 78.500, 168.750], ["M9", 78.500, 170.750], ["M9", 78.500, 172.750], ["M9", 71.500, 214.750], ["M9", 71.500, 216.750], ["M9", 71.500, 218.750], ["M9", 71.500, 220.750], ["M9", 71.500, 222.750], ["M9", 78.500, 214.750], ["M9", 78.500, 216.750], ["M9", 78.500, 218.750], ["M9", 78.500, 220.750], ["M9", 78.500, 222.750], ["M9", 121.500, 14.750], ["M9", 121.500, 16.750], ["M9", 121.500, 18.750], ["M9", 121.500, 20.750], ["M9", 121.500, 22.750], ["M9", 128.500, 14.750], ["M9", 128.500, 16.750], ["M9", 128.500, 18.750], ["M9", 128.500, 20.750], ["M9", 128.500, 22.750], ["M9", 121.500, 64.750], ["M9", 121.500, 66.750], ["M9", 121.500, 68.750], ["M9", 121.500, 70.750], ["M9", 121.500, 72.750], ["M9", 128.500, 64.750], ["M9", 128.500, 66.750], ["M9", 128.500, 68.750], ["M9", 128.500, 70.750], ["M9", 128.500, 72.750], ["M9", 121.500, 114.750], ["M9", 121.500, 116.750], ["M9", 121.500, 118.750], ["M9", 121.500, 120.750], ["M9", 121.500, 122.750], ["M9", 128.500, 114.750], ["M9", 128.500, 116.750], ["M9", 128.500, 118.750], ["M9", 128.500, 120.750], ["M9", 128.500, 122.750], ["M9", 121.500, 164.750], ["M9", 121.500, 166.750], ["M9", 121.500, 168.750], ["M9", 121.500, 170.750], ["M9", 121.500, 172.750], ["M9", 128.500, 164.750], ["M9", 128.500, 166.750], ["M9", 128.500, 168.750], ["M9", 128.500, 170.750], ["M9", 128.500, 172.750], ["M9", 121.500, 214.750], ["M9", 121.500, 216.750], ["M9", 121.500, 218.750], ["M9", 121.500, 220.750], ["M9", 121.500, 222.750], ["M9", 128.500, 214.750], ["M9", 128.500, 216.750], ["M9", 128.500, 218.750], ["M9", 128.500, 220.750], ["M9", 128.500, 222.750], ["M9", 171.500, 14.750], ["M9", 171.500, 16.750], ["M9", 171.500, 18.750], ["M9", 171.500, 20.750], ["M9", 171.500, 22.750], ["M9", 178.500, 14.750], ["M9", 178.500, 16.750], ["M9", 178.500, 18.750], ["M9", 178.500, 20.750], ["M9", 178.500, 22.750], ["M9", 171.500, 64.750], ["M9", 171.500, 66.750], ["M9", 171.500, 68.750], ["M9", 171.500, 70.750], ["M9", 171.500, 72.750], ["M9", 178.500, 64.750], ["M9", 178.500, 66.750], ["M9", 178.500, 68.750], ["M9", 178.500, 70.750], ["M9", 178.500, 72.750], ["M9", 171.500, 114.750], ["M9", 171.500, 116.750], ["M9", 171.500, 118.750], ["M9", 171.500, 120.750], ["M9", 171.500, 122.750], ["M9", 178.500, 114.750], ["M9", 178.500, 116.750], ["M9", 178.500, 118.750], ["M9", 178.500, 120.750], ["M9", 178.500, 122.750], ["M9", 171.500, 164.750], ["M9", 171.500, 166.750], ["M9", 171.500, 168.750], ["M9", 171.500, 170.750], ["M9", 171.500, 172.750], ["M9", 178.500, 164.750], ["M9", 178.500, 166.750], ["M9", 178.500, 168.750], ["M9", 178.500, 170.750], ["M9", 178.500, 172.750], ["M9", 171.500, 214.750], ["M9", 171.500, 216.750], ["M9", 171.500, 218.750], ["M9", 171.500, 220.750], ["M9", 171.500, 222.750], ["M9", 178.500, 214.750], ["M9", 178.500, 216.750], ["M9", 178.500, 218.750], ["M9", 178.500, 220.750], ["M9", 178.500, 222.750], ["M9", 221.500, 14.750], ["M9", 221.500, 16.750], ["M9", 221.500, 18.750], ["M9", 221.500, 20.750], ["M9", 221.500, 22.750], ["M9", 228.500, 14.750], ["M9", 228.500, 16.750], ["M9", 228.500, 18.750], ["M9", 228.500, 20.750], ["M9", 228.500, 22.750], ["M9", 221.500, 64.750], ["M9", 221.500, 66.750], ["M9", 221.500, 68.750], ["M9", 221.500, 70.750], ["M9", 221.500, 72.750], ["M9", 228.500, 64.750], ["M9", 228.500, 66.750], ["M9", 228.500, 68.750], ["M9", 228.500, 70.750], ["M9", 228.500, 72.750], ["M9", 221.500, 114.750], ["M9", 221.500, 116.750], ["M9", 221.500, 118.750], ["M9", 221.500, 120.750], ["M9", 221.500, 122.750], ["M9", 228.500, 114.750], ["M9", 228.500, 116.750], ["M9", 228.500, 118.750], ["M9", 228.500, 120.750], ["M9", 228.500, 122.750], ["M9", 221.500, 164.750], ["M9", 221.500, 166.750], ["M9", 221.500, 168.750], ["M9", 221.500, 170.750], ["M9", 221.500, 172.750], ["M9", 228.500, 164.750], ["M9", 228.500, 166.750], ["M9", 228.500, 168.750], ["M9", 228.500, 170.750], ["M9", 228.500, 172.750], ["M9", 221.500, 214.750], ["M9", 221.500, 216.750], ["M9", 221.500, 218.750], ["M9", 221.500, 220.750], ["M9", 221.500, 222.750], ["M9", 228.500, 214.750], ["M9", 228.500, 216.750], ["M9", 228.500, 218.750], ["M9", 228.500, 220.750], ["M9", 228.500, 222.750], ["M9", 271.500, 14.750], ["M9", 271.500, 16.750], ["M9", 271.500, 18.750], ["M9", 271.500, 20.750], ["M9", 271.500, 22.750], ["M9", 278.500, 14.750], ["M9", 278.500, 16.750], ["M9", 278.500, 18.750], ["M9", 278.500, 20.750], ["M9", 278.500, 22.750], ["M9", 271.500, 64.750], ["M9", 271.500, 66.750], ["M9", 271.500, 68.750], ["M9", 271.500, 70.750], ["M9", 271.500, 72.750], ["M9", 278.500, 64.750], ["M9", 278.500, 66.750], ["M9", 278.500, 68.750], ["M9", 278.500, 70.750], ["M9", 278.500, 72.750], ["M9", 271.500, 114.750], ["M9", 271.500, 116.750], ["M9", 271.500, 118.750], ["M9", 271.500, 120.750], ["M9", 271.500, 122.750], ["M9", 278.500, 114.750], ["M9", 278.500, 116.750], ["M9", 278.500, 118.750], ["M9", 278.500, 120.750], ["M9", 278.500, 122.750], ["M9", 271.500, 164.750], ["M9", 271.500, 166.750], ["M9", 271.500, 168.750], ["M9", 271.500, 170.750], ["M9", 271.500, 172.750], ["M9", 278.500, 164.750], ["M9", 278.500, 166.750], ["M9", 278.500, 168.750], ["M9", 278.500, 170.750], ["M9", 278.500, 172.750], ["M9", 271.500, 214.750], ["M9", 271.500, 216.750], ["M9", 271.500, 218.750], ["M9", 271.500, 220.750], ["M9", 271.500, 222.750], ["M9", 278.500, 214.750], ["M9", 278.500, 216.750], ["M9", 278.500, 218.750], ["M9", 278.500, 220.750], ["M9", 278.500, 222.750], ["M9", 321.500, 14.750], ["M9", 321.500, 16.750], ["M9", 321.500, 18.750], ["M9", 321.500, 20.750], ["M9", 321.500, 22.750], ["M9", 328.500, 14.750], ["M9", 328.500, 16.750], ["M9", 328.500, 18.750], ["M9", 328.500, 20.750], ["M9", 328.500, 22.750], ["M9", 321.500, 64.750], ["M9", 321.500, 66.750], ["M9", 321.500, 68.750], ["M9", 321.500, 70.750], ["M9", 321.500, 72.750], ["M9", 328.500, 64.750], ["M9", 328.500, 66.750], ["M9", 328.500, 68.750], ["M9", 328.500, 70.750], ["M9", 328.500, 72.750], ["M9", 321.500, 114.750], ["M9", 321.500, 116.750], ["M9", 321.500, 118.750], ["M9", 321.500, 120.750], ["M9", 321.500, 122.750], ["M9", 328.500, 114.750], ["M9", 328.500, 116.750], ["M9", 328.500, 118.750], ["M9", 328.500, 120.750], ["M9", 328.500, 122.750], ["M9", 321.500, 164.750], ["M9", 321.500, 166.750], ["M9", 321.500, 168.750], ["M9", 321.500, 170.750], ["M9", 321.500, 172.750], ["M9", 328.500, 164.750], ["M9", 328.500, 166.750], ["M9", 328.500, 168.750], ["M9", 328.500, 170.750], ["M9", 328.500, 172.750], ["M9", 321.500, 214.750], ["M9", 321.500, 216.750], ["M9", 321.500, 218.750], ["M9", 321.500, 220.750], ["M9", 321.500, 222.750], ["M9", 328.500, 214.750], ["M9", 328.500, 216.750], ["M9", 328.500, 218.750], ["M9", 328.500, 220.750], ["M9", 328.500, 222.750]]
 # end of bump sources
 
 [[inserted]]
