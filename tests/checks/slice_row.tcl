@@ -28,11 +28,12 @@ proc slice_row {block slices keep_out} {
     set row_top [expr {max($row_top, [[$slice getBBox] yMax])}]
   }
 
-  # cells between the two slices beside the keep-out, below the band
+  # logic cells between the two slices beside the keep-out, below the band
   lassign $region region_left region_right
   set region_cells 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set box [$inst getBBox]
     if {[$box xMin] >= $region_left && [$box xMax] <= $region_right && [$box yMax] <= $row_top} {
       incr region_cells
