@@ -46,6 +46,14 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 14   sac_top    routed, extracted    48,704   +20.6     0         +9.2       128        0     n/a     r14
 15   sac_slice  routed, sign-off     17,865   +53.0     0         +9.4       0          0     3,422   r15
 15   sac_top    routed, sign-off     48,704   +26.0     0         +9.9       109        0     10,371  r15
+16   sac_slice  routed, extracted    17,871   +73.0     0         +13.1      0          0     3,441   r16
+16   sac_slice  routed, extracted    17,871   +51.5     0         +7.0       0          0     3,450   r16
+16   sac_top    clock tree           47,032   -97.4     -7.98     +10.0      n/a        n/a   n/a     r16
+17   sac_slice  routed, extracted    17,871   +47.5     0         +10.8      0          0     3,440   r17
+17   sac_top    global route         46,974   -4.1      n/a       n/a        70,284     n/a   n/a     r17
+18   sac_top    global route         46,974   -125.2    -0.64     +3.7       2,690      n/a   n/a     r18
+19   sac_top    routed, extracted    46,974   +33.5     0         +9.0       2,740      528   10,543  r19
+20   sac_top    routed, extracted    46,974   +22.5     0         +10.0      3,916      528   n/a     r20
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.
