@@ -327,7 +327,9 @@ module sac_tb;
     else begin
       apb_release_edges++;
     end
-    if (((!presetn && apb_reset_edges >= 3) || (presetn && apb_release_edges <= 1 && apb_reset_edges >= 3))
+    // the register block's outputs clear at the third edge of its reset, after the two of the
+    // synchronizer, and are sampled here before that edge's update, as on clk
+    if (((!presetn && apb_reset_edges >= 4) || (presetn && apb_release_edges <= 1 && apb_reset_edges >= 4))
         && apb_pready)
       model.fail($sformatf("apb_pready high in APB reset (%0t)", $realtime));
     if (presetn && apb_release_edges > 1)
