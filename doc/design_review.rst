@@ -118,3 +118,47 @@ the failing case and must stop on it. A row marked open has no cover yet. The
 tag SRAM model of the bench takes a stored bit flip (+sram_upset) and a flipped
 read (+sram_glitch), which test=directed uses for DR-19; the protocol models leave
 parity out.
+
+Floorplan revision
+------------------
+
+The first full pass (run 15) left the west 120 um of the top without cells. The
+plan's floorplan was then revised: the slices stand along the south edge with
+their pins north, the band runs along the north edge, and the region above the
+keep-out holds the TAP, APB registers, MBIST controller, reset synchronizers and
+clock mux. The revision was read by working the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - FR-1
+     - With the slices on the north edge and the row from the west edge, the 35 um passage above the keep-out has about 1,840 usable tracks against about 1,400 signals of slice 0 and the west region, 471 or more of slice 1's pins and 164 or more AXI wires. It needs 48 um, and the die about 99,000 um2.
+     - blocker
+     - The slices stand on the south edge, placed MX with their pins north, and the band runs along the north edge.
+     - the top's global route and detailed route in runs 17 to 21 (records r17 to r21)
+   * - FR-2
+     - A slice sized at 54% of run 13's routed cells comes out wider than the window, because a wider slice needs less repair, and a first goal of 12,400 um2 allowed 52%.
+     - major
+     - The slice's goal is 12,250 um2. The slice is sized for 54% of its routed cells, with the routed growth measured on the last run, and its grid is mended at the ends of the logic rows first.
+     - floorplan-final and sign-off's die_area_um2 goal on run 21: 54.17% routed, 12,221 um2
+   * - FR-3
+     - Slice 0 west of the keep-out and slice 1 east of it stand about 52 um apart, which a check of neighbouring slices fails at 12 um. Reading any gap with a few cells as no channel would relax the limit.
+     - major
+     - The region above the keep-out is a placement region of the top. A channel is a strip between neighbouring slices with no top rows, at most 12 um, and each slice's gap to the keep-out is at most 12 um.
+     - check-floorplan-top and floorplan-final measure the channels, both gaps and the cells in the region; a top with slice 1 moved 10 um east fails (floorplan-cases)
+   * - FR-4
+     - Scaling run 15's drop by the bump count (95 to 69) gives 1.93% against 1.8%, yet the slices draw 204 of 225 mW under unchanged bumps. The remedy first named, wider M8 and M9 straps, is not available, since both are at their widest.
+     - minor
+     - The drop is read with the sign-off analysis on the new floorplan. Margin, if needed, comes from denser M8 straps or further M9 pairs.
+     - sign-off ir of run 21: the top drops 1.47% on VDD and 1.31% on VSS against its 1.8%, with the slices' own power and the 69 bumps of the new outline
+   * - FR-5
+     - With the slices on the south edge, a scan input in a channel runs about 178 um before its first buffer, and a scan output beside the keep-out is 340 to 410 um from slice 3's pins.
+     - minor
+     - The scan pins of chains 4s to 4s+3 stand on M7 under slice s with double spacing, their buffers in the first band row above the pin. APB, TAP, pclk and tck pins stand in the strip west of the keep-out beside rows for their buffers. clk, rst_n, scan_en and scan_mode enter at the band's centre on the north edge.
+     - sign-off electrical and shift-mode timing on run 21, scan-shift

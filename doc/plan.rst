@@ -412,8 +412,9 @@ MBIST
 
 sac_mbist runs March C- on all 26 macros at once at 1.0 GHz: up(w0), up(r0,w1),
 up(r1,w0), down(r0,w1), down(r1,w0), up(r0), over addresses 0 to 255 with solid
-backgrounds. A collar ignores addresses at or above its depth. A run takes about
-10 x 256 + 20 = 2,580 cycles.
+backgrounds. A collar ignores addresses at or above its depth. A run takes
+10 x 256 + 10 = 2,570 cycles: done is set 2,569 cycles after the start is
+accepted, and running falls one cycle later (tap-sequence on the RTL).
 
 The controller drives a registered broadcast bus (active, chip enable, write
 enable, address, data, compare, expected). Each slice, and sac_park and sac_fill
@@ -468,21 +469,36 @@ Mode     Constraints              Clocks                        Held by case ana
 func     constraints/func.sdc     clk 1.0, pclk 5.0, tck 20.0   scan_mode 0, scan_en 0
 mbist    constraints/mbist.sdc    as func                       scan_mode 0, scan_en 0
 jtag     constraints/jtag.sdc     as func                       scan_mode 0, scan_en 0
-shift    constraints/shift.sdc    clk 10.0, tck 20.0            scan_mode 1, scan_en 1
+shift    constraints/shift.sdc    clk 10.0, tck 20.0            scan_mode 1
 capture  constraints/capture.sdc  clk 10.0, tck 20.0            scan_mode 1, scan_en 0
 =======  =======================  ============================  =======================
+
+Shift leaves scan_en free, so its tree is timed from the port into every SE
+pin with the tester's 4 ns budget: the tester changes scan_en between the last
+shift edge and the capture edge. The functional paths are timed there too, at
+the tester's clock.
 
 The collar select is a register of the MBIST controller and cannot be held by
 case analysis. The mbist mode therefore times the same paths as func and differs
 in use, with the collars driving all 26 macros at once. The TAP keeps tck in the
 scan modes and stays outside the chains.
 
-clk enters on the south edge east of the fill buffer. The clock tree of the top
-drives the flip-flops in the band and the clk pin of each slice on its south
-edge. Each slice has a tree of its own, whose insertion delay is part of the
+clk enters on the north edge at the band's centre. The clock tree of the top
+drives the flip-flops in the band and the clk pin of each slice on its north
+side. Each slice has a tree of its own, whose insertion delay is part of the
 slice timing view, and the top tree balances the band flip-flops against it.
 pclk and tck enter west of the keep-out and drive only the APB registers and
 the TAP.
+
+Each tree is built to a skew of 30 ps, and the top's tree meets each slice's
+clk pin at the slice's own insertion, so the clk sinks of both levels together
+(flip-flops and SRAM clock pins, lockup latches and clock gates aside) may
+spread by 60 ps at most. Their insertion is at most 450 ps at SS, under half a
+period, so that the chip's tree meets the block's clk pin like any other sink
+and a mismatch between blocks stays a hold question within one cycle. The APB
+registers are sinks of pclk in the functional modes, and of clk through the
+clock mux in the scan modes, where the tester's 10 ns period leaves the
+difference of their tree (about 190 ps) to hold repair.
 
 In scan modes sac_clock_mux gives the pclk domain the clk port, and the reset
 synchronizers are bypassed (rst follows rst_n). Setup uncertainty is 30 ps and
@@ -567,11 +583,11 @@ Floorplan
 ---------
 
 The die is a 1.4:1 rectangle with the wide side north. The four slices stand in
-a row along the north edge, placed R0 with their pins on the south edge, and are
-separated by three vertical channels. The logic of the top, both top SRAMs and
-the thermal keep-out share a band along the south edge. The floorplan scripts
-derive the outline from the synthesized netlists, and the figures below are
-those of the current netlists.
+a row along the south edge, placed MX so that the pins on each slice's own south
+edge face north, and the band of the top runs along the north edge over them.
+Slice 0 stands west of the thermal keep-out and slices 1 to 3 east of it, with
+two channels between slices 1, 2 and 3. The floorplan scripts derive the outline
+from the synthesized netlists, and the figures below are those of run 21.
 
 Slice
   The data SRAMs (fakeram_256x128, 16.72 x 84.00 um, signal pins on the west
@@ -582,78 +598,90 @@ Slice
   (fakeram7_64x28, 14.63 x 6.00 um) stand one above the other at the centre of
   the logic column, halfway up, because they are read at one address and feed
   one compare. The height is two data SRAMs and a strip of about 5.1 um at each
-  edge, 178.20 um (660 rows). The width gives 54% utilization over the core less
-  the SRAMs, with flip-flops counted at the area of their scan versions. The
-  synthesized cells take 3,049 um2 on that count, which need 5,647 um2 at 54%,
-  and the macros take 5,793.5 um2. The core is then 11,440 um2 and 64.206 um
-  wide (1,189 sites). The rows stop 0.216 um short of the west and east edges,
-  so the slice is 64.638 x 178.2 um. Signals route on M2 to M6. The 1,246 ports
-  sit on the south edge, one to every second track of M3 or M5: on every track
-  the router left spacing faults among the pins.
+  edge, 178.20 um (660 rows). The width gives 54% standard-cell utilization on
+  the routed slice, over the core less the SRAMs. The synthesized cells take
+  3,059.9 um2 with flip-flops counted at the area of their scan versions, and
+  repair, the clock tree and hold buffers add about 12% by the end of routing,
+  so the routed cells need 6,347 um2 at 54%, and the macros take 5,793.5 um2.
+  The core is then 12,144 um2 and 68.148 um wide (1,262 sites). The rows stop
+  0.216 um short of the west and east edges, so the slice is 68.58 x 178.2 um
+  (12,221 um2, against a goal of 12,250 um2). The slice of runs 17 to 21 routed at
+  54.17%.
+  Signals route on M2 to M6. The 1,246 ports sit on the south edge, one to
+  every second track of M3 or M5: on every track the router left spacing
+  faults among the pins.
 
-Band
-  The band holds the top's logic, both top SRAMs and the keep-out. The keep-out
-  blocks M1 to M7, and a slice blocks M1 to M6, so a slice standing over the
-  keep-out leaves only a passage above it between the west region and the rest.
-  With the slice row at the centre of the die, a band of 100 um and that
-  passage 60 um tall, the top's global route overflowed by 20,846 tracks above
-  the keep-out (run 06). The slice row therefore starts east of the keep-out,
-  and the band's rows stop at the keep-out's east side, so that the west region
-  holds only wires: with rows there the placer put the intake's op registers
-  beside the lookup ports, 300 um from slice 3 (run 07).
+Slice row
+  Slice 0 stands at x = 3.024 um, the first multiple of 0.432 um (the common
+  step of the sites and of the M3 and M5 tracks of the slices' pins) past a
+  2.7 um margin, and ends 8.396 um west of the keep-out. Slice 1 stands at
+  123.12 um, the first such multiple past the keep-out's east side and a 2.7 um
+  margin, 3.12 um from it. Slices 1 to 3 repeat every 80.352 um, so the two
+  channels are 11.772 um wide. A channel is a strip between neighbouring slices
+  that holds no rows of the top, and is at most 12 um wide. Each slice's gap to
+  the keep-out is at most 12 um, so the gap that holds the keep-out is at most
+  64 um.
 
 Die
-  The slice row needs the keep-out's east side (120 um), a margin of 2.7 um,
-  four slices, three channels and an east margin of at least 2.7 um. The slices
-  repeat every 76.464 um, a multiple of 0.432 um (the common step of the sites
-  and of the M3 and M5 tracks of their pins), so the channels are 11.772 um.
-  The row starts at 123.12 um, and the row and a band of at least 100 um give a
-  width of 419.7 um at 1.4:1. The die is a whole number of units of 0.378 x
-  0.27 um (1.4 times the row height by the row height), 1,111 units,
-  419.958 x 299.970 um, which leaves a band of 121.77 um and an east margin of
-  2.754 um. The slices stand at x = 123.120, 199.584, 276.048 and 352.512 um.
+  The row needs 123.12 um, three slices, two channels and an east margin of at
+  least 2.7 um, 352.6 um. The die is a whole number of units of 0.378 x 0.27 um
+  (1.4 times the row height by the row height), 940 units, 355.32 x 253.8 um
+  (90,180 um2, against a goal of 92,000 um2), which leaves a band of 75.6 um and
+  an east margin of 2.916 um. The slices stand at x = 3.024, 123.12, 203.472
+  and 283.824 um.
 
 Keep-out
   The keep-out is 40 x 40 um on the south edge from x = 80 to 120 um. It has
-  routing obstructions on M1 to M7 and no bump. A placement blockage covers the
-  keep-out and the band above it up to the slice row, and no rows are made west
-  of its east side.
+  routing obstructions on M1 to M7, a placement blockage, no rows and no bump.
 
 ======================  ========================================================
-Band region             Contents
+Region                  Contents
 ======================  ========================================================
-west of the keep-out    routing only; the south pins of APB, TAP and their clocks
-above the keep-out      routing only
-east of the keep-out    lookup and doorbell input registers, intake, park table
-                        and park SRAM, fetch slots, AXI manager, fill buffer,
-                        registers, TAP, MBIST controller, reset synchronizers
-along the band          the merge chain, R1 beside slice 1
-east end                R2, output FIFO and context output registers
+band, west end          lookup and doorbell input registers (west pins)
+band, centre            intake, park table, fetch slots, AXI manager, under the
+                        AXI pins
+band, along the slices  the merge chain, joined beside each slice below it
+band, east end          output FIFO and context output registers (east pins)
+above the keep-out      park SRAM and fill buffer against slice 1, with their
+                        logic, the TAP, APB registers, MBIST controller, reset
+                        synchronizers and clock mux; the strip west of the
+                        keep-out for the buffers of the APB and TAP pins
 ======================  ========================================================
 
-The park SRAM (16.72 x 42.00 um) and the fill buffer (33.25 x 46.80 um) stand on
-the south edge of the band, 10.8 um each side of the centre line of the die,
-with their pins facing each other across the intake logic. The park SRAM is
-mirrored (MY) to face east and the fill buffer is R0. Above the fill buffer 53
-um of the band remain, plus M5 and M6 over the macro, for the merge chain, the
-fill bus and the slice buses that pass it. Responses travel east on one chain
-and are joined beside each slice, rather than as four buses side by side.
+The region above the keep-out, between slices 0 and 1, is part of the top's
+placement area and no channel. The park SRAM (16.72 x 42.00 um) stands on the
+keep-out's halo against slice 1's west side, and the fill buffer (33.25 x 46.80
+um) above it, both R0 with their pins facing west into the region's logic; the
+region's upper 46 um stays in rows. Hung from the north edge at the die's
+centre, the two SRAMs took 42 to 47 um of the 75.6 um band just where its
+east-west buses pass, and the top's global route overflowed 70,284 times (run
+17). With the fill buffer at the top of the region, the region's logic reached
+the band through a 16 um neck beside it, which overflowed 2,690 times (run 18).
+Responses travel east on one chain and are joined beside each slice, rather than
+as four buses side by side.
 
 =================================  ======  ============================================
 Pins                               Side    Placement
 =================================  ======  ============================================
 Lookup, doorbell                   west    within the band's height, M4 and M6
 Context out                        east    within the band's height, M4 and M6
-AXI4                               north   M7, one stretch of 738 pins at 0.192 um,
-                                           centred on the die, none within 0.6 um
-                                           of an M7 strap pair
-APB, TAP, pclk, tck and resets     south   west of the keep-out, M5
-clk, rst_n, scan                   south   east of the fill buffer, M5
+AXI4, clk, rst_n, scan_en,         north   M7, one stretch of 742 pins at 0.128 um,
+scan_mode                                  centred on the die, none within 0.3 um of
+                                           an M7 strap pair; clk, rst_n, scan_en and
+                                           scan_mode at the middle
+APB, TAP, pclk, tck and resets     south   between slice 0 and the keep-out, M3 and M5
+scan_in, scan_out of chains        south   M7 under slice s, three tracks apart, with
+4s to 4s+3                                 double spacing on M7
 =================================  ======  ============================================
 
-Because the slices route only to M6, AXI signals run south on M7 over slices 0
-and 1, each straight down its own track, to the AXI manager and the fill buffer. All
-east-west top signals run inside the band. The top routes signals on M2 to M7.
+The AXI pins land on the band, so no AXI wire crosses a slice. The slices route
+only to M6, so each scan wire crosses its slice on M7, straight up its own track
+to a buffer in the band's first row. The top routes signals on M2 to M7.
+
+A row of slices east of the keep-out along the north edge (run 15) left the west
+120 um of a 419.958 x 299.97 um die without cells, and a row from the west edge
+along the north edge needs a passage above the keep-out that overflowed at
+global route (runs 03 and 06). Both are dropped (design review FR-1).
 
 Power grid and IR drop
 ----------------------
@@ -743,13 +771,57 @@ test=bistfault          MBIST with one read bit of a macro inverted at one
                         address, chosen by +sram_fault (part of the instance
                         path, such as u_slice3) and +sram_fault_addr, checking
                         the failing macro index and address at the TAP and in
-                        BIST_RESULT. +bist_macro gives the expected index where
-                        the bench cannot derive it.
+                        BIST_RESULT. The netlist checks compare both readbacks
+                        with the macro and address that they inject.
 ======================  ==========================================================
 
-No run injects a tag parity error yet. The bench runs on the RTL. Once the
-routed netlists exist, it is also run on them, test=mbist and test=bistfault on
-each level, and scan is checked by a shift simulation through each chain.
+test=directed flips a stored bit and a read of the tag SRAM model for the parity
+cases. The bench runs on the RTL and, in sign-off's gate-level check, on both
+levels' final netlists. MBIST with a fault in each macro, the TAP sequence and a
+shift through every chain run on the final netlists too (make netlist-checks).
+
+Surviving mutants
+  Sign-off's mutation check of run 15 left four survivors of 30 at the top and
+  five of 20 in its control draw, and two and two in the slice. Six are caught by
+  steps added to the runs named below, each shown to pass on the RTL and to fail
+  on sign-off's mutated netlist of that mutant. Five change nothing that the
+  plan allows to be seen, for the reasons given. Top 24 is open: it needs a
+  replay miss on park entry 23 while its line is dirty and being written back,
+  which no run reaches yet.
+
+==========  ============================  =============================================
+Survivor    Mutation                      Outcome
+==========  ============================  =============================================
+top 20      pclk mux select stuck at 0    caught, test=reset_apb (APB on clk in capture
+                                          mode with pclk held high)
+top 100     pick_go stuck at 0            caught, test=evict (write-backs of three
+                                          slices in round-robin order)
+top 91      new-entry need stuck at 1     caught, test=hot (a replay miss with no fetch
+                                          slot spare, park entry 10)
+top 26      replay index bit inverted     caught, test=hot (a tail at park row 200
+            at row 200                    beside entries that come and go)
+top 95      tag-busy hold stuck at 1      caught, test=slverr (error answers between
+                                          installs of one slice)
+slice 15    way 3 unlocked stuck at 1     caught, test=directed (a locked way passed
+                                          over while its replays wait)
+top 2       pick_any_head stuck at 1      equivalent: n_ref changes only for a probe or
+                                          an empty op, and every reader of it is gated
+                                          off for both
+top 98      clear dropped from one slot   differs only for a one-cycle reset; rst_n is
+            write                         low for 8 cycles at least, and MBIST's
+                                          one-cycle clear meets no filled slot
+top 110     FREE test of a write-back     equivalent at the top: intake dispatches no
+            entry stuck at 1              op that may evict while the slice has no free
+                                          entry
+slice 24    p1_ref bit 3 stuck at 1       reaches only rpt_ref, which the top never
+                                          reads
+slice 101   p1_valid stuck at 1 in        reaches only rpt_parity while rpt_valid is
+            poisoned                      low, which the top never reads
+slice 103   ~poisoned inverted in p2_hit  reaches only rpt_hit of a FLUSH, which the top
+                                          never reads
+top 24      write-back entry of park      open: not reached by any run
+            entry 23 never written
+==========  ============================  =============================================
 
 Two Murphi models check the rules for misses, parking, write-back and ordering.
 They run under Rumur, whose C is compiled with -O2 -mcx16, with make check
