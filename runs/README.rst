@@ -54,6 +54,8 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 18   sac_top    global route         46,974   -125.2    -0.64     +3.7       2,690      n/a   n/a     r18
 19   sac_top    routed, extracted    46,974   +33.5     0         +9.0       2,740      528   10,543  r19
 20   sac_top    routed, extracted    46,974   +22.5     0         +10.0      3,916      528   n/a     r20
+21   sac_slice  routed, sign-off     17,865   +52.6     0         +10.0      0          0     3,440   r21
+21   sac_top    routed, sign-off     46,974   +26.6     0         +2.7       3,041      n/a   10,404  r21
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.

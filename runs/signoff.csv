@@ -6,18 +6,18 @@ sac_slice,bench_hot_sa_mpps,1000
 sac_slice,bench_lookup_mpps,756.2
 sac_slice,bench_mbist_end_ns,4454
 sac_slice,bench_mbist_start_ns,1194
-sac_slice,cell_area_um2,3421.71
-sac_slice,core_area_um2,11460.8
-sac_slice,die_area_um2,11537.7
+sac_slice,cell_area_um2,3440.08
+sac_slice,core_area_um2,12144
+sac_slice,die_area_um2,12221
 sac_slice,excepted_endpoints,8
-sac_slice,exceptions,11
-sac_slice,hold_slack_ns,0.009441
+sac_slice,exceptions,10
+sac_slice,hold_slack_ns,0.009984
 sac_slice,period_ns,1
-sac_slice,power_mw,50.8996
-sac_slice,setup_slack_ns,0.052978
+sac_slice,power_mw,51.0022
+sac_slice,setup_slack_ns,0.052582
 sac_slice,synth_cells,17865
-sac_slice,timed_endpoints,49175
-sac_slice,wire_length_um,240239
+sac_slice,timed_endpoints,54558
+sac_slice,wire_length_um,228915
 sac_top,bench_alternating_mpps,1000
 sac_top,bench_cycles,5220
 sac_top,bench_hit_latency_cycles,11
