@@ -63,8 +63,8 @@ Closed:
 - RTL of both levels at full size, 26 macros, scan ports in the RTL.
 - The self-checking testbench: 12 runs, which pass in the sign-off bench check on the RTL and,
   at commit d874a97, in its gate-level check on both levels' synthesized and final netlists;
-  coverage passes at both levels (the slice 99.5% of lines and 99.3% of branches); mutants
-  {{TOP_MUTANTS}} at the top and 29 of 30 (18 of 20 in control) in the slice.
+  coverage 99.3% of lines and 98.7% of branches at the top, 99.5% and 99.3% in the slice;
+  mutants 28 of 30 (18 of 20 in control) at the top and 29 of 30 (18 of 20) in the slice.
 - The compact outline: the slices on the south edge with their pins north, the band on the
   north edge, the top's SRAMs and control logic in the region above the keep-out, and the
   slice sized for 54% of its routed cells.
@@ -82,8 +82,8 @@ Closed:
 
 Open (in `signoff/pending`):
 - The top's sign-off: one full run at the final commit. Run 21's full run at b76cfba failed
-  gatesim on the bench's early reset check (mended in d874a97, whose gate-level, bench and
-  coverage checks pass), and its drc, mutants, clocks, sdc, constrained, exceptions, levels,
+  gatesim on the bench's early reset check (mended in d874a97, where bench, coverage, gatesim
+  and mutants pass at both levels), and its drc, mutants, clocks, sdc, constrained, exceptions, levels,
   goals and record checks had not finished. In the 100 DRC windows that had run, three
   markers lie in rules that neither run 15's top nor run 21's slice showed: M3.S.2 and M3.S.6
   at (268.47, 215.37), in the band above slice 2, and M6.W.5 (an M6 edge 23 nm wide) at
