@@ -39,7 +39,7 @@ Sign-off
 
 ::
 
-   top, full run at b76cfba, when this record was written (2 h 40 min in):
+   top, full run at b76cfba, when this record was written (2 h 25 min in):
    PASS  lock, size, placement, structure, design, grid, equiv, lvs, crossings, rtl,
          coverage, power, bench, macros, parasitics, corners, routing
    PASS  ir           2 of 2 items passed    (1.47% (10.3 mV) on VDD, 1.31% (9.2 mV) on VSS)
@@ -50,7 +50,7 @@ Sign-off
    FAIL  gatesim      12 of 24 items passed
          fail synth/test=workload: fails from seed1: BENCH FAIL apb_pready high in APB
          reset (13800)   (and the other 11 runs of the synthesized netlist at seed 1)
-   not finished: drc (100 of 188 windows), mutants, clocks, sdc, constrained, exceptions,
+   not finished: drc (115 of 188 windows), mutants, clocks, sdc, constrained, exceptions,
          levels, goals, record
 
 The bench checks the APB outputs from the third pclk edge of presetn, before that edge's
@@ -63,44 +63,18 @@ mutants at that commit passes all four at both levels: on the top gatesim 24 of 
 2, 24, 98 and 110 as doc/plan.rst lists them. The synthesized netlist's run failed at seed 1 with the bench
 before the latest mutant steps as well, so the steps did not cause it.
 
-In the 100 DRC windows that had run, the markers lie in the rules of run 15's top and run
-21's slice, which the check did not fail on, but for three: M3.S.2 and M3.S.6 at (268.47,
-215.37), in the band above slice 2, and M6.W.5, an M6 edge 23 nm wide, at (98.09, 154.83),
-in the region above the fill buffer. Whether the check judges them is open until a full run
-ends. The M6 edge is the landing of net1962's via stack from M5 to M7, which the router left
-23 nm wide against the deck's 44 nm, and the M3 marker stands beside net259's M3 wire; both
-are single nets that a scripted ECO can route again.
+In the 115 DRC windows that had run, the markers lie in the rules of run 15's top and run
+21's slice, which the check did not fail on, but for five markers in five rules:
 
-Own checks
-----------
+==========================  =====================  ==========================================
+Rule                        Place (um)             Shape
+==========================  =====================  ==========================================
+M3.S.2, M3.S.6              (268.47, 215.37)       beside net259's M3 wire, in the band
+M6.W.5                      (98.09, 154.83)        the 23 nm M6 landing of net1962's via stack
+                                                   from M5 to M7, against the deck's 44 nm
+M7.W.5                      (321.55, 184.87)       an M7 piece in the band
+M6.S.3                      (59.12, 178.15)        at slice 0's pin edge
+==========================  =====================  ==========================================
 
-================  ======================================================================
-Check             Result
-================  ======================================================================
-flat-timing       pass in every mode: setup +24.7 ps at SS (func, mbist, jtag), hold
-                  +5.2 ps at FF (shift, capture)
-clock-skew        pass: clk 350.7 to 383.2 ps at SS across both levels, skew 32.5 ps
-                  (bounds 60 ps and 450 ps); 209.3 to 239.6 ps at FF, skew 30.3 ps
-chain-lengths     pass: 16 chains of 2,213 to 2,215 flip-flops (0.09%)
-cell-mix          pass: SLVT 0.2% (slice), 7.6% (top), 3.4% (block); hold buffers 3.18%,
-                  7.27% and 4.94% of cell area
-floorplan-final   pass: slice 54.17%; channels 11.772 um without rows; gaps to the
-                  keep-out 8.396 and 3.12 um; 11,792 logic cells in the region above it;
-                  no cell, signal or grid shape below M8 in the keep-out
-ir-split          not run: it reads the top's finished sign-off report
-scan-shift        pass: 16 chains, 17 loads of 2,215 cycles, every cell at the place its
-                  description gives
-tap-sequence      pass: 102 checks on the RTL and on the flat netlist
-reset-unknown     pass: 21 control outputs known, RTL and netlist
-mbist-netlist     pass: 27 runs on the flat netlist, 25 on the slice netlist, each fault
-                  reported with its macro and address at the TAP and over APB
-views-timing      pass: the top's models within 1.4 ps of flat timing at every port, in
-                  every mode at SS and FF
-cases             pass: 13 bad inputs, each failing its check
-================  ======================================================================
-
-The top's earliest clk sinks at SS are the fill buffer's clock pin (359.2 ps), then registers
-of intake's queue and the park table in the band, 10 ps before the top's mean; at FF the
-earliest are merge output registers. The APB registers are sinks of pclk in the functional
-modes (219.6 to 236.0 ps at SS); run 15's skew check had counted them under clk as well, which
-made the top's clk sinks read from 187.3 ps.
+Whether the check judges them is open until a full run ends. The router's own check passed
+every one of them; each is one net that a scripted ECO can route again.

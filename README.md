@@ -49,7 +49,25 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 
 ## Status
 
+The slice is signed off. On run 21's slice, `signoff run signoff/sac_slice.toml --record`
+gave SIGNOFF PASS (28 checks passed) at commit 2874102, and `--release` gave SIGNOFF PASS
+(29 checks passed, the record included) at commit b76cfba, whose slice inputs are the same,
+with the die-area goal of the locked limits met (12,221 of 12,250 um2). At commit d874a97,
+whose bench differs, a run of bench, coverage, gatesim and mutants passes again.
 
+The top is not signed off. Its full run at commit b76cfba had passed 20 checks when this
+state was recorded: timing in every mode at SS, TT and FF, all 31 electrical items, power,
+the drop (1.47% on VDD and 1.31% on VSS against 1.8%), routing with no marker, LVS,
+equivalence with synthesis and with the RTL, crossings, macros, parasitics, corners, bench,
+coverage, placement, grid, structure, design, size and the lock. It failed gatesim: the bench
+sampled apb_pready at the third pclk edge of the APB reset, one edge before the register
+block's outputs clear, and the synthesized netlist's run from one random start state (seed 1)
+caught it. Commit d874a97 moves that check to the fourth edge, as on clk; at that commit a
+sign-off run of bench, coverage, gatesim and mutants passes all four on the top (gatesim 24
+of 24, mutants 28 of 30 and 18 of 20 in control). The full run's drc, mutants, clocks, sdc,
+constrained, exceptions, levels, goals and record checks had not finished, 2 h 25 min into
+the run, with the DRC deck on 115 of its 188 windows. Release 1.0 is therefore not declared:
+it waits for a full top run at the final commit and `signoff run --release` on the top.
 
 RTL freeze: the RTL is frozen at commit 06826db. A later RTL change needs a reason from a
 report, the review or a failing test.
@@ -71,8 +89,8 @@ Closed:
 - The flow to GDS at both levels, with clock trees, routing, a routed ECO one corner a
   session, fill, GDS merge and the slice's views written one corner a session; the layout
   program's own commands stand as hooks in `tools/`.
-- The slice's sign-off, the top's sign-off but for the items under Open, and the own checks: flat timing in every mode at SS and FF, clock
-  skew and insertion across both levels, chain lengths, scan shift through all 16 chains
+- The slice's sign-off, the top's sign-off but for the items under Open, and the own checks:
+  flat timing in every mode at SS and FF, clock skew and insertion across both levels, chain lengths, scan shift through all 16 chains
   against the chain descriptions, the TAP sequence, four-state reset check, MBIST with a fault
   in each macro on the final netlists, SLVT share, hold-buffer area, channels, gaps and
   keep-out, and the routed slice's utilization; each own check fails on its bad input
@@ -83,12 +101,13 @@ Closed:
 Open (in `signoff/pending`):
 - The top's sign-off: one full run at the final commit. Run 21's full run at b76cfba failed
   gatesim on the bench's early reset check (mended in d874a97, where bench, coverage, gatesim
-  and mutants pass at both levels), and its drc, mutants, clocks, sdc, constrained, exceptions, levels,
-  goals and record checks had not finished. In the 100 DRC windows that had run, three
-  markers lie in rules that neither run 15's top nor run 21's slice showed: M3.S.2 and M3.S.6
-  at (268.47, 215.37), in the band above slice 2, and M6.W.5 (an M6 edge 23 nm wide) at
-  (98.09, 154.83), in the region above the fill buffer. Whether the check judges them, and
-  their cause, is open.
+  and mutants pass at both levels), and its drc, mutants, clocks, sdc, constrained,
+  exceptions, levels, goals and record checks had not finished. In the 115 DRC windows that
+  had run, five markers lie in rules that neither run 15's top nor run 21's slice showed:
+  M3.S.2 and M3.S.6 at (268.47, 215.37) in the band, M6.W.5 at (98.09, 154.83) in the
+  region above the fill buffer (the 23 nm M6 landing of net1962's via stack from M5 to M7),
+  M7.W.5 at (321.55, 184.87) and M6.S.3 at (59.12, 178.15) at slice 0's pin edge. Whether
+  the check judges them is open; each is one net that a scripted ECO can route again.
 - The IR split at 1.25 times the MBIST power (`make ir-split`), which reads the top's finished
   sign-off report.
 - Release 1.0, which waits for the two items above and `signoff run --release` on the top.
