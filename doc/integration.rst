@@ -542,14 +542,15 @@ outside the block's share.
 =====================  ===============  =====
 Figure (run 21)        Value            Limit
 =====================  ===============  =====
-top drop, VDD          not measured     1.8%
-top drop, VSS          not measured     1.8%
+top drop, VDD          1.47% (10.3 mV)  1.8%
+top drop, VSS          1.31% (9.2 mV)   1.8%
 slice drop, each rail  0.48% (3.38 mV)  0.6%
 power, MBIST           not measured
 =====================  ===============  =====
 
-The top's drop and the MBIST power were not measured on run 21's layouts, so
-the top's share is not yet confirmed on this outline.
+The top's drop is sign-off's figure on run 21's layouts, with each slice drawing
+its own run's power through the top's grid and the 69 bumps of this outline. The
+MBIST power of the top was not read from a finished sign-off report of run 21.
 
 Keep-out
 --------
