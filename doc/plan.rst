@@ -784,10 +784,9 @@ Surviving mutants
   Sign-off's mutation check of run 15 left four survivors of 30 at the top and
   five of 20 in its control draw, and two and two in the slice. Six are caught by
   steps added to the runs named below, each shown to pass on the RTL and to fail
-  on sign-off's mutated netlist of that mutant. Five change nothing that the
-  plan allows to be seen, for the reasons given. Top 24 is open: it needs a
-  replay miss on park entry 23 while its line is dirty and being written back,
-  which no run reaches yet.
+  on sign-off's mutated netlist of that mutant. Six change nothing that the
+  plan allows to be seen, for the reasons given; for top 24 the reason is an
+  argument from the RTL's admission rule (below), not a proof by a tool.
 
 ==========  ============================  =============================================
 Survivor    Mutation                      Outcome
@@ -819,9 +818,39 @@ slice 101   p1_valid stuck at 1 in        reaches only rpt_parity while rpt_vali
             poisoned                      low, which the top never reads
 slice 103   ~poisoned inverted in p2_hit  reaches only rpt_hit of a FLUSH, which the top
                                           never reads
-top 24      write-back entry of park      open: not reached by any run
-            entry 23 never written
+top 24      write-back entry of park      equivalent at the ports, by the argument
+            entry 23 never written        below
 ==========  ============================  =============================================
+
+Top 24 changes only the write-back entry that park entry 23 keeps for a
+refetch (entry_wb_entry). It is read once: when a replay of entry 23 has
+missed with no fetch slot spare and the miss report named a live write-back
+entry of the SA (entry_wb_valid), and a slot frees later. That needs a replay
+miss on entry 23 while the SA's own line is dirty in the write-back buffer.
+
+* A replay misses only where the install was not locked, which is only the
+  case of a lookup that joins a prefetch's slot after the install was issued
+  (test=hot, park entry 10). Every other entry exists before its install,
+  which therefore locks the line until the last replay.
+* Intake dispatches a lookup only if free park entries exceeded unresolved
+  lookups by more than one on the cycle before. With one dispatch a cycle,
+  free entries minus unresolved lookups never falls below zero: a dispatch
+  lowers it by one, a new entry and its report leave it as it is, and hits,
+  appends and released entries raise it. When entry 23 is taken, the last
+  one free, its own lookup is therefore the only one unresolved, so the entry
+  starts with that one lookup, and later lookups of the SA are held while its
+  install is issued (entry_hold).
+* So entry 23, when its replay can miss, holds one lookup, and nothing has
+  written the line between the prefetch's install and that replay. The line
+  is clean, its eviction writes nothing back, and a prefetch is never made
+  while the slice holds a live or failed write-back entry. The miss report
+  cannot name a write-back entry of the SA, entry_wb_valid of entry 23 stays
+  0, and the mutated value is never used.
+
+The argument was made by reading sac_intake.v (lookup_room, unresolved_count)
+and sac_park.v (entry_free_count, new_entry, entry_hold, the slot table); no
+formal tool has checked it. A bench step that tried to reach the case would
+fail its own reach check, so none was added.
 
 Two Murphi models check the rules for misses, parking, write-back and ordering.
 They run under Rumur, whose C is compiled with -O2 -mcx16, with make check

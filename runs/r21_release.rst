@@ -78,3 +78,36 @@ M6.S.3                      (59.12, 178.15)        at slice 0's pin edge
 
 Whether the check judges them is open until a full run ends. The router's own check passed
 every one of them; each is one net that a scripted ECO can route again.
+
+Run 22 found that these five markers lie outside the 10 um windows that the check judges,
+in the margin of shapes that each window's file carries around it, where a wire that does not
+reach into the margin is left out and the via stack or pin beside it stands alone. On the
+full layout the flow's deck finds none of them (runs/r22_release.rst).
+
+Global-route overflow
+---------------------
+
+The top's global route ended with 3,041 tracks of overflow (flow/route.tcl, log of stage
+7_route, final congestion report), on M2 1,165, M3 728, M4 427, M6 303, M7 228 and M5 190,
+against a resource of 6.1 million tracks; the most on any gcell edge was 8 tracks on M2 and
+5 on M3. The router's tightest area was (71.8, 175.6) to (74.1, 177.8) um, east of slice 0's
+north-east corner, at 118% of what detailed routing can fill, and 0.9% of the die was above
+100%. In the congestion map (7_route_congestion.rpt, 2,943 gcells, congestion summed over all
+layers):
+
+* 84% lies in the band's southern 15 um (y 175 to 190 um), where the slices' pins on their
+  north edges and the region's nets turn into the band;
+* by x, 74% lies between x = 60 and 140 um, above the region between slice 0 and slice 1
+  (the park SRAM, the fill buffer and the control logic) and over slice 1's west end;
+* 32% lies within 4 um of a slice's side edge, at the slices' north corners, where the
+  closed edge strips of M1 to M6 narrow the passage;
+* 2% lies at the south edge (y under 5 um), where the APB and TAP pins stand.
+
+Detailed routing could clear it because the global router plans on derated tracks: flow/
+route.tcl sets a layer adjustment of 0.5 on M2, 0.3 on M3 and 0.15 above, so the global
+router counts half of M2's tracks and 70% of M3's. An overflow of at most 8 tracks on an
+edge lies inside that reserve, and the detailed router, which uses every track and may
+leave the global route's guides, ended with no fault (7,982 faults in its first pass, 0
+after seven). A later ECO that routes nets through the band's southern strip above x = 60 to
+140 um or the slices' north corners meets the same crowding: it should reroute only the nets
+that it changes, leave the guides of the others, and expect several detailed-route passes.
