@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -15,10 +16,16 @@ args = parser.parse_args()
 
 # The technology's LEF paths count from the DEF's folder, so every LEF is given here by its
 # full path, in place of the technology's own list.
+# The reader takes a relative LEF path from the DEF's folder, and a LEF that it does not find
+# leaves its macros as empty dummies, placed as if they had no size, so a mirrored block lands
+# outside its place with only a warning: every path is made absolute, and must exist.
+missing = [path for path in args.lef + args.gds + [args.def_file] if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"no such file: {' '.join(missing)}")
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 
 layout = db.Layout()
