@@ -25,16 +25,16 @@ sac_top,bench_hot_sa_mpps,1000
 sac_top,bench_lookup_mpps,756.2
 sac_top,bench_mbist_end_ns,4454
 sac_top,bench_mbist_start_ns,1194
-sac_top,cell_area_um2,10371.5
-sac_top,core_area_um2,36520.8
-sac_top,die_area_um2,125975
-sac_top,excepted_endpoints,1878
-sac_top,exceptions,27
-sac_top,hold_slack_ns,0.009868
+sac_top,cell_area_um2,10403.7
+sac_top,core_area_um2,90180.2
+sac_top,die_area_um2,90180.2
+sac_top,excepted_endpoints,1890
+sac_top,exceptions,26
+sac_top,hold_slack_ns,0.002675
 sac_top,max_delays_ns,1
 sac_top,period_ns,1
-sac_top,power_mw,225.434
-sac_top,setup_slack_ns,0.026023
-sac_top,synth_cells,48704
+sac_top,power_mw,226.028
+sac_top,setup_slack_ns,0.026638
+sac_top,synth_cells,46968
 sac_top,timed_endpoints,153558
-sac_top,wire_length_um,1.31231e+06
+sac_top,wire_length_um,1.20422e+06
