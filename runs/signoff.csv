@@ -36,5 +36,5 @@ sac_top,period_ns,1
 sac_top,power_mw,226.028
 sac_top,setup_slack_ns,0.026638
 sac_top,synth_cells,46968
-sac_top,timed_endpoints,153558
+sac_top,timed_endpoints,167558
 sac_top,wire_length_um,1.20422e+06
