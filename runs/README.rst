@@ -56,6 +56,8 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 20   sac_top    routed, extracted    46,974   +22.5     0         +10.0      3,916      528   n/a     r20
 21   sac_slice  routed, sign-off     17,865   +52.6     0         +10.0      0          0     3,440   r21
 21   sac_top    routed, sign-off     46,974   +26.6     0         +2.7       3,041      n/a   10,404  r21
+22   sac_slice  routed, sign-off     17,865   +52.6     0         +10.0      0          0     3,440   r22
+22   sac_top    routed, sign-off     46,974   +26.6     0         +2.7       3,041      0     10,404  r22
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.
