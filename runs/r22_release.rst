@@ -121,7 +121,7 @@ Top, ``--release`` at 201b0ff::
      routing   0 of 73,243 signal nets open, 0 shorts, 0 violations
      goals     bench_lookup_mpps 756.2 (at least 595), bench_hit_latency_cycles 11
                (at most 12), die_area_um2 90180 (at most 92000)
-     record    22 figures within 2% (timed_endpoints 167,558)
+     record    20 figures within their bounds (timed_endpoints 167,558)
    SIGNOFF PASS sac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's slack items name the worst paths: setup +26.6 ps at SS in func (the lockup latch

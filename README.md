@@ -11,15 +11,16 @@ path and write-back buffer) and a top (`sac_top`: intake, park table, AXI manage
 fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz with
 26 SRAM macros.
 
-![routed top, run 21](doc/pictures/top_routed.png)
+![routed top of release 1.0 (run 21 layouts, run 22 sign-off)](doc/pictures/top_routed.png)
 
 ## Targets and results
 
-Both levels are routed to GDS in run 21 (RTL of commit 06826db, layouts and flow of commit
-bc7b285). The figures come from the sign-off command's runs on run 21's layouts at commit
-b76cfba (the slice's full run is recorded in `runs/signoff.csv`; the top's full run had not
-finished, see Status), and from the own checks (`make own-checks`, `make netlist-checks`,
-`make views-timing`, `make cases`) on the same layouts. Timing
+Release 1.0 is commit 201b0ff. Both levels are routed to GDS in run 21 (RTL of commit
+06826db, layouts and flow of commit bc7b285) and signed off in run 22: the figures come from
+the sign-off command's `--release` runs of both levels at commit 201b0ff (recorded in
+`runs/signoff.csv`; `runs/r22_release.rst` has excerpts), and from the own checks
+(`make own-checks`, `make netlist-checks`, `make views-timing`, `make cases`) on the same
+layouts. Timing
 is at SS (0.63 V, 100 C) and FF with 5% OCV derates, 30 ps setup and 8 ps hold uncertainty,
 on extracted wires with propagated clocks. The SRAMs are the kit's fakeram macros, whose
 Liberty has one corner, so every figure that passes through an SRAM is an estimate, and so
@@ -27,8 +28,8 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +52.6 ps at SS, hold +10.0 ps at FF | slice sign-off |
-| Core clock, top | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +26.6 ps at SS, hold +8.1 ps at FF in the functional modes and +2.7 ps in the scan modes | top sign-off |
+| Core clock, slice | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +52.6 ps at SS, hold +10.0 ps at FF | slice sign-off (`--release`, run 22) |
+| Core clock, top | 1.0 GHz, every mode at SS and FF | met in every mode at SS, TT and FF: setup +26.6 ps at SS, hold +8.1 ps at FF in the functional modes and +2.7 ps in the scan modes | top sign-off (`--release`, run 22) |
 | Timing across both levels | every mode at SS and FF | met in every mode: setup +24.7 ps at SS (func, mbist, jtag), hold +5.2 ps at FF (shift, capture) | flat-timing |
 | Scan enable | timed from its port with the tester's 4 ns at 100 MHz | shift mode, which leaves scan_en free, passes at both levels: worst setup +504.4 ps (slice) and +787.6 ps (top) at SS, worst hold +10.0 ps (slice) and +2.7 ps (top) at FF | sign-off shift mode |
 | Lookup rate, 1,024 SAs | at least 595 Mpps | 756.2 Mpps | test=workload |
@@ -43,31 +44,26 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 | Hold buffers | under 10% of cell area | slice 3.2%, top 7.3%, whole block 4.9% | cell-mix |
 | Scan | 16 chains within 5%, lockup latches at partitions and clocks | 2,213 to 2,215 flip-flops (0.09%); all 16 shift on the final netlists with every cell where the chain description puts it | chain-lengths, scan-shift |
 | MBIST | every macro, from the TAP, on each level's final netlist | 26 of 26 on the flat netlist and 24 of 24 on the slice netlist, each fault reported with macro and address at the TAP and over APB | mbist-netlist |
-| Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.38 mV); top 1.47% on VDD (10.3 mV) and 1.31% on VSS (9.2 mV), with each slice's own power drawn through the top's grid; the IR split at 1.25 times was not run, since it reads the top's finished report | sign-off ir, ir-split |
-| Hand-off views | both levels from one commit, the top's models against flat timing | every view built; the top's models within 1.4 ps of flat timing at every port, in every mode at SS and FF | views, views-timing |
+| Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.38 mV); top 1.47% on VDD (10.3 mV) and 1.31% on VSS (9.2 mV), with each slice's own power drawn through the top's grid; at 1.25 times: 0.604% + 1.833% = 2.438% on VDD and 2.240% on VSS, of 3% | sign-off ir, ir-split |
+| Hand-off views | both levels from one commit, the top's models against flat timing | every view built (51 files and two chain descriptions); the top's models within 1.4 ps of flat timing at every port, in every mode at SS and FF | views, views-timing |
 | Cells | slice 24,000, top 18,000 (estimates) | slice 17,865, top 46,974 (synthesis) | sign-off size |
 
 ## Status
 
-The slice is signed off. On run 21's slice, `signoff run signoff/sac_slice.toml --record`
-gave SIGNOFF PASS (28 checks passed) at commit 2874102, and `--release` gave SIGNOFF PASS
-(29 checks passed, the record included) at commit b76cfba, whose slice inputs are the same,
-with the die-area goal of the locked limits met (12,221 of 12,250 um2). At commit d874a97,
-whose bench differs, a run of bench, coverage, gatesim and mutants passes again.
+Release 1.0 is commit 201b0ff, and both levels are signed off there:
 
-The top is not signed off. Its full run at commit b76cfba had passed 20 checks when this
-state was recorded: timing in every mode at SS, TT and FF, all 31 electrical items, power,
-the drop (1.47% on VDD and 1.31% on VSS against 1.8%), routing with no marker, LVS,
-equivalence with synthesis and with the RTL, crossings, macros, parasitics, corners, bench,
-coverage, placement, grid, structure, design, size and the lock. It failed gatesim: the bench
-sampled apb_pready at the third pclk edge of the APB reset, one edge before the register
-block's outputs clear, and the synthesized netlist's run from one random start state (seed 1)
-caught it. Commit d874a97 moves that check to the fourth edge, as on clk; at that commit a
-sign-off run of bench, coverage, gatesim and mutants passes all four on the top (gatesim 24
-of 24, mutants 28 of 30 and 18 of 20 in control). The full run's drc, mutants, clocks, sdc,
-constrained, exceptions, levels, goals and record checks had not finished, 2 h 25 min into
-the run, with the DRC deck on 115 of its 188 windows. Release 1.0 is therefore not declared:
-it waits for a full top run at the final commit and `signoff run --release` on the top.
+    SIGNOFF PASS sac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS sac_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both lines are `signoff run signoff/NAME.toml --release` at 201b0ff on run 21's layouts, as
+`make slice top` rebuilt them from the committed files (run 22). The top's run is its first
+whole run at one commit: drc on 188 of the die's 936 windows with no violation (a second
+draw, `--seed 1`, on the same GDS at 3160255 has none either); mutants 28 of 30 (18 of 20 in
+control); the record of `runs/signoff.csv` met in all 20 figures. The same release runs
+passed at 3160255, which differs only in `signoff/pending`, now empty. The own checks and the
+gate-level checks (scan shift through all 16 chains, MBIST on all 26 macros, four-state
+reset, the TAP) pass on the same layouts at 201b0ff, and `make views` builds the hand-off;
+`runs/r22_release.rst` has the excerpts.
 
 RTL freeze: the RTL is frozen at commit 06826db. A later RTL change needs a reason from a
 report, the review or a failing test.
@@ -79,8 +75,8 @@ Closed:
   of the floorplan revision (FR-1 to FR-5) and its covers.
 - Murphi models of the messages and of the slice pipeline with intake (`make model`).
 - RTL of both levels at full size, 26 macros, scan ports in the RTL.
-- The self-checking testbench: 12 runs, which pass in the sign-off bench check on the RTL and,
-  at commit d874a97, in its gate-level check on both levels' synthesized and final netlists;
+- The self-checking testbench: 12 runs, which pass in the sign-off bench check on the RTL and
+  in its gate-level check on both levels' synthesized and final netlists (release runs);
   coverage 99.3% of lines and 98.7% of branches at the top, 99.5% and 99.3% in the slice;
   mutants 28 of 30 (18 of 20 in control) at the top and 29 of 30 (18 of 20) in the slice.
 - The compact outline: the slices on the south edge with their pins north, the band on the
@@ -89,7 +85,7 @@ Closed:
 - The flow to GDS at both levels, with clock trees, routing, a routed ECO one corner a
   session, fill, GDS merge and the slice's views written one corner a session; the layout
   program's own commands stand as hooks in `tools/`.
-- The slice's sign-off, the top's sign-off but for the items under Open, and the own checks:
+- Sign-off of both levels (`--release` at 201b0ff), and the own checks:
   flat timing in every mode at SS and FF, clock skew and insertion across both levels, chain lengths, scan shift through all 16 chains
   against the chain descriptions, the TAP sequence, four-state reset check, MBIST with a fault
   in each macro on the final netlists, SLVT share, hold-buffer area, channels, gaps and
@@ -97,20 +93,13 @@ Closed:
   (`make cases`).
 - The hand-off views of both levels, the chain and TAP descriptions for the tester, and the
   top's timing models checked against flat timing.
+- The IR split at 1.25 times the MBIST power (`make ir-split`), on the release reports.
+- The five DRC markers outside the stock rules that run 21's unfinished top run showed lay in
+  the margins of their windows, where a window's file cuts a via stack or a wire from what
+  joins it; none touched its own window, the flow's deck on clips of the full GDS finds none
+  of those rules, and both draws of run 22 have no violation (`runs/r22_release.rst`).
 
-Open (in `signoff/pending`):
-- The top's sign-off: one full run at the final commit. Run 21's full run at b76cfba failed
-  gatesim on the bench's early reset check (mended in d874a97, where bench, coverage, gatesim
-  and mutants pass at both levels), and its drc, mutants, clocks, sdc, constrained,
-  exceptions, levels, goals and record checks had not finished. In the 115 DRC windows that
-  had run, five markers lie in rules that neither run 15's top nor run 21's slice showed:
-  M3.S.2 and M3.S.6 at (268.47, 215.37) in the band, M6.W.5 at (98.09, 154.83) in the
-  region above the fill buffer (the 23 nm M6 landing of net1962's via stack from M5 to M7),
-  M7.W.5 at (321.55, 184.87) and M6.S.3 at (59.12, 178.15) at slice 0's pin edge. Whether
-  the check judges them is open; each is one net that a scripted ECO can route again.
-- The IR split at 1.25 times the MBIST power (`make ir-split`), which reads the top's finished
-  sign-off report.
-- Release 1.0, which waits for the two items above and `signoff run --release` on the top.
+Open: nothing; `signoff/pending` is empty.
 
 Weaknesses found and not mended:
 - The slice's 54% is measured over its core less the SRAMs, as the plan first set it. Over
@@ -120,9 +109,12 @@ Weaknesses found and not mended:
   the tester's 4 ns at 100 MHz that sign-off's shift mode applies; its tree is repaired harder
   than it needs.
 - Survivor 24 of the top's mutation draw (park entry 23's write-back entry never written)
-  is caught by no run: it needs a replay miss on that entry while its line is dirty and being
-  written back. Five other survivors change nothing that the plan allows to be seen; the
-  reasons are in `doc/plan.rst` (Verification).
+  is caught by no run. `doc/plan.rst` (Verification) argues it equivalent at the ports: the
+  entry is read only after a replay miss on entry 23 while the SA's line is dirty, and the
+  intake's dispatch rule leaves entry 23 with one lookup and a clean line whenever its replay
+  can miss. The argument was made by reading the RTL; no formal tool has checked it. The
+  other three survivors of the top (2, 98, 110) and the slice's (24, 101, 103) change
+  nothing that the plan allows to be seen; the reasons are in the same section.
 - The top's views are checked against flat timing, but its abstract was not tried in a chip
   route, and no LVS was run from the views.
 
@@ -136,7 +128,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutation checks
 levels beside the layout steps: the slice through global placement with its floorplan check
 and the equivalence of its placed netlist with the RTL, and the top through placement on the
 placed slice's views with its floorplan check. The sign-off command's early constraint checks
-of both placed levels then run side by side. Other targets:
+of both placed levels then run side by side. On a fresh clone of commit 201b0ff, with an
+empty HOME, `.ci/run` passed all 9 steps in 793 s (13 min) on the 15-core build machine of
+run 22; the last landing's CI before it, at 12080bd, took 1391 s on an earlier machine.
+Other targets:
 
 | Target | What it does |
 |---|---|
