@@ -16,3 +16,6 @@ EQUIVALENCE = THREADS=$(THREADS) sh tools/equivalence.sh
 
 # simulation: compiles and runs the bench at once, in four states
 SIMULATE = poppy sim --top sac_tb --seed $(SEED)
+
+# a functional ECO stage, with the layout program's ECO commands
+ECO_LAYOUT = ECO_HOOKS=tools/eco_hooks.tcl $(LAYOUT)
