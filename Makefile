@@ -399,6 +399,56 @@ views-cases: $(PORT_TIMING)/flat_func_SS.txt $(PORT_TIMING)/flat_shift_SS.txt $(
 
 .PHONY: views views-timing views-cases
 
+# ECO 1 on release 1.0: the doorbell-drop interrupt
+# The frozen RTL and bench stay as they are. Their patches in eco/ are applied to a copy, which
+# is synthesized for the equivalence check, and the layout is a scripted stage on the top's 1.0
+# routed database. The ECO's database, reports and views go to $(ECO1).
+ECO1 = $(BUILD)/eco1
+ECO1_SOURCE = $(ECO1)/source
+ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
+$(eval $(call content,eco1_source,$(wildcard rtl/*.v tb/*.sv) $(ECO1_PATCHES)))
+
+$(ECO1_SOURCE)/patched: $(SUMS)/eco1_source.md5
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb $(ECO1_SOURCE)
+	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SOURCE) < $$patch || exit 1; done
+	cp $< $@
+
+eco1-source: $(ECO1_SOURCE)/patched
+
+ECO1_TOP_RTL = $(filter-out $(addprefix $(ECO1_SOURCE)/,$(SLICE_ONLY)),$(addprefix $(ECO1_SOURCE)/,$(wildcard rtl/*.v))) \
+  $(ECO1_SOURCE)/rtl/sac_slice.v
+
+$(ECO1)/synth.v: $(ECO1_SOURCE)/patched $(SUMS)/top_synth.md5 $(SUMS)/slice_views.md5
+	BLOCK_VIEWS=$(SLICE) $(SYNTHESIZE) sac_top constraints/func.sdc $(@D) sac_slice $(ECO1_TOP_RTL) \
+	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
+
+# the netlist diff on the synthesized netlists, and its replay on the top's 1.0 routed database
+$(eval $(call content,eco1/diff,flow/eco1_diff.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl))
+$(eval $(call content,eco1/layout,flow/eco1.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl \
+  tools/layout_hooks.tcl))
+
+$(ECO1)/netlist_diff.txt: $(TOP)/synth.v $(ECO1)/synth.v $(SUMS)/eco1/diff.md5
+	DESIGN=sac_top RESULTS=$(ECO1) BLOCK_VIEWS=$(SLICE) OLD_NETLIST=$(TOP)/synth.v NEW_NETLIST=$(ECO1)/synth.v OUTPUT=$@ \
+	  $(ECO_LAYOUT) flow/eco1_diff.tcl > $(ECO1)/netlist_diff.log 2>&1 || (tail -20 $(ECO1)/netlist_diff.log; exit 1)
+	grep "^netlist diff" $(ECO1)/netlist_diff.log
+
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(TOP)/final.odb $(ECO1)/netlist_diff.txt \
+  $(SUMS)/eco1/layout.md5
+	DESIGN=sac_top RESULTS=$(ECO1) BLOCK_VIEWS=$(SLICE) START=$(TOP)/final.odb NETLIST_DIFF=$(ECO1)/netlist_diff.txt \
+	  $(ECO_LAYOUT) flow/eco1.tcl > $(ECO1)/final.log 2>&1 || (tail -20 $(ECO1)/final.log; exit 1)
+	grep -E "^(eco: [0-9f]|eco: route|worst slack|tns)" $(ECO1)/final.log
+
+$(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds flow/stream.py
+	$(STREAM) --def $< --out $@ --gds $(PLATFORM_GDS) $(SLICE)/final.gds \
+	  --lef $(PLATFORM_LEF) $(foreach macro,fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE)/sac_slice.lef
+
+eco1: $(ECO1)/final.gds
+
+.PHONY: eco1-source eco1
+
 # the project's own checks of targets that sign-off leaves out
 include tests/checks.mk
 include tests/netlist.mk

@@ -341,7 +341,11 @@ state. An access to any other register crosses into the clk domain and completes
 within 8 pclk cycles while the clk domain runs out of reset. An access to an
 unmapped or unaligned address completes after one wait state with apb_pslverr
 set and no effect. Writes to read-only registers and fields are ignored without
-an error, and CMD reads as zero.
+an error, and CMD reads as zero. A clk-domain access acts in one clk cycle. A
+read returns the register as it stood at the start of that cycle, and a write
+changes it at the end. While clk and pclk keep a fixed phase, that cycle lies
+the same number of clk cycles after the pclk edge that begins the access phase,
+for reads and writes alike.
 
 =======  ===============  ======  ==========  =========================================
 Addr     Name             Access  Reset       Fields
@@ -387,11 +391,26 @@ Bit   IRQ_STATUS event            Set when
 2     tag parity error            an op finds a parity error or a poisoned set
 3     command done                a maintenance command completes
 4     MBIST done                  an accepted MBIST run ends
+5     doorbell dropped            a doorbell is dropped (release 1.1 on)
 ====  ==========================  ============================================
+
+IRQ_STATUS and IRQ_ENABLE hold bits 5:0 and reset to 0. Bits 31:6 read 0, and
+writes to them are ignored. Writing 1 to an IRQ_STATUS bit clears it, and
+writing 0 leaves it as it is. An event bit is set at the end of every clk cycle
+in which its event occurs, so bit 5 is set in each cycle in which
+STAT_DB_DROPPED counts. When an event and the write that clears its bit fall in
+the same clk cycle, the event wins and the bit stays set, so a read after the
+write shows it. Release 1.0 has bits 4:0 only, and its bit 5 reads 0.
 
 apb_irq is high when any bit is set in both IRQ_STATUS and IRQ_ENABLE. It is
 brought into pclk through a synchronizer and follows a change within four pclk
 cycles.
+
+A clk-domain reset (rst_n alone) clears every IRQ_STATUS and IRQ_ENABLE bit, bit
+5 included, and apb_irq falls within four pclk cycles of rst rising. Doorbells
+are accepted from the first cycle after the reset and are dropped while enable
+is clear, so bit 5 is set again by the first of them unless the doorbell inputs
+are idle.
 
 An access to a clk-domain register whose access phase begins while the pclk side
 sees the clk domain in reset completes after one wait state with apb_pslverr set
