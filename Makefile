@@ -34,8 +34,8 @@ top: $(TOP)/final.gds
 # the top through placement alone, as continuous integration runs it on the slice's placed views
 top-placed: $(TOP)/5_detail_place.odb
 
-# both levels to GDS, the sign-off command on each and the project's own checks; every part
-# runs, and the target fails if any part did
+# both levels of 1.0 and the ECO to GDS, the sign-off command on each and the project's own
+# checks; every part runs, and the target fails if any part did
 signoff: slice top
 	status=0; \
 	signoff run signoff/sac_slice.toml -j 4 --record || status=1; \
@@ -43,6 +43,11 @@ signoff: slice top
 	$(MAKE) -k own-checks netlist-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k views-timing || status=1; \
+	$(MAKE) eco1 || status=1; \
+	signoff run signoff/sac_top-eco1.toml -j 4 --release || status=1; \
+	$(MAKE) -k eco1-checks eco1-netlist-checks || status=1; \
+	$(MAKE) eco1-views || status=1; \
+	$(MAKE) -k eco1-views-timing || status=1; \
 	exit $$status
 
 # continuous integration, every step with its verdict
@@ -268,11 +273,14 @@ $(error no modes read from signoff/sac_top.toml)
 endif
 endif
 
+# a level's build folder, which an ECO's views name in TOP
+level_results = $(if $(filter sac_top,$(1)),$(TOP),$(SLICE))
+
 # one session of flow/views.tcl: level, corner, SPEF, timing model, its constraints, abstract,
 # log name, and the slice's views if not the build's
 define view_session
 	mkdir -p $(VIEWS)/$(1) $(VIEWS)/logs
-	DESIGN=$(1) RESULTS=$(BUILD)/$(1) BLOCK_VIEWS=$(or $(8),$(SLICE)) CORNER=$(2) SPEF=$(3) LIBERTY=$(4) LIBERTY_SDC=$(5) \
+	DESIGN=$(1) RESULTS=$(call level_results,$(1)) BLOCK_VIEWS=$(or $(8),$(SLICE)) CORNER=$(2) SPEF=$(3) LIBERTY=$(4) LIBERTY_SDC=$(5) \
 	  ABSTRACT=$(6) $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/$(7).log 2>&1 || (tail -20 $(VIEWS)/logs/$(7).log; exit 1)
 endef
 
@@ -301,10 +309,10 @@ $(VIEWS)/sac_top/sac_top.lef: $(TOP)/sac_top_drawn.lef flow/pin_metal.py
 
 # constraints of one mode at one corner: level, name:constraints, corner
 define view_constraints
-$(VIEWS)/$(1)/$(1)_$(call mode_name,$(2))_$(3).sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+$(VIEWS)/$(1)/$(1)_$(call mode_name,$(2))_$(3).sdc: $(call level_results,$(1))/final.odb $(call level_results,$(1))/final.spef \
   $(if $(filter sac_top,$(1)),$(SLICE_VIEWS)) $(VIEW_SCRIPTS) flow/views_sdc.tcl $(CONSTRAINTS)
 	mkdir -p $$(@D) $(VIEWS)/logs
-	DESIGN=$(1) RESULTS=$(BUILD)/$(1) BLOCK_VIEWS=$(SLICE) CORNER=$(3) SDC="$(call mode_files,$(2))" OUTPUT=$$@ \
+	DESIGN=$(1) RESULTS=$(call level_results,$(1)) BLOCK_VIEWS=$(SLICE) CORNER=$(3) SDC="$(call mode_files,$(2))" OUTPUT=$$@ \
 	  $$(LAYOUT) flow/views_sdc.tcl > $(VIEWS)/logs/$(1)_$(call mode_name,$(2))_$(3).log 2>&1 \
 	  || (tail -20 $(VIEWS)/logs/$(1)_$(call mode_name,$(2))_$(3).log; exit 1)
 endef
@@ -430,6 +438,7 @@ $(eval $(call content,eco1/diff,flow/eco1_diff.tcl flow/eco_load.tcl flow/load.t
 $(eval $(call content,eco1/layout,flow/eco1.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl \
   tools/layout_hooks.tcl))
 
+ifneq ($(TOP),$(ECO1))
 $(ECO1)/netlist_diff.txt: $(TOP)/synth.v $(ECO1)/synth.v $(SUMS)/eco1/diff.md5
 	DESIGN=sac_top RESULTS=$(ECO1) BLOCK_VIEWS=$(SLICE) OLD_NETLIST=$(TOP)/synth.v NEW_NETLIST=$(ECO1)/synth.v OUTPUT=$@ \
 	  $(ECO_LAYOUT) flow/eco1_diff.tcl > $(ECO1)/netlist_diff.log 2>&1 || (tail -20 $(ECO1)/netlist_diff.log; exit 1)
@@ -445,9 +454,40 @@ $(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds flow/stream.py
 	$(STREAM) --def $< --out $@ --gds $(PLATFORM_GDS) $(SLICE)/final.gds \
 	  --lef $(PLATFORM_LEF) $(foreach macro,fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE)/sac_slice.lef
 
+endif
+
 eco1: $(ECO1)/final.gds
 
-.PHONY: eco1-source eco1
+# The ECO's own checks and views run the 1.0 targets on the ECO's layout, netlist and RTL, with
+# the 1.0 slice, each into the ECO's build folder. The top's 1.0 folder is the start of the
+# ECO and is never written.
+ECO1_FINAL = $(addprefix $(ECO1)/,final.odb final.def final.v final.spef final.gds)
+ECO1_REPORT ?= build/signoff/sac_top-eco1/report.json
+ECO1_RTL_FILES = $(wildcard $(ECO1_SOURCE)/rtl/*.v) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v)
+ECO1_MBIST_BENCH = model/sac_model.sv $(wildcard $(ECO1_SOURCE)/tb/sac_tb*.sv) tests/netlist/mbist_result_monitor.sv
+ECO1_VIEWS = $(ECO1)/views
+
+eco1-checks: $(ECO1_FINAL)
+	$(MAKE) -k own-checks CHECKS=$(ECO1)/checks TOP_CHECKED=$(ECO1)/final TOP_DB=$(ECO1)/final.odb \
+	  TOP_DEF=$(ECO1)/final.def TOP_REPORT=$(ECO1_REPORT)
+
+eco1-netlist-checks: $(ECO1_FINAL) $(ECO1_SOURCE)/patched
+	$(MAKE) -k netlist-checks NETSIM=$(ECO1)/netsim NETLIST_TOP=$(ECO1)/final.v HANDOFF=$(ECO1_VIEWS) \
+	  RESET_RTL_FILES="$(ECO1_RTL_FILES)" MBIST_BENCH="$(ECO1_MBIST_BENCH)"
+
+# hand-off views of the ECO, from its database and the 1.0 slice, written as the top's views
+ifneq ($(TOP),$(ECO1))
+$(ECO1)/bumps.csv: $(TOP)/bumps.csv
+	cp $< $@
+endif
+
+eco1-views: $(ECO1_FINAL) $(ECO1)/bumps.csv
+	$(MAKE) views TOP=$(ECO1) VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL) $(ECO1)/bumps.csv)
+
+eco1-views-timing: $(ECO1_FINAL)
+	$(MAKE) -k views-timing TOP=$(ECO1) VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL) $(ECO1)/bumps.csv)
+
+.PHONY: eco1-source eco1 eco1-checks eco1-netlist-checks eco1-views eco1-views-timing
 
 # the project's own checks of targets that sign-off leaves out
 include tests/checks.mk

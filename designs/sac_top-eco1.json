@@ -58,8 +58,7 @@
       "+test=reset_tap",
       "+test=regs +sram_fault=u_slice0,u_lane3 +sram_fault_addr=200",
       "+test=bistfault +sram_fault=u_slice0,u_lane1 +sram_fault_addr=200 +sram_fault2=u_slice0,u_lane2 +sram_fault2_addr=201",
-      "+test=directed +sram_fault=u_fill +sram_fault_addr=63 +sram_upset=u_slice0,u_tag0 +sram_glitch=u_slice0,u_tag1 +sram_upset_addr=20 +sram_upset_bit=14 +sram_upset_write=2",
-      "+test=irq_drop"
+      "+test=directed +sram_fault=u_fill +sram_fault_addr=63 +sram_upset=u_slice0,u_tag0 +sram_glitch=u_slice0,u_tag1 +sram_upset_addr=20 +sram_upset_bit=14 +sram_upset_write=2"
     ]
   },
   "spec": "doc/plan.rst",

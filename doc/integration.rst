@@ -45,6 +45,8 @@ Bring-up
   2. Write CTX_BASE_LO, CTX_BASE_HI and IRQ_ENABLE.
   3. Write 1 to STATUS bit 1 to clear clk_reset_seen.
   4. Set CTRL.enable.
+  5. From release 1.1, write IRQ_STATUS = 0x20 to clear the doorbell-dropped
+     event of the doorbells that arrived while enable was clear.
 
 Planned clk reset
   A clk reset discards cached contexts, dirty ones included, so software flushes
@@ -81,6 +83,14 @@ Changing a context
 
   A context written into host memory while it is cached is overwritten by the
   next write-back.
+
+Dropped doorbells
+  From release 1.1, IRQ_STATUS bit 5 is set in every cycle in which a doorbell
+  is dropped, so software that enables it learns of drops without polling
+  STAT_DB_DROPPED. On the interrupt, software reads STAT_DB_DROPPED, which
+  wraps, and then clears bit 5. A drop in the cycle of the clearing write leaves
+  the bit set. Drops are normal while enable is clear and while a command holds
+  the SA, so software enables bit 5 only while it expects none.
 
 Write errors
   The write error interrupt is raised and ERR_SA names the SA, whose lookups are

@@ -395,6 +395,22 @@ Flush all
 Retry failed write-backs
   wb_retry is pulsed to all slices and the command completes.
 
+Registers and interrupts
+------------------------
+
+sac_regs holds ID and STATUS in the pclk domain and every other register in the
+clk domain, reached through a request toggle, a held request and an
+acknowledge toggle, each through its two-flop synchronizer. The clk side acts
+on a request in one cycle. IRQ_STATUS collects single-cycle events of the clk
+domain, and a write of 1 clears a bit unless its event occurs in the same cycle.
+The interrupt is registered in clk, high while any bit is set in both IRQ_STATUS
+and IRQ_ENABLE, and brought into pclk through a synchronizer as apb_irq.
+
+Release 1.1 adds event bit 5, doorbell dropped, as an ECO on the 1.0 layout. Its
+event is the drop pulse of sac_intake that STAT_DB_DROPPED counts, so the change
+stays inside the top's clk domain, with no new port or crossing, and the slice
+is untouched. doc/interface.rst gives the bits that a bench sees.
+
 Tag parity
 ----------
 
@@ -767,6 +783,14 @@ test=regs               The APB register map, unmapped addresses, the statistics
                         counters, doorbells with enable clear, a command while
                         another is busy, the command done interrupt, the TAP
                         instructions and an MBIST start refused while enabled.
+                        From release 1.1 it goes on, after a flush and a clk
+                        reset, with IRQ_STATUS bit 5 (also alone as
+                        test=irq_drop): a dropped doorbell sets it, apb_irq with
+                        it masked and enabled, W1C and the unused bits 31:6, a
+                        drop in the cycle of the W1C write (the write's cycle
+                        found by reads first), and rst_n alone in traffic, with
+                        an access in the first pclk cycle after it and doorbells
+                        dropped after it.
 test=bistfault          MBIST with one read bit of a macro inverted at one
                         address, chosen by +sram_fault (part of the instance
                         path, such as u_slice3) and +sram_fault_addr, checking

@@ -1,6 +1,6 @@
 --- a/tb/sac_tb.sv
 +++ b/tb/sac_tb.sv
-@@ -2456,6 +2456,215 @@
+@@ -2456,6 +2456,226 @@
      run_faulty_mbist();
    endtask
  
@@ -60,15 +60,26 @@
 +  endtask
 +
 +  // doorbell dropped interrupt
++  // The steps follow the regs run in the same simulation, so they begin with a flush and a clk
++  // reset, which give them the register state of power-on.
 +  task automatic test_irq_drop();
 +    logic [31:0] dropped;
 +    int first_unseen;
 +    int trials;
 +    bit set;
 +
++    step("flush and clk reset before the interrupt steps");
++    wait_drained();
++    command(2'd2);
++    wait_command();
++    wait_writes_idle();
++    check_flushed();
++    clk_reset(20);
++    repeat (6) @(posedge pclk);
++
 +    step("doorbells and lookups with nothing dropped");
-+    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after power-on");
-+    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after power-on");
++    apb_expect(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS at the start of the steps");
++    apb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE at the start of the steps");
 +    configure();
 +    for (int i = 0; i < 4; i++) begin
 +      doorbell(sa_of(i, 10, 1));
@@ -216,9 +227,15 @@
    // main
    initial begin
      if (!$value$plusargs("test=%s", test))
-@@ -2483,6 +2692,7 @@
+@@ -2481,8 +2701,12 @@
+       "reset_clk": test_reset_clk();
+       "reset_apb": test_reset_apb();
        "reset_tap": test_reset_tap();
-       "regs":      test_regs();
+-      "regs":      test_regs();
++      "regs": begin
++        test_regs();
++        test_irq_drop();
++      end
        "directed":  test_directed();
 +      "irq_drop":  test_irq_drop();
        default:     model.fail($sformatf("unknown test %s", test));

@@ -44,8 +44,9 @@ layout:
 * In the 116 windows of that run that had finished, no marker outside the stock rules touched
   its own window (123,083 markers in stock rules did).
 * The flow's deck on 4 um clips of the full GDS around each place (tests/checks/drc_clip.py,
-  markers within 1 um counted) finds none of the five rules; with a 23 nm M6 piece drawn in
-  as a bad input it reports M6.W.5 twice:
+  markers within 1 um counted, as it stood at commit bf2e7db; it was removed later, since the
+  sign-off command's own DRC is the project's only DRC check) finds none of the five rules;
+  with a 23 nm M6 piece drawn in as a bad input it reports M6.W.5 twice:
 
 ::
 

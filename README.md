@@ -46,7 +46,7 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 | MBIST | every macro, from the TAP, on each level's final netlist | 26 of 26 on the flat netlist and 24 of 24 on the slice netlist, each fault reported with macro and address at the TAP and over APB | mbist-netlist |
 | Static IR drop | 3% per rail at 1.25 x MBIST power (slice 0.6%, top 1.8% at MBIST power) | slice 0.48% (3.38 mV); top 1.47% on VDD (10.3 mV) and 1.31% on VSS (9.2 mV), with each slice's own power drawn through the top's grid; at 1.25 times: 0.604% + 1.833% = 2.438% on VDD and 2.240% on VSS, of 3% | sign-off ir, ir-split |
 | Hand-off views | both levels from one commit, the top's models against flat timing | every view built (51 files and two chain descriptions); the top's models within 1.4 ps of flat timing at every port, in every mode at SS and FF | views, views-timing |
-| Cells | slice 24,000, top 18,000 (estimates) | slice 17,865, top 46,974 (synthesis) | sign-off size |
+| Cells | slice 24,000, top 18,000 (estimates) | slice 17,865, top 46,968 (synthesis, macros and slices aside) | sign-off size |
 
 ## Status
 
