@@ -162,3 +162,81 @@ clock mux. The revision was read by working the cases below.
      - minor
      - The scan pins of chains 4s to 4s+3 stand on M7 under slice s with double spacing, their buffers in the first band row above the pin. APB, TAP, pclk and tck pins stand in the strip west of the keep-out beside rows for their buffers. clk, rst_n, scan_en and scan_mode enter at the band's centre on the north edge.
      - sign-off electrical and shift-mode timing on run 21, scan-shift
+
+Release 1.1
+-----------
+
+The doorbell-drop interrupt of release 1.1 (IRQ_STATUS and IRQ_ENABLE bit 5) was
+read in the plan, the interface specification and the integration notes by
+working the cases below, before its layout. Rows ER-4 to ER-6 found faults in
+the 1.0 text that the new steps rest on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 33 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - ER-1
+     - A handler that reads STAT_DB_DROPPED in cycle r and clears bit 5 in cycle w loses a drop in a cycle between them: the count includes it and no bit is left set.
+     - major
+     - Software clears bit 5 first and then reads the count.
+     - integration notes (Dropped doorbells)
+   * - ER-2
+     - Bring-up writes IRQ_ENABLE with bit 5 before enable is set, and doorbells dropped meanwhile hold apb_irq high; the same after every clk reset.
+     - minor
+     - Bit 5 is enabled only after enable is set and the bit is cleared, at bring-up and after a clk reset.
+     - integration notes (Bring-up, After a clk reset)
+   * - ER-3
+     - With enable set, a doorbell of an SA whose slice holds a live write-back entry is dropped in normal traffic, which the notes did not list.
+     - minor
+     - The notes refer to every drop cause of the interface and mask bit 5 around enable, commands and MBIST.
+     - integration notes (Dropped doorbells)
+   * - ER-4
+     - A doorbell dropped at intake and a probe dropped at its dispatch in one cycle count once in STAT_DB_DROPPED, where the text said each dropped doorbell is counted.
+     - major
+     - STAT_DB_DROPPED is specified as the count of clk cycles with a drop, a lower bound on the drops.
+     - interface (APB registers); test=regs counts single drops
+   * - ER-5
+     - An access that the clk side acts on between rst_n falling and rst rising completes without apb_pslverr and reads 0, where the text promised apb_pslverr.
+     - minor
+     - Both outcomes are specified.
+     - interface (APB registers)
+   * - ER-6
+     - An access phase at the second pclk edge after rst_n rises can complete normally, where the text promised apb_pslverr within two pclk cycles, and the third and fourth edges were not specified.
+     - minor
+     - The first edge gives apb_pslverr, the second to fourth either outcome, the fifth on a normal completion.
+     - interface (APB registers); test=regs (an access at the first edge, twice)
+   * - ER-7
+     - No document gave the cycle of a drop, so a bench could find the cycle of a W1C's drop only by trial.
+     - minor
+     - The interface gives the drop at intake two edges after the doorbell is taken; the bench finds the access's cycle with reads first.
+     - test=regs (drop in the cycle of the W1C)
+   * - ER-8
+     - The outcome table said a dropped doorbell has no effect but the count.
+     - minor
+     - It names bit 5 from release 1.1.
+     - interface (Where requests meet)
+   * - ER-9
+     - 1.0 software that wrote all ones to IRQ_ENABLE gets an interrupt on 1.1 that it never clears, and ID and IDCODE do not tell the releases apart.
+     - minor
+     - The notes tell 1.1 by a read-back of IRQ_ENABLE bit 5 and ask 1.0 software to write 0 to bits 31:5.
+     - integration notes (Dropped doorbells)
+   * - ER-10
+     - A handler that returns when its clearing write completes can be entered again with IRQ_STATUS at 0, since apb_irq follows within four pclk cycles.
+     - minor
+     - The handler reads IRQ_STATUS back before it returns.
+     - integration notes (Dropped doorbells)
+   * - ER-11
+     - The plan named the interface document by its file.
+     - minor
+     - It cites the interface specification and its section.
+     - plan (Registers and interrupts)
+
+The same-cycle rule for all six bits, bits 31:6, both reset values, a drop while
+rst is high, presetn alone with bit 5 set, the apb_irq bounds, a read racing a
+drop and the ECO's scope (no new port or crossing) were worked through with no
+fault found.

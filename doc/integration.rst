@@ -42,11 +42,12 @@ Software
 
 Bring-up
   1. Release rst_n, presetn and trst_n in any order, with all clocks running.
-  2. Write CTX_BASE_LO, CTX_BASE_HI and IRQ_ENABLE.
+  2. Write CTX_BASE_LO, CTX_BASE_HI and IRQ_ENABLE, with bit 5 clear.
   3. Write 1 to STATUS bit 1 to clear clk_reset_seen.
   4. Set CTRL.enable.
   5. From release 1.1, write IRQ_STATUS = 0x20 to clear the doorbell-dropped
-     event of the doorbells that arrived while enable was clear.
+     event of the doorbells that arrived while enable was clear, and then set
+     IRQ_ENABLE bit 5 if the interrupt is wanted.
 
 Planned clk reset
   A clk reset discards cached contexts, dirty ones included, so software flushes
@@ -63,7 +64,8 @@ Planned clk reset
 After a clk reset
   STATUS.clk_reset_seen reads 1. Software writes CTX_BASE_LO, CTX_BASE_HI,
   IRQ_ENABLE and CTRL.enable again, because a clk reset clears them, and then
-  clears clk_reset_seen. Lookups accepted before the reset get no response, and
+  clears clk_reset_seen. As at bring-up, IRQ_ENABLE bit 5 is set only after
+  enable is set and IRQ_STATUS bit 5 is cleared. Lookups accepted before the reset get no response, and
   the requester must retire their tags. If the reset was not preceded by a
   flush, the host copies of the SAs that were dirty hold old counters. Those SAs
   must be rekeyed, or have their host tx_counter advanced beyond every value
@@ -87,10 +89,22 @@ Changing a context
 Dropped doorbells
   From release 1.1, IRQ_STATUS bit 5 is set in every cycle in which a doorbell
   is dropped, so software that enables it learns of drops without polling
-  STAT_DB_DROPPED. On the interrupt, software reads STAT_DB_DROPPED, which
-  wraps, and then clears bit 5. A drop in the cycle of the clearing write leaves
-  the bit set. Drops are normal while enable is clear and while a command holds
-  the SA, so software enables bit 5 only while it expects none.
+  STAT_DB_DROPPED. On the interrupt, software first clears bit 5 and then reads
+  STAT_DB_DROPPED, which wraps, so that a drop after the read sets the bit
+  again. Before it returns, it reads IRQ_STATUS back, because apb_irq follows a
+  clear only within four pclk cycles.
+
+  Doorbells are dropped for every reason that the interface specification lists
+  under "Where requests meet", not only while enable is clear. Some drops come
+  in normal traffic, such as those while a slice holds a live write-back entry,
+  so software may see the interrupt at any time while it is enabled. Software
+  masks bit 5 before it clears enable, writes a command or starts MBIST, and
+  clears the bit before it unmasks it.
+
+  Release 1.0 has the same ID and IDCODE. Software tells 1.1 by writing 1 to
+  IRQ_ENABLE bit 5 and reading it back. Software written for 1.0 must write 0
+  to IRQ_ENABLE bits 31:5, or a drop on 1.1 raises an interrupt that it never
+  clears.
 
 Write errors
   The write error interrupt is raised and ERR_SA names the SA, whose lookups are

@@ -262,7 +262,7 @@ listed for two requests of different SAs, their order is free.
    * - Doorbell of an SA whose dirty line is being written back
      - Dropped, with no fetch.
    * - Doorbell that is dropped
-     - Counted in STAT_DB_DROPPED, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free beyond those that unresolved lookups may need and one more for a lookup released at the same edge, or while the SA's slice holds a live or failed write-back entry.
+     - Counted in STAT_DB_DROPPED and, from release 1.1, sets IRQ_STATUS bit 5, with no other effect. Drops occur while enable is clear, while MBIST is active, while a command holds the SA (any SA during a flush), when the probe queue is full, when no fetch slot is free beyond those that unresolved lookups may need and one more for a lookup released at the same edge, or while the SA's slice holds a live or failed write-back entry. The first four are decided at intake: a doorbell taken at a rising edge of clk is then counted, and sets bit 5, at the second rising edge after it. The others are decided when its probe is dispatched, which has no fixed latency.
    * - Invalidate of S and lookups of S
      - Lookups accepted before the CMD write starts are answered first, from the old context. Lookups accepted after it completes are held and answered after the command, from a new fetch. Lookups in between fall on either side.
    * - Invalidate of S and a prefetch of S in flight
@@ -364,12 +364,14 @@ Addr     Name             Access  Reset       Fields
 0x028    BIST_RESULT      RO      0           MBIST result
 0x030    STAT_LOOKUPS     RO      0           lookups accepted, wraps
 0x034    STAT_MISSES      RO      0           LOOKUP ops reported as misses, wraps
-0x038    STAT_DB_DROPPED  RO      0           doorbells dropped, wraps
+0x038    STAT_DB_DROPPED  RO      0           clk cycles with a doorbell dropped, wraps
 =======  ===============  ======  ==========  =========================================
 
 STAT_MISSES counts lookups that a slice reported as a miss on their first
 dispatch. It does not count replays or lookups parked at intake without a slice
-op.
+op. STAT_DB_DROPPED counts the clk cycles in which a doorbell is dropped. A
+doorbell dropped at intake and a probe dropped at its dispatch in the same cycle
+count once, so the count is a lower bound on the doorbells dropped.
 
 ====  ==============  ======  ===========================================================
 Bit   STATUS field    Access  Meaning
@@ -415,10 +417,12 @@ are idle.
 An access to a clk-domain register whose access phase begins while the pclk side
 sees the clk domain in reset completes after one wait state with apb_pslverr set
 and no effect. STATUS still reads normally, with its clk-domain bits at 0. An
-access in flight when rst_n falls completes with apb_pslverr set, and the
-register holds its reset value afterwards. After rst_n rises, an access whose
-access phase begins within two pclk cycles gets apb_pslverr, and one whose
-access phase begins five or more pclk cycles later completes normally.
+access in flight when rst_n falls completes with apb_pslverr set, or without it
+if the clk side acted on it before rst rose, in which case a read returns 0.
+The register holds its reset value afterwards. After rst_n rises, an access
+whose access phase begins at the first pclk edge gets apb_pslverr, one that
+begins at the second to fourth edge may get it or complete normally, and one
+that begins at the fifth edge or later completes normally.
 
 TAP instructions
 ----------------

@@ -409,7 +409,8 @@ and IRQ_ENABLE, and brought into pclk through a synchronizer as apb_irq.
 Release 1.1 adds event bit 5, doorbell dropped, as an ECO on the 1.0 layout. Its
 event is the drop pulse of sac_intake that STAT_DB_DROPPED counts, so the change
 stays inside the top's clk domain, with no new port or crossing, and the slice
-is untouched. doc/interface.rst gives the bits that a bench sees.
+is untouched. The interface specification (APB registers) gives the bits that a
+bench sees.
 
 Tag parity
 ----------
