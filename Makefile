@@ -458,6 +458,19 @@ endif
 
 eco1: $(ECO1)/final.gds
 
+# pictures of the ECO's layout, its new cells in red: the whole top, and the part around them
+PICTURE = QT_QPA_PLATFORM=offscreen EXTRA_LEF=$(SLICE)/sac_slice.lef $(PYTHON_EXE) flow/picture.py
+ECO1_WINDOW = 70 130 110 160
+
+$(ECO1)/added_cells.txt: $(ECO1)/netlist_diff.txt
+	sed -n 's/^add {\{0,1\}\([^} ]*\)}\{0,1\} .*/\1/p' $< | tr -d '\\' > $@
+
+eco1-pictures: $(ECO1)/final.def $(ECO1)/added_cells.txt
+	mkdir -p $(ECO1)/pictures
+	DEF=$(ECO1)/final.def PNG=$(ECO1)/pictures/top_eco1.png MARKED=$(ECO1)/added_cells.txt $(PICTURE)
+	DEF=$(ECO1)/final.def PNG=$(ECO1)/pictures/eco1_cells.png MARKED=$(ECO1)/added_cells.txt \
+	  WINDOW="$(ECO1_WINDOW)" WIDTH=700 $(PICTURE)
+
 # The ECO's own checks and views run the 1.0 targets on the ECO's layout, netlist and RTL, with
 # the 1.0 slice, each into the ECO's build folder. The top's 1.0 folder is the start of the
 # ECO and is never written.
@@ -487,7 +500,7 @@ eco1-views: $(ECO1_FINAL) $(ECO1)/bumps.csv
 eco1-views-timing: $(ECO1_FINAL)
 	$(MAKE) -k views-timing TOP=$(ECO1) VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL) $(ECO1)/bumps.csv)
 
-.PHONY: eco1-source eco1 eco1-checks eco1-netlist-checks eco1-views eco1-views-timing
+.PHONY: eco1-source eco1 eco1-pictures eco1-checks eco1-netlist-checks eco1-views eco1-views-timing
 
 # the project's own checks of targets that sign-off leaves out
 include tests/checks.mk

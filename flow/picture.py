@@ -29,7 +29,14 @@ kinds = {
     "slices": (picture.layer(4, 0), 0xe4e4e4, 0x404040),
     "cells": (picture.layer(2, 0), 0x4f7fb8, 0x4f7fb8),
     "srams": (picture.layer(3, 0), 0xe0a040, 0x805010),
+    "marked": (picture.layer(6, 0), 0xd02020, 0x800000),
 }
+
+# cells named in MARKED (a file, one name a line) are drawn in red, and WINDOW (x0 y0 x1 y1 in
+# um) draws only that part of the die
+marked = set()
+if os.environ.get("MARKED"):
+    marked = {line.split()[0] for line in open(os.environ["MARKED"]) if line.strip()}
 
 
 def box(x0, y0, x1, y1):
@@ -37,7 +44,7 @@ def box(x0, y0, x1, y1):
 
 
 canvas.shapes(kinds["die"][0]).insert(box(*die))
-for master, x, y, orient in re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components):
+for name, master, x, y, orient in re.findall(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", components):
     if master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
         continue
     width, height = sizes[master]
@@ -46,6 +53,8 @@ for master, x, y, orient in re.findall(r"- \S+ (\S+).*?\+ (?:PLACED|FIXED) \( (-
     x = float(x) / units
     y = float(y) / units
     kind = "srams" if master.startswith("fakeram") else "slices" if master.startswith("sac_") else "cells"
+    if name.replace("\\", "") in marked or name in marked:
+        kind = "marked"
     canvas.shapes(kinds[kind][0]).insert(box(x, y, x + width, y + height))
 for x0, y0, x1, y1 in re.findall(r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", blockages, re.S):
     canvas.shapes(kinds["blockage"][0]).insert(box(float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units))
@@ -56,7 +65,7 @@ view.cellview(index).layout().assign(picture)
 view.cellview(index).cell = picture.cell("picture")
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-for kind in ("die", "blockage", "slices", "cells", "srams"):
+for kind in ("die", "blockage", "slices", "cells", "srams", "marked"):
     layer, fill, frame = kinds[kind]
     info = picture.get_info(layer)
     properties = pya.LayerPropertiesNode()
@@ -67,7 +76,12 @@ for kind in ("die", "blockage", "slices", "cells", "srams"):
     properties.width = 0 if kind == "cells" else 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
+window = die
+if os.environ.get("WINDOW"):
+    window = [float(value) for value in os.environ["WINDOW"].split()]
+    view.zoom_box(box(*window))
+else:
+    view.zoom_fit()
 width = int(os.environ.get("WIDTH", "900"))
-height = int(width * (die[3] - die[1]) / (die[2] - die[0])) + 12
+height = int(width * (window[3] - window[1]) / (window[2] - window[0])) + 12
 view.save_image(os.environ["PNG"], width, height)
