@@ -38,3 +38,23 @@ sac_top,setup_slack_ns,0.026638
 sac_top,synth_cells,46968
 sac_top,timed_endpoints,167558
 sac_top,wire_length_um,1.20422e+06
+sac_top-eco1,bench_alternating_mpps,1000
+sac_top-eco1,bench_cycles,5220
+sac_top-eco1,bench_hit_latency_cycles,11
+sac_top-eco1,bench_hot_sa_mpps,1000
+sac_top-eco1,bench_lookup_mpps,756.2
+sac_top-eco1,bench_mbist_end_ns,4454
+sac_top-eco1,bench_mbist_start_ns,1194
+sac_top-eco1,cell_area_um2,10405.6
+sac_top-eco1,core_area_um2,90180.2
+sac_top-eco1,die_area_um2,90180.2
+sac_top-eco1,excepted_endpoints,1902
+sac_top-eco1,exceptions,26
+sac_top-eco1,hold_slack_ns,0.001587
+sac_top-eco1,max_delays_ns,1
+sac_top-eco1,period_ns,1
+sac_top-eco1,power_mw,226.031
+sac_top-eco1,setup_slack_ns,0.026638
+sac_top-eco1,synth_cells,47002
+sac_top-eco1,timed_endpoints,167580
+sac_top-eco1,wire_length_um,1.20431e+06
