@@ -428,10 +428,12 @@ eco1-source: $(ECO1_SOURCE)/patched
 ECO1_TOP_RTL = $(filter-out $(addprefix $(ECO1_SOURCE)/,$(SLICE_ONLY)),$(addprefix $(ECO1_SOURCE)/,$(wildcard rtl/*.v))) \
   $(ECO1_SOURCE)/rtl/sac_slice.v
 
+ifneq ($(TOP),$(ECO1))
 $(ECO1)/synth.v: $(ECO1_SOURCE)/patched $(SUMS)/top_synth.md5 $(SUMS)/slice_views.md5
 	BLOCK_VIEWS=$(SLICE) $(SYNTHESIZE) sac_top constraints/func.sdc $(@D) sac_slice $(ECO1_TOP_RTL) \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
+endif
 
 # the netlist diff on the synthesized netlists, and its replay on the top's 1.0 routed database
 $(eval $(call content,eco1/diff,flow/eco1_diff.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl))

@@ -28,7 +28,8 @@ set drops {}
 set rails {}
 foreach {design path} [list sac_slice $slice_report sac_top $top_report] {
   set report [json::json2dict [contents $path]]
-  if {![dict exists $report name] || [dict get $report name] ne $design} {
+  # a variant of the level's configuration, such as an ECO's, is a report of that level
+  if {![dict exists $report name] || ([dict get $report name] ne $design && ![string match $design-* [dict get $report name]])} {
     error "$path is not a report of $design"
   }
   if {![dict exists $report figures ir_drop_pct]} {
