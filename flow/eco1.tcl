@@ -1,9 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow eco_load.tcl]
 
-# ECO 1 on the top's 1.0 routed database: the netlist diff of flow/eco1_diff.tcl is replayed
-# cell by cell, the new flip-flops become scan flip-flops in the nearest chain, and only the
-# new cells are placed and the changed nets routed. Every 1.0 cell stays where it is.
+# ECO 1 on the top's 1.0 routed database
 set start $env(START)
 set diff_file $env(NETLIST_DIFF)
 
@@ -51,7 +49,8 @@ puts "eco: [dict size $added] cells to add, [dict size $removed] to remove, [lle
 
 # 1.0 nets by their driver
 # A 1.0 net of the diff is found in the database through its driver, whose name synthesis and
-# layout keep. Resizing leaves the name, so a missing driver stops the stage.
+# layout keep. A buffer or inverter that repair took out is followed to its input, with its
+# polarity, and any other missing driver stops the stage.
 proc database_net {name} {
   global drivers block
   if {![dict exists $drivers $name]} {

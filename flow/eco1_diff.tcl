@@ -1,10 +1,9 @@
 source [file join [file dirname [file normalize [info script]]] load.tcl]
 source [file join $flow eco_load.tcl]
 
-# The ECO's netlist diff, on the synthesized netlists of 1.0 and of the patched RTL. The 1.0
-# netlist is patched into the new one by function, and the cells, pins and nets that this adds,
-# removes or rewires are written out, with the 1.0 driver of every net that the patch reads or
-# takes over, so that the layout stage can find each of them in the routed database.
+# netlist diff of the synthesized netlists of 1.0 and of the ECO
+# The 1.0 driver of each net that the patch reads or takes over is written too, because the
+# layout stage finds the net through it.
 set old_netlist $env(OLD_NETLIST)
 set new_netlist $env(NEW_NETLIST)
 set output $env(OUTPUT)
