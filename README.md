@@ -11,9 +11,31 @@ path and write-back buffer) and a top (`sac_top`: intake, park table, AXI manage
 fill buffer, response merge, APB registers, TAP and MBIST), in ASAP7 at 1.0 GHz with
 26 SRAM macros.
 
-![routed top of release 1.0 (run 21 layouts, run 22 sign-off)](doc/pictures/top_routed.png)
+![routed top of release 1.1: run 21's layout with ECO 1's 15 new cells in red (run 23)](doc/pictures/top_eco1.png)
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 adds interrupt event bit 5, doorbell dropped, to IRQ_STATUS and IRQ_ENABLE, so
+that software learns of dropped doorbells without polling STAT_DB_DROPPED. It is ECO 1 on
+the released top: the 1.0 RTL, bench, flow scripts and configurations stay as they are, the
+RTL and bench changes are patches in `eco/`, and `flow/eco1.tcl` replays the netlist diff
+of the patched RTL on the top's 1.0 routed database (`flow/README.rst`, Functional ECO). No
+port of either level changes, and the slice is the 1.0 slice. `runs/r23_eco1.rst` records
+the ECO with its before-and-after table.
+
+| Target | Specification | Measured | From |
+|---|---|---|---|
+| Sign-off of the ECO | SIGNOFF PASS with the top's locked limits | SIGNOFF PASS, 31 passed (`--release` at 9228ad4) | `signoff run signoff/sac_top-eco1.toml --release` |
+| Frozen from the 1.0 routed top | ports, pins, pin order, outline, every cell's place, clock tree | no change, but the removed gate u_regs._1932_ and the two new clock sinks (listed with their reason) | sign-off frozen |
+| Cells added | at most 22 (the diff's 15 and half as much again) | 15 (13 gates, 2 scan flip-flops); 1 removed, 0 moved, 0 resized | sign-off goals |
+| Nets rerouted | at most 60 (the diff's 34, 6 for scan and clock, and half as much again) | 42 | sign-off goals |
+| Core clock, top | 1.0 GHz, every mode at SS and FF | setup +26.6 ps at SS, hold +8.1 ps at FF in the functional modes and +1.6 ps in the scan modes (the new u_regs.req_wdata[5] to irq_enable[5] path; 1.0 +2.7 ps) | sign-off slack |
+| Timing across both levels | every mode at SS and FF | setup +24.7 ps at SS, hold +4.1 ps at FF (shift, capture) | flat-timing |
+| Equivalence | the final netlist against the resynthesized netlist and the patched RTL | 13,961 of 13,961 registers and 1,046 of 1,046 outputs proved, both ways | sign-off equiv, rtl |
+| Scan | 16 chains within 5%, new flip-flops in the nearest chain | 2,213 to 2,216 flip-flops (0.14%); all 16 shift on the ECO netlist against the description written from it | chain-lengths, scan-shift |
+| Bench | the interrupt steps from the interface text | the regs run's new steps pass on the RTL and on the netlists; each step fails on a wrong RTL | sign-off bench, gatesim |
+
+## Targets and results of release 1.0
 
 Release 1.0 is commit 201b0ff. Both levels are routed to GDS in run 21 (RTL of commit
 06826db, layouts and flow of commit bc7b285) and signed off in run 22: the figures come from
@@ -50,6 +72,17 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 
 ## Status
 
+Release 1.1 is commit 9228ad4, and ECO 1 is signed off there:
+
+    SIGNOFF PASS sac_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+That line is `signoff run signoff/sac_top-eco1.toml --release` at 9228ad4 on the ECO's
+layout as `make eco1` built it from the committed files (run 23). The later commits change
+only documents, records and comments, and every input that the run read has the same digest
+at the head of the branch. The slice's levels check read the slice's 1.0 release report.
+The own checks and the gate-level checks pass on the ECO's layout and netlist, and
+`make eco1-views` builds its hand-off (`runs/r23_eco1.rst`).
+
 Release 1.0 is commit 201b0ff, and both levels are signed off there:
 
     SIGNOFF PASS sac_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -63,10 +96,11 @@ control); the record of `runs/signoff.csv` met in all 20 figures. The same relea
 passed at 3160255, which differs only in `signoff/pending`, now empty. The own checks and the
 gate-level checks (scan shift through all 16 chains, MBIST on all 26 macros, four-state
 reset, the TAP) pass on the same layouts at 201b0ff, and `make views` builds the hand-off;
-`runs/r22_release.rst` has the excerpts.
+`runs/r22_release.rst` has the excerpts. Release 1.1 leaves the 1.0 RTL, bench, flow
+scripts and configurations as they were, so `make slice top` still rebuilds 1.0.
 
 RTL freeze: the RTL is frozen at commit 06826db. A later RTL change needs a reason from a
-report, the review or a failing test.
+report, the review or a failing test, and is made as an ECO with its patch in `eco/`.
 
 Sign-off is the installed `signoff` command, and only its SIGNOFF PASS counts as signed off.
 
@@ -96,8 +130,14 @@ Closed:
 - The IR split at 1.25 times the MBIST power (`make ir-split`), on the release reports.
 - The five DRC markers outside the stock rules that run 21's unfinished top run showed lay in
   the margins of their windows, where a window's file cuts a via stack or a wire from what
-  joins it; none touched its own window, the flow's deck on clips of the full GDS finds none
-  of those rules, and both draws of run 22 have no violation (`runs/r22_release.rst`).
+  joins it; none touched its own window, and both draws of run 22 have no violation
+  (`runs/r22_release.rst`, which also gives the figures of a clip check that stood until
+  bf2e7db and was removed later, since sign-off's DRC is the project's only DRC check).
+- ECO 1 (release 1.1): the doorbell-drop interrupt from the interface text, its review
+  (ER-1 to ER-11 in `doc/design_review.rst`), the patches, the netlist diff and its replay
+  on the 1.0 routed top, sign-off with a [frozen] table and goals from the diff, the bench
+  steps with each step seen to fail on a wrong RTL, the own and gate-level checks, the views
+  and CI's lock, design and bench checks of the ECO.
 
 Open: nothing; `signoff/pending` is empty.
 
@@ -116,7 +156,17 @@ Weaknesses found and not mended:
   other three survivors of the top (2, 98, 110) and the slice's (24, 101, 103) change
   nothing that the plan allows to be seen; the reasons are in the same section.
 - The top's views are checked against flat timing, but its abstract was not tried in a chip
-  route, and no LVS was run from the views.
+  route, and no LVS was run from the views; the same holds for the ECO's views.
+- ECO 1's new path from the APB write data to irq_enable[5] holds by +1.6 ps at FF in the
+  scan modes (1.0's worst there: +2.7 ps), and was left unrepaired.
+- No wrong RTL made the ECO's step 5 "no effect" checks fail: a clk-side mutant that acts on
+  an access despite the error after a clk reset passes, because the pclk side already
+  refuses such accesses. The sign-off mutation draw put no mutant into the new logic.
+- A second mutation draw for review (`--seed 1`) on the ECO's RTL caught only 21 of 30
+  mutants (70%, against the 85% that the sign-off draw must reach) and 15 of 20 in control.
+  Its survivors all lie in 1.0 logic (park table, AXI read errors, intake, slice pipeline
+  registers, BIST compare paths, a tag SRAM wrapper) and have no better test yet
+  (`runs/r23_eco1.rst`).
 
 ## Building and testing
 
@@ -125,18 +175,24 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutation checks on both
-levels beside the layout steps: the slice through global placement with its floorplan check
+levels of 1.0, and its lock, design and bench checks of ECO 1 on the patched copy, beside the
+layout steps: the slice through global placement with its floorplan check
 and the equivalence of its placed netlist with the RTL, and the top through placement on the
 placed slice's views with its floorplan check. The sign-off command's early constraint checks
-of both placed levels then run side by side. On a fresh clone of commit 201b0ff, with an
-empty HOME, `.ci/run` passed all 9 steps in 793 s (13 min) on the 15-core build machine of
-run 22; the last landing's CI before it, at 12080bd, took 1391 s on an earlier machine.
+of both placed levels then run side by side. On a fresh clone of commit 2720550, with an
+empty HOME, `.ci/run` passed all 10 steps in 769 s (12.8 min) on the 15-core build machine
+of run 23, while a sign-off run of the ECO used 8 of its cores; at 201b0ff, before the ECO's
+step, it passed 9 steps in 793 s.
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make slice`, `make top` | each level from synthesis to GDS; the slice's LEF and Liberty views |
-| `make signoff` | both levels to GDS, the sign-off command on each, the own checks, the gate-level checks and the hand-off views |
+| `make signoff` | both levels of 1.0 and ECO 1 to GDS, the sign-off command on each, the own checks, the gate-level checks and the hand-off views of both |
+| `make eco1` | ECO 1 from its patches to GDS in `build/eco1`, on the top's 1.0 routed database |
+| `make eco1-checks`, `make eco1-netlist-checks` | the own and gate-level checks on the ECO's layout, netlist and RTL |
+| `make eco1-views`, `make eco1-views-timing` | the ECO's hand-off in `build/eco1/views`, and its timing models against flat timing |
+| `make eco1-pictures` | the ECO's layout pictures, its new cells in red |
 | `make own-checks` | flat timing, clock skew, chain lengths, final floorplan, cell mix, IR split |
 | `make netlist-checks` | scan shift against the chain descriptions, the TAP sequence, unknown outputs after reset and MBIST on the final netlists |
 | `make views`, `make views-timing` | the hand-off of both levels, and the top's timing models against flat timing |
@@ -172,4 +228,6 @@ programs, their versions and the step each one runs.
 - `doc/design_review.rst`: the review of the plan and of the floorplan revision
 - `flow/README.rst`: the layout flow and the derivation of both floorplans
 - `runs/`: the table of runs and the record of each run that decided something
-- `doc/pictures/`: drawn by `flow/picture.py` from run 21's final DEFs
+- `doc/pictures/`: drawn by `flow/picture.py` from run 21's final DEFs, and from ECO 1's
+  (`make eco1-pictures`)
+- `eco/`: the RTL and bench patches of ECO 1
