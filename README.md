@@ -31,9 +31,10 @@ the ECO with its before-and-after table.
 | Nets rerouted | at most 60 (the diff's 34, 6 for scan and clock, and half as much again) | 42 | sign-off goals |
 | Core clock, top | 1.0 GHz, every mode at SS and FF | setup +26.6 ps at SS, hold +8.1 ps at FF in the functional modes and +1.6 ps in the scan modes (the new u_regs.req_wdata[5] to irq_enable[5] path; 1.0 +2.7 ps) | sign-off slack |
 | Timing across both levels | every mode at SS and FF | setup +24.7 ps at SS, hold +4.1 ps at FF (shift, capture) | flat-timing |
-| Equivalence | the final netlist against the resynthesized netlist and the patched RTL | 13,961 of 13,961 registers and 1,046 of 1,046 outputs proved, both ways | sign-off equiv, rtl |
+| Equivalence | the final netlist against the resynthesized netlist and the patched RTL | 13,961 of 13,961 registers and 1,046 of 1,046 outputs proved against each | sign-off equiv, rtl |
 | Scan | 16 chains within 5%, new flip-flops in the nearest chain | 2,213 to 2,216 flip-flops (0.14%); all 16 shift on the ECO netlist against the description written from it | chain-lengths, scan-shift |
 | Bench | the interrupt steps from the interface text | the regs run's new steps pass on the RTL and on the netlists; each step fails on a wrong RTL | sign-off bench, gatesim |
+| The 1.0 targets on the ECO's layout | as for 1.0 | DRC 0 violations (188 windows); drop 1.47% on VDD, 2.437% with the slice at 1.25 times; power 226 mW; MBIST 26 of 26, reset and TAP on the ECO netlist; skew 32.5 ps at SS; SLVT 7.6% and hold buffers 7.27% at the top; views built (51 files) and within 1.4 ps of flat timing | sign-off, eco1-checks, eco1-netlist-checks, eco1-views-timing |
 
 ## Targets and results of release 1.0
 
@@ -81,7 +82,10 @@ layout as `make eco1` built it from the committed files (run 23). The later comm
 only documents, records and comments, and every input that the run read has the same digest
 at the head of the branch. The slice's levels check read the slice's 1.0 release report.
 The own checks and the gate-level checks pass on the ECO's layout and netlist, and
-`make eco1-views` builds its hand-off (`runs/r23_eco1.rst`).
+`make eco1-views` builds its hand-off (`runs/r23_eco1.rst`). `make signoff` now builds and
+runs the ECO's parts after those of 1.0. Each of those parts ran here as its own target on
+this machine's build; the whole target has not been run from a clean checkout since the ECO
+was added.
 
 Release 1.0 is commit 201b0ff, and both levels are signed off there:
 
