@@ -183,10 +183,10 @@ levels of 1.0, and its lock, design and bench checks of ECO 1 on the patched cop
 layout steps: the slice through global placement with its floorplan check
 and the equivalence of its placed netlist with the RTL, and the top through placement on the
 placed slice's views with its floorplan check. The sign-off command's early constraint checks
-of both placed levels then run side by side. On a fresh clone of commit 2720550, with an
-empty HOME, `.ci/run` passed all 10 steps in 769 s (12.8 min) on the 15-core build machine
-of run 23, while a sign-off run of the ECO used 8 of its cores; at 201b0ff, before the ECO's
-step, it passed 9 steps in 793 s.
+of both placed levels then run side by side. On a fresh clone of commit 5801d17, with an
+empty HOME, `.ci/run` passed all 10 steps in 650 s (10.8 min) on the 15-core build machine
+of run 23 (769 s at 2720550, beside a sign-off run on 8 of its cores); at 201b0ff, before
+the ECO's step, it passed 9 steps in 793 s.
 Other targets:
 
 | Target | What it does |
