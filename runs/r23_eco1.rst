@@ -17,14 +17,13 @@ The patched copy of the RTL is synthesized with the 1.0 script (47,002 cells aga
 macros and slices aside). Synthesis rebuilds the whole netlist, so a diff by names or
 structure would show most of it changed. The layout program's ECO command instead patches
 the 1.0 synthesized netlist by function until its registers, blocks and outputs get the new
-netlist's signals, keeping every cell that still serves (``flow/eco1_diff.tcl``):
+netlist's signals, keeping every cell that still serves (``flow/eco1_diff.tcl``; the
+command's own report is in ``tools/logs/eco1.txt``). Of the 31,138 inputs of registers,
+blocks and output ports, 5 get another signal, and the solver proved 5,261 nets equal with
+none undecided. The stage's summary:
 
 ::
 
-   Of 31138 inputs of registers, blocks and output ports 5 get another signal. 6 gates of the
-   new netlist come, 1 signals are mended by a few gates, 1 inputs of gates move. The solver
-   proved 5261 nets equal and gave up on 0.
-   Of 46974 cells 1 go and 15 come; 1 pins of cells that stay change nets; 34 nets have other pins.
    netlist diff: 15 cells added, 1 removed, 34 nets with other pins
 
 The 15 cells are the two flip-flops u_regs.irq_status[5] and u_regs.irq_enable[5] and 13
@@ -36,13 +35,9 @@ and no cell moved. They were written before the first sign-off run of the layout
 trial runs of the layout stage, whose DEF already showed 42 changed nets, so they are not a
 blind forecast.
 
-The same command on the routed database itself was refused, and is not used:
-
-::
-
-   [ERROR ECO-0017] The new netlist changes scan_out[0], which is under dont_touch or has fixed wires.
-
-With the scan nets freed, it would have rewired the 16 slice scan inputs to the top's
+The same command on the routed database itself was refused, because the new netlist
+changes scan_out[0], whose net is under dont_touch. With the scan nets freed, it would have
+rewired the 16 slice scan inputs to the top's
 ports and turned the 13,893 scan flip-flops back into plain ones, because the synthesized
 netlist has no scan. The diff is therefore taken on the synthesized netlists and replayed.
 
