@@ -168,8 +168,9 @@ Release 1.1
 
 The doorbell-drop interrupt of release 1.1 (IRQ_STATUS and IRQ_ENABLE bit 5) was
 read in the plan, the interface specification and the integration notes by
-working the cases below, before its layout. Rows ER-4 to ER-6 found faults in
-the 1.0 text that the new steps rest on.
+working the cases below, after its RTL patch and first layout and before its
+sign-off. No fault needed a change of the RTL or the layout. Rows ER-4 to ER-6
+found faults in the 1.0 text that the new steps rest on.
 
 .. list-table::
    :header-rows: 1
