@@ -1,6 +1,70 @@
 --- a/tb/sac_tb.sv
 +++ b/tb/sac_tb.sv
-@@ -2456,6 +2456,226 @@
+@@ -1026,34 +1026,35 @@
+   // of that lookup waits for an output credit while three parked lookups lock the other ways
+   // of the set, a prefetch of a fifth SA then evicts the line, and the replay misses while
+   // doorbell fetches hold all but one fetch slot. The lookup must still be answered once a
+-  // slot frees. Seven more misses in other slices wait beside them, so that the target takes
+-  // park entry 10. The lookup is driven as the fetch's read data arrive, which dispatches it
+-  // just ahead of the install, and a round is repeated one cycle later until the target is
+-  // fetched a second time.
+-  task automatic replay_miss_without_slot();
++  // slot frees. More misses in other slices wait beside them, seven by default, so that the
++  // target takes park entry 3 + others. The lookup is driven as the fetch's read data arrive,
++  // which dispatches it just ahead of the install, and a round is repeated one cycle later
++  // until the target is fetched a second time. A later batch uses SAs that no earlier batch
++  // has cached.
++  task automatic replay_miss_without_slot(input int others = 7, input int batch = 0);
+     logic [19:0] hit;
+     logic [19:0] target;
+     longint reads_before;
+     longint fetched;
+     bit reached;
+ 
+-    step("a replay that misses while no fetch slot is spare");
++    step($sformatf("a replay that misses while no fetch slot is spare, park entry %0d", 3 + others));
+     hit = sa_of(0, 21, 1);
+     lookup(hit, STATUS_OK);
+     wait_drained();
+     reached = 0;
+     for (int round = 0; round < 3 && !reached; round++) begin
+-      target = sa_of(2, 20 + round, 4);
++      target = sa_of(2, 20 + 4 * batch + round, 4);
+       model.read_latency_min = 300;
+       model.read_latency_max = 300;
+       reads_before = model.reads_issued;
+       for (int way = 1; way < 4; way++) begin
+-        lookup(sa_of(2, 20 + round, way), STATUS_OK);
+-        lookup(sa_of(2, 20 + round, way), STATUS_OK);
++        lookup(sa_of(2, 20 + 4 * batch + round, way), STATUS_OK);
++        lookup(sa_of(2, 20 + 4 * batch + round, way), STATUS_OK);
+       end
+-      for (int i = 0; i < 7; i++)
+-        lookup(sa_of(i % 2 == 0 ? 1 : 3, 30 + i, 9 + round), STATUS_OK);
+-      wait_reads(reads_before + 10);
++      for (int i = 0; i < others; i++)
++        lookup(sa_of(i % 2 == 0 ? 1 : 3, 30 + i, 9 + 3 * batch + round), STATUS_OK);
++      wait_reads(reads_before + 3 + others);
+       model.read_latency_min = 100;
+       model.read_latency_max = 100;
+       reads_before = model.reads_issued;
+@@ -1074,13 +1075,13 @@
+       model.read_latency_min = 30;
+       model.read_latency_max = 30;
+       reads_before = model.reads_issued;
+-      doorbell(sa_of(2, 20 + round, 5));
++      doorbell(sa_of(2, 20 + 4 * batch + round, 5));
+       wait_reads(reads_before + 1);
+       wait_cycles(60);
+       model.read_latency_min = 600;
+       model.read_latency_max = 600;
+       for (int i = 0; i < 36; i++) begin
+-        doorbell(sa_of(i % 3 == 2 ? 3 : i % 3, 50 + i / 3, 2 + round));
++        doorbell(sa_of(i % 3 == 2 ? 3 : i % 3, 50 + i / 3, 2 + 3 * batch + round));
+         wait_cycles(2);
+       end
+       wait_cycles(100);
+@@ -2456,6 +2457,287 @@
      run_faulty_mbist();
    endtask
  
@@ -224,10 +288,90 @@
 +    wait_drained();
 +  endtask
 +
++  // lookups whose tag has bit 11 set
++  task automatic high_tag_lookups();
++    step("lookups with the top tag bit set in each slice");
++    for (int slice = 0; slice < 4; slice++)
++      for (int i = 0; i < 3; i++)
++        lookup(sa_of(slice, 33, 12'h800 + slice), STATUS_OK);
++    wait_drained();
++  endtask
++
++  // The host model fails both beats or the last one only. For a failure on beat 0 alone the
++  // error is taken off the read once beat 0 is on the bus, and the read error is logged here.
++  task automatic fail_first_beat(input logic [19:0] sa);
++    bit seen;
++
++    model.read_error_sa[int'(sa)] = 1;
++    lookup(sa, STATUS_ERROR);
++    seen = 0;
++    for (int i = 0; i < 2000 && !seen; i++) begin
++      @(negedge clk);
++      if (axi_rvalid && !axi_rlast && u_host.r_current >= 0 && u_host.reads[u_host.r_current].sa == sa) begin
++        u_host.reads[u_host.r_current].error = 0;
++        model.read_error(sa, cycle);
++        seen = 1;
++      end
++    end
++    model.read_error_sa.delete(int'(sa));
++    check(seen, $sformatf("beat 0 of the fetch of SA %h never came", sa));
++  endtask
++
++  // read errors on one beat
++  task automatic one_beat_read_errors();
++    logic [19:0] last_beat;
++    logic [19:0] first_beat;
++
++    step("interrupt and ERR_SA for read errors on one beat");
++    last_beat = sa_of(3, 44, 6);
++    first_beat = sa_of(0, 44, 6);
++    apb_write(REG_IRQ_STATUS, 32'h2);
++    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h0, "read error interrupt before the one-beat errors");
++
++    model.read_error_sa[int'(last_beat)] = 1;
++    model.read_error_last_beat_only[int'(last_beat)] = 1;
++    lookup(last_beat, STATUS_ERROR);
++    wait_drained();
++    model.read_error_sa.delete();
++    model.read_error_last_beat_only.delete();
++    apb_expect(REG_ERR_SA, 32'hF_FFFF, {12'd0, last_beat}, "ERR_SA after a read error on beat 1 alone");
++    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "read error interrupt after an error on beat 1 alone");
++    apb_write(REG_IRQ_STATUS, 32'h2);
++
++    fail_first_beat(first_beat);
++    wait_drained();
++    apb_expect(REG_ERR_SA, 32'hF_FFFF, {12'd0, first_beat}, "ERR_SA after a read error on beat 0 alone");
++    apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2, "read error interrupt after an error on beat 0 alone");
++    apb_write(REG_IRQ_STATUS, 32'h2);
++
++    lookup(last_beat, STATUS_OK);
++    lookup(first_beat, STATUS_OK);
++    wait_drained();
++  endtask
++
    // main
    initial begin
      if (!$value$plusargs("test=%s", test))
-@@ -2481,8 +2701,12 @@
+@@ -2474,15 +2756,28 @@
+       "workload":  test_workload();
+       "mbist":     test_mbist();
+       "bistfault": test_bistfault();
+-      "hot":       test_hot();
+-      "evict":     test_evict();
++      "hot": begin
++        test_hot();
++        replay_miss_without_slot(16, 1);
++      end
++      "evict": begin
++        test_evict();
++        high_tag_lookups();
++      end
+       "race":      test_race();
+-      "slverr":    test_slverr();
++      "slverr": begin
++        test_slverr();
++        one_beat_read_errors();
++      end
        "reset_clk": test_reset_clk();
        "reset_apb": test_reset_apb();
        "reset_tap": test_reset_tap();
