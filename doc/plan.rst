@@ -752,11 +752,15 @@ test=hot                One hot SA at one lookup per cycle (FIGURE hot_sa_mpps,
                         at least 950 Mpps), the same with ctx_ready random and
                         alternating, two SAs of one slice alternating (FIGURE
                         alternating_mpps, at least 595 Mpps), three SAs mixed
-                        in one slice, and one hot SA in each slice.
+                        in one slice, and one hot SA in each slice. From
+                        release 1.1 it ends with a replay miss without a spare
+                        fetch slot at park entry 19.
 test=evict              Random misses and dirty evictions with doorbells and slow,
                         interleaved AXI responses, four dirty lines of one set
                         with five newcomers and lookups of the victims, and a
-                        flush with host memory compared after it.
+                        flush with host memory compared after it. From release
+                        1.1 it ends with lookups whose tag has bit 11 set, in
+                        each slice.
 test=race               Doorbells with enable clear, doorbells and lookups at
                         every offset around the fetch, doorbells of cached SAs,
                         invalidate racing a prefetch after host memory was
@@ -772,7 +776,9 @@ test=slverr             Read errors on both beats, on the last beat and on a
                         of one SA across its failing write-back, doorbells while
                         a write-back is outstanding and while it fails, and a
                         retry written while an invalidate waits on failed
-                        write-backs.
+                        write-backs. From release 1.1 it ends with read errors on
+                        beat 1 alone and on beat 0 alone, each with its interrupt
+                        and ERR_SA.
 test=reset_clk          rst_n alone in mid-traffic, with an APB access during the
                         reset and a lookup and a doorbell waiting at the ports
                         when it ends.

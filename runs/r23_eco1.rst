@@ -7,7 +7,7 @@ IRQ_ENABLE. The 1.0 RTL, bench, flow scripts and configurations are unchanged, a
 ``make top`` still rebuilds the 1.0 database. The RTL patch (``eco/eco1_rtl.patch``) widens
 both registers to six bits, adds the intake's drop pulse as the sixth event and widens the
 W1C mask and the two read values. The slice is the 1.0 slice. Every figure below is from
-the release run at 9228ad4 or the record run at 2720550, on the same layout, which
+the release run at b0ca9e6 or the record run at 2720550, on the same layout, which
 ``make eco1`` rebuilt bit for bit three times (synthesized netlist, diff, DEF and GDS).
 
 Netlist diff
@@ -85,9 +85,10 @@ Sign-off
 --------
 
 ``signoff run signoff/sac_top-eco1.toml --record`` at 2720550 wrote the figures to
-``signoff.csv`` (SIGNOFF PASS, 30 passed), and ``--release`` at 9228ad4 gave
-``SIGNOFF PASS sac_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (43 minutes at -j 8), with
-the record met in all 20 figures. The lines that decided it:
+``signoff.csv`` (SIGNOFF PASS, 30 passed), and ``--release`` at b0ca9e6 gave
+``SIGNOFF PASS sac_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults`` (47 minutes at -j 8), with
+the record met in all 20 figures. The same release run had passed at 9228ad4, before the
+bench steps of the second mutation draw (below) were added. The lines that decided it:
 
 ::
 
@@ -193,6 +194,47 @@ RTL made step 5's "no effect" checks fail. Coverage on the ECO's RTL is 99.35% o
 same four survivors as 1.0 (2, 24, 98, 110) and no new one; the draw put no mutant into the
 new logic.
 
+A second mutation draw
+----------------------
+
+A second draw for review, ``signoff run signoff/sac_top-eco1.toml --only mutants --seed 1``
+on the ECO's RTL, caught 21 of 30 (70%, below the 85% that the sign-off draw must reach; 2
+proved equivalent) and 15 of 20 in control (75%). None of its survivors lies in the ECO's
+logic. Three runs gained a step each in the ECO's bench patch, and the same draw then caught
+24 of 30 (80%) and 16 of 20 (80%):
+
+==========  ==================================================  ==========================================
+Survivor    Mutation                                            Outcome
+==========  ==================================================  ==========================================
+1, 96       the AXI read-error flag of beat 1, or of beat 0,    caught, test=slverr (read errors on one
+            stuck at 0                                          beat, each with its interrupt and ERR_SA)
+8           slice 2's P3 SA register, bit 17, stuck at 0        caught, test=evict (lookups whose tag has
+                                                                bit 11 set); shown on the same bit tied
+                                                                low at the slice's output
+24          park entry 19's slot need never cleared             caught, test=hot (a replay miss without a
+                                                                spare slot at entry 19)
+3           intake's old-lookup marks not cleared at the end    argued: the marks are read only while a
+            of a command                                        command drains, and a command marks every
+                                                                queued entry when it starts
+108         slice 2's P1 valid set in reset                     argued: the extra op is a lookup of SA 0
+                                                                in an empty cache, which misses with no
+                                                                report and writes nothing new
+23          park row 69 never offered                           argued: intake parks only while three or
+                                                                four rows beyond the reserved ones are
+                                                                free, so a row less still leaves enough
+111         a probe's write-back match ignored                  argued: it differs only after the
+                                                                write-back has finished, when a fetch is
+                                                                allowed, and that drop has no fixed cycle
+102         park entry write-back index cleared out of reset    argued, as top survivor 24 of the sign-off
+                                                                draw (doc/plan.rst)
+0, 93       park row grouping at row 204; entry 9's write-back  left: each needs a crafted sequence of the
+            valid                                               park table that no run builds yet
+2, 14, 31   a tag SRAM wrapper's address bit, the park SRAM's   left: each shows only with a fault in a
+            BIST compare, slice 1 lane 0's BIST fail bit        macro that no run injects
+==========  ==================================================  ==========================================
+
+The arguments come from reading the RTL; no tool has checked them.
+
 Own and gate-level checks
 -------------------------
 
@@ -226,11 +268,4 @@ Not run or not checked
 - The ECO's abstract and views were not tried in a chip route, and no LVS was run from the
   views, as for 1.0.
 - No mutant of the sign-off command's draw fell in the new logic, which the hand-made wrong
-  copies above stand in for. A second draw for review, ``--only mutants --seed 1`` on the
-  ECO's RTL, caught 21 of 30 (70%, below the 85% bar; 2 proved equivalent) and 15 of 20 in
-  control (75%). None of its survivors lies in the ECO's logic: they are in the 1.0 park
-  table (group_last, row_low_mask, entry_need_slot, entry_wb_valid, entry_wb_entry,
-  probe_wb_clear), the AXI read-error path (read_failed, twice), intake's queue_old, a
-  slice's P1 valid and P3 SA register, the park SRAM's BIST compare, a slice's BIST fail
-  bit and a tag SRAM wrapper's address register. They have no better test yet and stand as
-  a weakness of the 1.0 bench.
+  copies above stand in for.

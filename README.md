@@ -25,7 +25,7 @@ the ECO with its before-and-after table.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Sign-off of the ECO | SIGNOFF PASS with the top's locked limits | SIGNOFF PASS, 31 passed (`--release` at 9228ad4) | `signoff run signoff/sac_top-eco1.toml --release` |
+| Sign-off of the ECO | SIGNOFF PASS with the top's locked limits | SIGNOFF PASS, 31 passed (`--release` at b0ca9e6) | `signoff run signoff/sac_top-eco1.toml --release` |
 | Frozen from the 1.0 routed top | ports, pins, pin order, outline, every cell's place, clock tree | no change, but the removed gate u_regs._1932_ and the two new clock sinks (listed with their reason) | sign-off frozen |
 | Cells added | at most 22 (the diff's 15 and half as much again) | 15 (13 gates, 2 scan flip-flops); 1 removed, 0 moved, 0 resized | sign-off goals |
 | Nets rerouted | at most 60 (the diff's 34, 6 for scan and clock, and half as much again) | 42 | sign-off goals |
@@ -73,14 +73,15 @@ is the drop, which takes the SRAMs' power from the specification's figures.
 
 ## Status
 
-Release 1.1 is commit 9228ad4, and ECO 1 is signed off there:
+Release 1.1 is commit b0ca9e6, and ECO 1 is signed off there:
 
     SIGNOFF PASS sac_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
-That line is `signoff run signoff/sac_top-eco1.toml --release` at 9228ad4 on the ECO's
-layout as `make eco1` built it from the committed files (run 23). The later commits change
-only documents, records and comments, and every input that the run read has the same digest
-at the head of the branch. The slice's levels check read the slice's 1.0 release report.
+That line is `signoff run signoff/sac_top-eco1.toml --release` at b0ca9e6 on the ECO's
+layout as `make eco1` built it from the committed files (run 23); the same run passed at
+9228ad4, before three bench steps were added for survivors of a second mutation draw. The
+later commits change only documents and records, and every input that the run read has the
+same digest at the head of the branch. The slice's levels check read the slice's 1.0 release report.
 The own checks and the gate-level checks pass on the ECO's layout and netlist, and
 `make eco1-views` builds its hand-off (`runs/r23_eco1.rst`). `make signoff` now builds and
 runs the ECO's parts after those of 1.0. Each of those parts ran here as its own target on
@@ -166,11 +167,12 @@ Weaknesses found and not mended:
 - No wrong RTL made the ECO's step 5 "no effect" checks fail: a clk-side mutant that acts on
   an access despite the error after a clk reset passes, because the pclk side already
   refuses such accesses. The sign-off mutation draw put no mutant into the new logic.
-- A second mutation draw for review (`--seed 1`) on the ECO's RTL caught only 21 of 30
-  mutants (70%, against the 85% that the sign-off draw must reach) and 15 of 20 in control.
-  Its survivors all lie in 1.0 logic (park table, AXI read errors, intake, slice pipeline
-  registers, BIST compare paths, a tag SRAM wrapper) and have no better test yet
-  (`runs/r23_eco1.rst`).
+- A second mutation draw for review (`--seed 1`) on the ECO's RTL caught 21 of 30 mutants
+  (70%, against the 85% that the sign-off draw must reach) and 15 of 20 in control, all
+  survivors in 1.0 logic. Steps added to three runs in the ECO's bench catch four of them,
+  which takes the draw to 24 of 30 (80%) and 16 of 20; four more are argued equivalent by
+  reading the RTL, and five are left: two need park-table sequences that no run builds, and
+  three a fault in a macro that no run injects (`runs/r23_eco1.rst`).
 
 ## Building and testing
 
@@ -183,10 +185,11 @@ levels of 1.0, and its lock, design and bench checks of ECO 1 on the patched cop
 layout steps: the slice through global placement with its floorplan check
 and the equivalence of its placed netlist with the RTL, and the top through placement on the
 placed slice's views with its floorplan check. The sign-off command's early constraint checks
-of both placed levels then run side by side. On a fresh clone of commit 5801d17, with an
-empty HOME, `.ci/run` passed all 10 steps in 650 s (10.8 min) on the 15-core build machine
-of run 23 (769 s at 2720550, beside a sign-off run on 8 of its cores); at 201b0ff, before
-the ECO's step, it passed 9 steps in 793 s.
+of both placed levels then run side by side. On a fresh clone of commit b0ca9e6, with an
+empty HOME, `.ci/run` passed all 10 steps in 695 s (11.6 min) on the 15-core build machine
+of run 23, beside gate-level checks on 6 of its cores (650 s at 5801d17, before the bench
+steps of the second mutation draw); at 201b0ff, before the ECO's step, it passed 9 steps in
+793 s.
 Other targets:
 
 | Target | What it does |
