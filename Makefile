@@ -34,8 +34,8 @@ top: $(TOP)/final.gds
 # the top through placement alone, as continuous integration runs it on the slice's placed views
 top-placed: $(TOP)/5_detail_place.odb
 
-# both levels of 1.0 and the ECO to GDS, the sign-off command on each and the project's own
-# checks; every part runs, and the target fails if any part did
+# both levels to GDS, the sign-off command on each and the project's own checks; every part
+# runs, and the target fails if any part did
 signoff: slice top
 	status=0; \
 	signoff run signoff/sac_slice.toml -j 4 --record || status=1; \
@@ -43,11 +43,6 @@ signoff: slice top
 	$(MAKE) -k own-checks netlist-checks || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k views-timing || status=1; \
-	$(MAKE) eco1 || status=1; \
-	signoff run signoff/sac_top-eco1.toml -j 4 --release || status=1; \
-	$(MAKE) -k eco1-checks eco1-netlist-checks || status=1; \
-	$(MAKE) eco1-views || status=1; \
-	$(MAKE) -k eco1-views-timing || status=1; \
 	exit $$status
 
 # continuous integration, every step with its verdict
@@ -407,102 +402,15 @@ views-cases: $(PORT_TIMING)/flat_func_SS.txt $(PORT_TIMING)/flat_shift_SS.txt $(
 
 .PHONY: views views-timing views-cases
 
-# ECO 1 on release 1.0: the doorbell-drop interrupt
-# The frozen RTL and bench stay as they are. Their patches in eco/ are applied to a copy, which
-# is synthesized for the equivalence check, and the layout is a scripted stage on the top's 1.0
-# routed database. The ECO's database, reports and views go to $(ECO1).
-ECO1 = $(BUILD)/eco1
-ECO1_SOURCE = $(ECO1)/source
-ECO1_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
-$(eval $(call content,eco1_source,$(wildcard rtl/*.v tb/*.sv) $(ECO1_PATCHES)))
-
-$(ECO1_SOURCE)/patched: $(SUMS)/eco1_source.md5
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl tb $(ECO1_SOURCE)
-	for patch in $(ECO1_PATCHES); do patch -p1 -s -d $(ECO1_SOURCE) < $$patch || exit 1; done
-	cp $< $@
-
-eco1-source: $(ECO1_SOURCE)/patched
-
-ECO1_TOP_RTL = $(filter-out $(addprefix $(ECO1_SOURCE)/,$(SLICE_ONLY)),$(addprefix $(ECO1_SOURCE)/,$(wildcard rtl/*.v))) \
-  $(ECO1_SOURCE)/rtl/sac_slice.v
-
-ifneq ($(TOP),$(ECO1))
-$(ECO1)/synth.v: $(ECO1_SOURCE)/patched $(SUMS)/top_synth.md5 $(SUMS)/slice_views.md5
-	BLOCK_VIEWS=$(SLICE) $(SYNTHESIZE) sac_top constraints/func.sdc $(@D) sac_slice $(ECO1_TOP_RTL) \
-	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
-endif
-
-# the netlist diff on the synthesized netlists, and its replay on the top's 1.0 routed database
-$(eval $(call content,eco1/diff,flow/eco1_diff.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl))
-$(eval $(call content,eco1/layout,flow/eco1.tcl flow/eco_load.tcl flow/load.tcl flow/top.tcl tools/eco_hooks.tcl \
-  tools/layout_hooks.tcl))
-
-ifneq ($(TOP),$(ECO1))
-$(ECO1)/netlist_diff.txt: $(TOP)/synth.v $(ECO1)/synth.v $(SUMS)/eco1/diff.md5
-	DESIGN=sac_top RESULTS=$(ECO1) BLOCK_VIEWS=$(SLICE) OLD_NETLIST=$(TOP)/synth.v NEW_NETLIST=$(ECO1)/synth.v OUTPUT=$@ \
-	  $(ECO_LAYOUT) flow/eco1_diff.tcl > $(ECO1)/netlist_diff.log 2>&1 || (tail -20 $(ECO1)/netlist_diff.log; exit 1)
-	grep "^netlist diff" $(ECO1)/netlist_diff.log
-
-$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.spef &: $(TOP)/final.odb $(ECO1)/netlist_diff.txt \
-  $(SUMS)/eco1/layout.md5
-	DESIGN=sac_top RESULTS=$(ECO1) BLOCK_VIEWS=$(SLICE) START=$(TOP)/final.odb NETLIST_DIFF=$(ECO1)/netlist_diff.txt \
-	  $(ECO_LAYOUT) flow/eco1.tcl > $(ECO1)/final.log 2>&1 || (tail -20 $(ECO1)/final.log; exit 1)
-	grep -E "^(eco: [0-9f]|eco: route|worst slack|tns)" $(ECO1)/final.log
-
-$(ECO1)/final.gds: $(ECO1)/final.def $(SLICE)/final.gds flow/stream.py
-	$(STREAM) --def $< --out $@ --gds $(PLATFORM_GDS) $(SLICE)/final.gds \
-	  --lef $(PLATFORM_LEF) $(foreach macro,fakeram_256x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef) $(SLICE)/sac_slice.lef
-
-endif
-
-eco1: $(ECO1)/final.gds
-
-# pictures of the ECO's layout, its new cells in red: the whole top, and the part around them
+# pictures of the routed layouts
 PICTURE = QT_QPA_PLATFORM=offscreen EXTRA_LEF=$(SLICE)/sac_slice.lef $(PYTHON_EXE) flow/picture.py
-ECO1_WINDOW = 70 130 110 160
 
-$(ECO1)/added_cells.txt: $(ECO1)/netlist_diff.txt
-	sed -n 's/^add {\{0,1\}\([^} ]*\)}\{0,1\} .*/\1/p' $< | tr -d '\\' > $@
+pictures: $(TOP)/final.def $(SLICE)/final.def
+	mkdir -p $(BUILD)/pictures
+	DEF=$(TOP)/final.def PNG=$(BUILD)/pictures/top_routed.png $(PICTURE)
+	DEF=$(SLICE)/final.def PNG=$(BUILD)/pictures/slice_routed.png $(PICTURE)
 
-eco1-pictures: $(ECO1)/final.def $(ECO1)/added_cells.txt
-	mkdir -p $(ECO1)/pictures
-	DEF=$(ECO1)/final.def PNG=$(ECO1)/pictures/top_eco1.png MARKED=$(ECO1)/added_cells.txt $(PICTURE)
-	DEF=$(ECO1)/final.def PNG=$(ECO1)/pictures/eco1_cells.png MARKED=$(ECO1)/added_cells.txt \
-	  WINDOW="$(ECO1_WINDOW)" WIDTH=700 $(PICTURE)
-
-# The ECO's own checks and views run the 1.0 targets on the ECO's layout, netlist and RTL, with
-# the 1.0 slice, each into the ECO's build folder. The top's 1.0 folder is the start of the
-# ECO and is never written.
-ECO1_FINAL = $(addprefix $(ECO1)/,final.odb final.def final.v final.spef final.gds)
-ECO1_REPORT ?= build/signoff/sac_top-eco1/report.json
-ECO1_RTL_FILES = $(wildcard $(ECO1_SOURCE)/rtl/*.v) $(wildcard tb/models/*.v) $(wildcard tb/cells/*.v)
-ECO1_MBIST_BENCH = model/sac_model.sv $(wildcard $(ECO1_SOURCE)/tb/sac_tb*.sv) tests/netlist/mbist_result_monitor.sv
-ECO1_VIEWS = $(ECO1)/views
-
-eco1-checks: $(ECO1_FINAL)
-	$(MAKE) -k own-checks CHECKS=$(ECO1)/checks TOP_CHECKED=$(ECO1)/final TOP_DB=$(ECO1)/final.odb \
-	  TOP_DEF=$(ECO1)/final.def TOP_REPORT=$(ECO1_REPORT)
-
-eco1-netlist-checks: $(ECO1_FINAL) $(ECO1_SOURCE)/patched
-	$(MAKE) -k netlist-checks NETSIM=$(ECO1)/netsim NETLIST_TOP=$(ECO1)/final.v HANDOFF=$(ECO1_VIEWS) \
-	  RESET_RTL_FILES="$(ECO1_RTL_FILES)" MBIST_BENCH="$(ECO1_MBIST_BENCH)"
-
-# hand-off views of the ECO, from its database and the 1.0 slice, written as the top's views
-ifneq ($(TOP),$(ECO1))
-$(ECO1)/bumps.csv: $(TOP)/bumps.csv
-	cp $< $@
-endif
-
-eco1-views: $(ECO1_FINAL) $(ECO1)/bumps.csv
-	$(MAKE) views TOP=$(ECO1) VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL) $(ECO1)/bumps.csv)
-
-eco1-views-timing: $(ECO1_FINAL)
-	$(MAKE) -k views-timing TOP=$(ECO1) VIEWS=$(ECO1_VIEWS) $(addprefix -o ,$(ECO1_FINAL) $(ECO1)/bumps.csv)
-
-.PHONY: eco1-source eco1 eco1-pictures eco1-checks eco1-netlist-checks eco1-views eco1-views-timing
+.PHONY: pictures
 
 # the project's own checks of targets that sign-off leaves out
 include tests/checks.mk

@@ -43,14 +43,6 @@ background ci_top_function signoff run signoff/sac_top.toml --only "${TOP_CHECKS
   --out "$BUILD/signoff/ci_top" &
 top_function=$!
 
-# the ECO's patched copy of the RTL and bench, and its lock, design and bench checks
-eco1_function() {
-  make BUILD="$BUILD" eco1-source && signoff run signoff/sac_top-eco1.toml --only "${ECO1_CHECKS:-lock,design,bench}" -j 4 \
-    --out "$BUILD/signoff/ci_eco1"
-}
-background ci_eco1_function eco1_function &
-eco1_function_job=$!
-
 step "slice through global placement" make BUILD="$BUILD" THREADS="$THREADS" slice-ci
 step "slice floorplan and scan targets" make BUILD="$BUILD" THREADS="$THREADS" check-floorplan
 step "slice placed netlist against the RTL" make BUILD="$BUILD" THREADS="$THREADS" equivalence
@@ -68,7 +60,6 @@ step "slice early constraint checks" wait_for "$slice_early" ci_sac_slice_early
 step "top early constraint checks" wait_for "$top_early" ci_sac_top_early
 step "slice sign-off lock, design, bench, coverage and mutants" wait_for "$slice_function" ci_slice_function
 step "top sign-off lock, design, bench, coverage and mutants" wait_for "$top_function" ci_top_function
-step "ECO 1 sign-off lock, design and bench" wait_for "$eco1_function_job" ci_eco1_function
 
 if [ "$failed" -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
