@@ -1,10 +1,11 @@
 # top ports
 # Lookup and doorbell enter on the west edge and the context leaves on the east edge, both
 # inside the band. AXI comes in on the north edge on M7 over the AXI manager and the fill
-# buffer, with clk, rst_n, scan_en and scan_mode at its middle, so that the clock and scan
-# enable trees start at the band's centre. The scan pins of chains 4s to 4s+3 stand on M7
-# under slice s, the only layer that crosses it, and the APB and TAP pins with their clocks and
-# resets in the strip between slice 0 and the keep-out, beside rows for their buffers.
+# buffer, with clk and rst_n at its middle, so that the clock tree starts at the band's centre.
+# The scan pins of chains 4s to 4s+3 stand on M7 under slice s, the only layer that crosses it,
+# and scan_en and scan_mode on M7 at the south end of the channel between slices 1 and 2, whose
+# wires run up the channel to the band's centre. The APB and TAP pins with their clocks and
+# resets stand in the strip between slice 0 and the keep-out, beside rows for their buffers.
 proc strap_free_sites {low high pitch} {
   lassign $::m7_straps offset width spacing strap_pitch
   # no pin within 0.3 um of an M7 strap pair, where its wire would have to jog sideways
@@ -32,9 +33,9 @@ proc constrain_ports {} {
   set_io_pin_constraint -pin_names [get_ports {apb_* jtag_* pclk presetn tck trst_n}] \
     -region bottom:$strip_low-[expr {[lindex $keep_out 0] - 0.5}]
 
-  # AXI, with the core's clock, reset and scan enables at the middle
+  # AXI, with the core's clock and reset at the middle
   set axi [lsort -dictionary [lmap port [get_ports axi_*] {get_full_name $port}]]
-  set middle_ports {clk rst_n scan_en scan_mode}
+  set middle_ports {clk rst_n}
   set count [expr {[llength $axi] + [llength $middle_ports]}]
   set span [expr {$count * 0.128 * 1.8}]
   set sites [strap_free_sites [expr {($die_width - $span) / 2}] [expr {($die_width + $span) / 2}] 0.128]
@@ -46,6 +47,19 @@ proc constrain_ports {} {
   set names [concat [lrange $axi 0 $half-1] $middle_ports [lrange $axi $half end]]
   foreach port $names x [lrange $sites $first [expr {$first + $count - 1}]] {
     place_pin -pin_name $port -layer M7 -location [list $x [expr {$die_height - 0.1}]] -pin_size {0.032 0.2}
+  }
+
+  # scan enables in the middle channel
+  set west [ord::dbu_to_microns [[[lindex $slices 1] getBBox] xMax]]
+  set east [ord::dbu_to_microns [[[lindex $slices 2] getBBox] xMin]]
+  set centre [expr {($west + $east) / 2}]
+  set sites [strap_free_sites [expr {$centre - 2.0}] [expr {$centre + 2.0}] 0.192]
+  if {[llength $sites] < 2} {
+    error "[llength $sites] sites on M7 in the channel between slices 1 and 2"
+  }
+  foreach port {scan_en scan_mode} x $sites {
+    if {$port eq ""} break
+    place_pin -pin_name $port -layer M7 -location [list $x 0.1] -pin_size {0.032 0.2}
   }
 
   # scan chains under their slices, three tracks apart for the wide spacing

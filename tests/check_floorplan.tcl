@@ -233,10 +233,17 @@ foreach bterm [$block getBTerms] {
     set wanted left
   } elseif {[string match ctx_* $name]} {
     set wanted right
-  } elseif {[string match axi_* $name] || $name in {clk rst_n scan_en scan_mode}} {
+  } elseif {[string match axi_* $name] || $name in {clk rst_n}} {
     set wanted top
     if {[[[pin_box $bterm] getTechLayer] getName] ne "M7"} {
       lappend misplaced "$name off M7"
+    }
+  } elseif {$name in {scan_en scan_mode}} {
+    set wanted bottom
+    set pin [pin_box $bterm]
+    if {[[$pin getTechLayer] getName] ne "M7" || [$pin xMin] < [[[lindex $slices 1] getBBox] xMax]
+        || [$pin xMax] > [[[lindex $slices 2] getBBox] xMin]} {
+      lappend misplaced "$name off M7 between slices 1 and 2"
     }
   } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain]} {
     set wanted bottom

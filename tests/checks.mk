@@ -152,6 +152,15 @@ skew-case:
 	  bash tests/cases/expect_failure.sh "clk skew .* over 20 ps" $(CASES_OUT)/skew.log \
 	    sh -c "cat $(CASES_OUT)/skew/$(CHECK_STAGE)/skew/SS.log; exit $$status"
 
-check-cases: floorplan-cases skew-case
+# the floorplan check of the placed top with scan_en and scan_mode on the north edge
+pin-case: $(TOP)/5_detail_place.odb
+	mkdir -p $(CASES_OUT)
+	DESIGN=sac_top RESULTS=$(TOP) BLOCK_VIEWS=$(CHECK_BLOCK_VIEWS) STAGE=5_detail_place \
+	  OUTPUT=$(CASES_OUT)/scan_pins_north.def $(LAYOUT) tests/cases/scan_pins_north.tcl > $(CASES_OUT)/scan_pins_north_make.log 2>&1
+	bash tests/cases/expect_failure.sh "scan_en off M7 between slices 1 and 2" $(CASES_OUT)/scan_pins_north.log \
+	  env DESIGN=sac_top RESULTS=$(CASES_OUT) BLOCK_VIEWS=$(CHECK_BLOCK_VIEWS) STAGE=scan_pins_north \
+	  $(LAYOUT) tests/check_floorplan.tcl
 
-.PHONY: floorplan-cases skew-case check-cases
+check-cases: floorplan-cases skew-case pin-case
+
+.PHONY: floorplan-cases skew-case pin-case check-cases
