@@ -122,7 +122,7 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 to = ["u_rst_sync_clk.stage_first", "u_rst_sync_pclk.stage_first"]
 modes = ["func", "mbist", "jtag"]
-reason = "each reset asserts at once and is released through a two-flop synchronizer of its own clock"
+reason = "each reset is asserted and released through a two-flop synchronizer of its own clock: rst rises at the second clk edge that samples rst_n low and falls at the second that samples it high, and the pclk-domain reset follows presetn in the same way"
 
 [[crossing]]
 scheme = "other"
@@ -154,7 +154,7 @@ reason = "the BIST result is held in clk registers from before done rises, and t
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "TRST is asynchronous by IEEE 1149.1 and resets the TAP directly; the tester releases it with tck stopped"
+reason = "TRST is asynchronous by IEEE 1149.1 and resets the TAP directly; jtag_tms is held high, or tck stopped, while trst_n rises, so that the TAP stays in Test-Logic-Reset whichever tck edge first sees the release"
 
 [[crossing]]
 scheme = "other"
