@@ -42,6 +42,7 @@ Software
 
 Bring-up
   1. Release rst_n, presetn and trst_n in any order, with all clocks running.
+     jtag_tms is held high, or tck stopped, while trst_n rises.
   2. Write CTX_BASE_LO, CTX_BASE_HI and IRQ_ENABLE, with bit 5 clear.
   3. Write 1 to STATUS bit 1 to clear clk_reset_seen.
   4. Set CTRL.enable.
@@ -157,7 +158,10 @@ others   BYPASS        1        captures 0
 =======  ============  =======  ===================================================
 
 trst_n, or five rising edges of tck with jtag_tms high, puts the TAP in
-Test-Logic-Reset with IDCODE selected and the start level at 0. Neither stops a
+Test-Logic-Reset with IDCODE selected and the start level at 0. The state
+register leaves reset directly on trst_n, so jtag_tms is held high, or tck
+stopped, while trst_n rises. A release near a tck edge with jtag_tms low could
+otherwise leave Test-Logic-Reset for a wrong state. Neither stops a
 running MBIST or changes its result. The status passes a two-stage synchronizer
 on tck, which is held clear in Test-Logic-Reset, and MBIST_STATUS reads the
 result again from the fourth tck edge after the TAP leaves that state.

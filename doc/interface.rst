@@ -20,7 +20,9 @@ AXI4 manager       north   clk    rst_n
 APB                south   pclk   presetn
 TAP                south   tck    trst_n
 Scan               south   clk    none
-Clocks and resets  south
+clk, rst_n         north
+pclk, presetn      south
+tck, trst_n        south
 =================  ======  =====  ======================================
 
 Lookup
@@ -220,7 +222,10 @@ cycles to the edge at which the response is taken (FIGURE hit_latency_cycles).
 Lookups are accepted at up to one per cycle. One SA, or two SAs that alternate
 within a slice, are served at one per cycle. Three or more SAs that rotate
 within one slice are served at one every two cycles in that slice. Traffic
-spread across slices runs at the port rate. The requirement is 595 Mpps (FIGURE
+spread across slices runs at up to the port rate. A lookup for slice 2 or 3 that
+follows one for slice 0 or 1 in the next cycle waits a cycle, because both
+responses would reach R2 together, so lookups that alternate between the two
+pairs run at two in three cycles. The requirement is 595 Mpps (FIGURE
 lookup_mpps).
 
 Where requests meet
@@ -274,11 +279,11 @@ listed for two requests of different SAs, their order is free.
    * - Flush and any traffic
      - Work accepted before the command finishes first. Lookups accepted later are held until it completes, and doorbells are dropped. It completes when all write-backs are freed or failed, with the cache empty.
    * - Two maintenance commands
-     - Invalidate and flush do not overlap. A CMD write of either while a command is busy completes with apb_pslverr and is ignored, so they run in the order of their accepted writes.
+     - Invalidate and flush do not overlap. A CMD write of either while a command is busy completes with apb_pslverr and is ignored, so they run in the order of their accepted writes. A CMD write of op 0 has no effect, and while a command is busy it completes with apb_pslverr.
    * - Retry while another command is busy
      - Taken. An invalidate or flush that waits for a failed write-back entry then completes once the repeated write gets OKAY.
    * - Retry and lookups of the failed SA
-     - ERROR until the repeated write gets OKAY, then fetched again.
+     - Lookups accepted before the retry's CMD write are answered ERROR. Lookups accepted after it wait for the repeated write. They are fetched again after its OKAY, or answered ERROR if it fails again.
    * - Command during MBIST
      - The CMD write completes with apb_pslverr and is ignored.
    * - AXI read error on a lookup's fetch
@@ -304,8 +309,11 @@ ERROR answers have two bounds in time. A lookup accepted up to 64 cycles after a
 read error or a write error of its SA may be answered ERROR, because it can join
 the failing fetch before the slot is released. A lookup accepted up to 16 cycles
 after the OKAY write response that clears a failed write-back may still be
-answered ERROR, because clearing the failure takes a few cycles. Outside these
-windows the outcomes above apply.
+answered ERROR, because clearing the failure takes a few cycles. A lookup is
+resolved when it leaves intake's queue, not when it is accepted, so a lookup
+that is still unanswered when the failure ends (the OKAY of the repeated write,
+or the release of the failed fetch's slot) may be answered ERROR or served from
+a new fetch. Outside these windows the outcomes above apply.
 
 AXI4 transactions
 -----------------
@@ -338,10 +346,12 @@ APB accesses take a setup phase and an access phase, which apb_pready can
 extend. Registers are 32 bits wide at word-aligned byte addresses. ID and STATUS
 are held in the pclk domain, and an access to them completes after one wait
 state. An access to any other register crosses into the clk domain and completes
-within 8 pclk cycles while the clk domain runs out of reset. An access to an
+within 8 pclk cycles while the clk domain runs out of reset, counted from the
+pclk edge that begins the access phase to the edge at which apb_pready is high. An access to an
 unmapped or unaligned address completes after one wait state with apb_pslverr
 set and no effect. Writes to read-only registers and fields are ignored without
-an error, and CMD reads as zero. A clk-domain access acts in one clk cycle. A
+an error, and CMD reads as zero. Bits that a register does not list read 0, and
+writes to them are ignored (CTRL bits 31:1 and CMD_SA bits 31:20, for example). A clk-domain access acts in one clk cycle. A
 read returns the register as it stood at the start of that cycle, and a write
 changes it at the end. While clk and pclk keep a fixed phase, that cycle lies
 the same number of clk cycles after the pclk edge that begins the access phase,
@@ -403,6 +413,13 @@ in which its event occurs, so bit 5 is set in each cycle in which
 STAT_DB_DROPPED counts. When an event and the write that clears its bit fall in
 the same clk cycle, the event wins and the bit stays set, so a read after the
 write shows it. Release 1.0 has bits 4:0 only, and its bit 5 reads 0.
+
+Bit 0 and ERR_SA are set at the second rising edge of clk after the handshake
+of a write response that is not OKAY. Bit 1 and ERR_SA are set at the second
+rising edge after the handshake of the last beat of a failed read burst while
+the fill buffer is idle. While it reads filled slots for their installs, two
+cycles for each, the beat waits, and one beat ahead of it may take a cycle more,
+so with the other 31 slots filled the bound is the 65th edge.
 
 apb_irq is high when any bit is set in both IRQ_STATUS and IRQ_ENABLE. It is
 brought into pclk through a synchronizer and follows a change within four pclk
@@ -508,8 +525,10 @@ rst_n
 presetn
   Resets the APB interface and sets clk_reset_seen, because the pclk side cannot
   tell whether the clk domain was reset meanwhile. Traffic, the cache and the
-  clk-domain registers are not affected. During the reset apb_pready and apb_irq
-  are low, and no access completes. After it, an access in the first pclk cycle
+  clk-domain registers are not affected. apb_pready and apb_irq fall at the first
+  pclk edge at which the pclk-domain reset is high, and an access can still
+  complete at that edge. Until the reset ends they stay low, and no access
+  completes. After it, an access in the first pclk cycle
   is served, and apb_irq shows the interrupt state again within four pclk
   cycles. A write in flight when presetn falls may or may not take effect.
 

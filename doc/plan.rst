@@ -116,21 +116,40 @@ The slice boundary carries these groups. Each slice input goes into a register
 inside the slice, and each output leaves from a register or a small multiplexer
 after one.
 
-==============  =========================================================
-Group           Signals
-==============  =========================================================
-Op              op_valid (one per slice), op_kind, op_set, op_tag, op_len,
-                op_ctag, op_ref, op_lock, op_unlock (54 bits shared)
-Fill            fill_data[255:0], shared by all slices
-Report          rpt_* (64 bits), valid two cycles after the op enters P0
-Response        rsp_valid, rsp_ctag, rsp_sa_high, rsp_status, rsp_data
-                (546 bits)
-Write-back      wb_pending, wb_live, wb_failed, the read, issue, response
-                and retry requests, wb_rd_data[255:0], wb_rd_sa_high
+==============  =====================================  ==================================
+Group           Signals                                Timing
+==============  =====================================  ==================================
+Op              op_valid (one per slice), op_kind,     registered into P0 at edge t
+                op_set, op_tag, op_len, op_ctag,
+                op_ref, op_lock, op_unlock (54 bits
+                shared)
+Fill            fill_data[255:0], shared by all        for an INSTALL registered into P0
+                slices                                 at edge t, beat 0 (context bits
+                                                       255:0) is sampled at edge t+3 and
+                                                       beat 1 at edge t+4
+Report          rpt_* (64 bits)                        valid two cycles after the op
+                                                       enters P0
+Response        rsp_valid, rsp_ctag, rsp_sa_high,
+                rsp_status, rsp_data (546 bits)
+Write-back      wb_pending, wb_live, wb_failed,        A read request taken at edge e
+                the read, issue, response and          gives wb_rd_data and wb_rd_sa_high
+                retry requests, wb_rd_data[255:0],     from edge e, for one cycle.
+                wb_rd_sa_high                          wb_live is high from the edge that
+                                                       takes the entry (t+2) until it is
+                                                       freed, a failed entry included.
+                                                       wb_pending is high while the entry
+                                                       is PENDING, from t+5 until the
+                                                       write is issued and again after a
+                                                       retry, and wb_failed while it is
+                                                       FAILED.
 Cache clear     cache_clear, at the end of MBIST
-MBIST           the broadcast bus in and bist_fail[5:0] out
-Scan            scan_in[3:0], scan_out[3:0], scan_en, scan_mode
-==============  =========================================================
+MBIST           the broadcast bus in and               bist_fail rises five clk edges
+                bist_fail[5:0] out                     after a compared read is on the
+                                                       slice's MBIST bus, for all six
+                                                       macros
+Scan            scan_in[3:0], scan_out[3:0],
+                scan_en, scan_mode
+==============  =====================================  ==================================
 
 Hit path and rates
 ------------------
@@ -166,9 +185,12 @@ therefore takes a read slot and a write slot, and a slice does one such
 read-modify-write every two cycles. A lookup of an SA that was dispatched to the
 same slice one or two cycles earlier takes lanes 2 and 3 from a forwarding
 register and needs only the write slot. One hot SA, or two SAs that alternate in
-one slice, can therefore be served every cycle. Four slices give two
-read-modify-writes per cycle over SAs spread across slices, and the lookup port
-limits the block to one lookup per cycle (1,000 Mpps). The requirement is 595
+one slice, can therefore be served every cycle. The lookup port limits the
+block to one lookup per cycle (1,000 Mpps). Responses of slices 0 and 1 reach R2
+eight cycles after dispatch and those of slices 2 and 3 seven, one arrival per
+cycle, so a lookup for slice 2 or 3 in the cycle after one for slice 0 or 1
+waits a cycle. Lookups in the fixed slice order 0, 2, 1, 3 run at two in three
+cycles, and in the order 0, 1, 2, 3 at four in five. The requirement is 595
 Mpps.
 
 Slice pipeline
@@ -221,9 +243,12 @@ install's read and its write.
 ====  ============  ===========================================================
 Kind  Op            Slice action
 ====  ============  ===========================================================
-0     LOOKUP        A hit responds and updates. A miss is reported with the
-                    request and the write-back match, without a response,
-                    also when the matching write-back entry has failed.
+0     LOOKUP        A hit responds and updates, and sets the line's dirty
+                    bit whatever its status, so an EXPIRED or INVALID line is
+                    written back unchanged when it is evicted. A miss is
+                    reported with the request and the write-back match,
+                    without a response, also when the matching write-back
+                    entry has failed.
 1     REPLAY        A parked lookup after its install, handled as LOOKUP. The
                     last replay of a park entry carries op_unlock, which
                     clears the lock bit of the line it hits.
@@ -232,7 +257,11 @@ Kind  Op            Slice action
 3     INSTALL       A fill. If the SA is present, nothing is written and the
                     report says dropped (the hit line is locked when op_lock
                     is set). Otherwise the victim is the first invalid way,
-                    else the pseudo-LRU choice among unlocked ways. Tag and all
+                    else the way that a tree of three LRU bits points to.
+                    Bit 0 chooses ways 2 and 3 over 0 and 1, bit 1 way 1 over
+                    way 0 and bit 2 way 3 over way 2, and a half or a way
+                    that is locked is passed over. A hit or an install points
+                    the bits away from its way. Tag and all
                     lanes are written, valid is set, dirty is cleared and lock
                     takes op_lock. A dirty victim moves to a free write-back
                     entry.
@@ -365,7 +394,9 @@ entries of all slices are taken in round-robin order. An OKAY write response
 frees the entry. Any other response marks it FAILED, raises the write error
 interrupt and keeps the data. While an entry is failed, the top answers lookups
 of its SA with ERROR and issues no fetch of it. The retry command moves all
-failed entries back to PENDING, and only a later OKAY frees an entry.
+failed entries back to PENDING, and only a later OKAY frees an entry. Lookups of
+its SA accepted after the retry's CMD write wait for the repeated write, as for
+any pending entry.
 
 Because a fetch of an SA waits for the write response of its entry, the host
 copy that the fetch reads is always the one written back.
@@ -417,8 +448,10 @@ Tag parity
 
 Each 14-bit way holds tag[11:0], bit 12 (XOR of tag bits 10, 8, 6, 4, 2, 0) and
 bit 13 (XOR of tag bits 11, 9, 7, 5, 3, 1). A parity error in any valid way of
-the set that an op reads poisons the set, raises the parity interrupt and
-records the op's SA. On a poisoned set, LOOKUP and REPLAY are answered ERROR,
+the set that an op reads poisons the set. Every op on a poisoned set, or that
+finds a parity error, reports it, INVAL and FLUSH included, which raises the
+parity interrupt (IRQ_STATUS bit 2) and records the op's SA. The invalidate or
+flush that recovers a set therefore raises the interrupt too. On a poisoned set, LOOKUP and REPLAY are answered ERROR,
 PROBE does nothing and INSTALL writes nothing and reports dropped. INVAL of any
 SA of that set, or FLUSH of any of its lines, recovers the set. It clears valid,
 dirty and lock of all four ways and the poison bit, with no write-back, so the
