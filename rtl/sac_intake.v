@@ -250,6 +250,9 @@ module sac_intake #(
   wire maint_holding = (maint_state != MAINT_IDLE) & (maint_state != MAINT_DONE);
   wire maint_done = maint_state == MAINT_DONE;
 
+  // a retry waits for nothing, so only an invalidate or a flush marks the work before it
+  wire cmd_drain = cmd_valid & ((cmd_op == CMD_INVAL) | (cmd_op == CMD_FLUSH));
+
   // lookup input register
   reg lkp_ready_q;
   reg lkp_q_valid;
@@ -701,7 +704,7 @@ module sac_intake #(
       w_park <= {w_park[3:0], n_park};
       w_skip <= {w_skip[3:0], n_skip};
       w_fail <= {w_fail[3:0], n_fail};
-      w_old <= {w_old[3:0], n_old} | {5{cmd_valid}} & {w_valid[3:0], n_valid};
+      w_old <= {w_old[3:0], n_old} | {5{cmd_drain}} & {w_valid[3:0], n_valid};
       w_lock <= {w_lock[3:0], n_lock};
       w_epoch <= {w_epoch[3:0], n_epoch};
       w_kind[0] <= n_kind;
@@ -809,7 +812,7 @@ module sac_intake #(
       if (lkp_accept) begin
         lkp_q_valid <= 1'b1;
         lkp_q_inject <= 1'b0;
-        lkp_q_old <= cmd_valid;
+        lkp_q_old <= cmd_drain;
         lkp_q_sa <= lkp_sa;
         lkp_q_len <= lkp_len;
         lkp_q_tag <= lkp_tag;
@@ -860,15 +863,15 @@ module sac_intake #(
         for (i = 0; i < 4; i = i + 1) begin
           if (push & (slot == i[2:0])) begin
             queue_track[4*s+i] <= arrival_track;
-            queue_old[4*s+i] <= lkp_q_old | cmd_valid;
+            queue_old[4*s+i] <= lkp_q_old | cmd_drain;
             queue_hold[4*s+i] <= write_hold;
           end else if (pop & (i < 3)) begin
             queue_track[4*s+i] <= track_next(queue_track[4*s+i+1], queue_sa[4*s+i+1] == ev_alloc_sa, table_events);
-            queue_old[4*s+i] <= (queue_old[4*s+i+1] | cmd_valid) & ~maint_done;
+            queue_old[4*s+i] <= (queue_old[4*s+i+1] | cmd_drain) & ~maint_done;
             queue_hold[4*s+i] <= queue_hold[4*s+i+1] & ~maint_done;
           end else begin
             queue_track[4*s+i] <= track_next(queue_track[4*s+i], queue_sa[4*s+i] == ev_alloc_sa, table_events);
-            queue_old[4*s+i] <= (queue_old[4*s+i] | cmd_valid) & ~maint_done;
+            queue_old[4*s+i] <= (queue_old[4*s+i] | cmd_drain) & ~maint_done;
             queue_hold[4*s+i] <= queue_hold[4*s+i] & ~maint_done;
           end
         end
@@ -968,14 +971,14 @@ module sac_intake #(
           if (probe_push & (slot == i[2:0])) begin
             probe_sa[i] <= db_q_sa;
             probe_track[i] <= doorbell_track;
-            probe_old[i] <= cmd_valid;
+            probe_old[i] <= cmd_drain;
           end else if (probe_pop & (i < 3)) begin
             probe_sa[i] <= probe_sa[i+1];
             probe_track[i] <= probe_track_next[i+1];
-            probe_old[i] <= (probe_old[i+1] | cmd_valid) & ~maint_done;
+            probe_old[i] <= (probe_old[i+1] | cmd_drain) & ~maint_done;
           end else begin
             probe_track[i] <= probe_track_next[i];
-            probe_old[i] <= (probe_old[i] | cmd_valid) & ~maint_done;
+            probe_old[i] <= (probe_old[i] | cmd_drain) & ~maint_done;
           end
         end
         probe_count <= probe_count - {2'd0, probe_pop} + {2'd0, probe_push};

@@ -1702,6 +1702,48 @@ module sac_tb;
                                      $sformatf("its write-back failed in entry %0d", failed_entries[i])));
   endtask
 
+  // An invalidate, and then a flush, waits for a fetch that the subordinate holds while the
+  // lookups accepted after the command are held. A retry written during that wait is taken,
+  // and the command must still complete once the fetch returns.
+  task automatic retry_while_draining();
+    logic [19:0] cached[$];
+    logic [19:0] missing;
+    longint reads_before;
+
+    cached = {sa_of(0, 3, 1), sa_of(1, 3, 1), sa_of(2, 3, 1), sa_of(3, 3, 1), sa_of(1, 3, 2)};
+    for (int round = 0; round < 2; round++) begin
+      step(round == 0 ? "retry written while an invalidate waits for a fetch"
+                      : "retry written while a flush waits for a fetch");
+      foreach (cached[i])
+        lookup(cached[i], STATUS_OK);
+      wait_drained();
+      missing = sa_of(0, 3, 7 + round);
+      model.read_latency_min = 400;
+      model.read_latency_max = 400;
+      reads_before = model.reads_issued;
+      lookup(missing, STATUS_OK);
+      wait_reads(reads_before + 1);
+      for (int i = 0; i < 200; i++)
+        lookup(i % 2 == 0 ? missing : cached[i / 2 % 5], STATUS_OK);
+      wait_cycles(20);
+      if (round == 0)
+        command(2'd1, missing);
+      else
+        command(2'd2);
+      command(2'd3);
+      apb_expect(REG_STATUS, 32'h1, 32'h1, "command busy while the fetch it waits for is held");
+      wait_command();
+      wait_drained();
+      wait_writes_idle();
+      model.read_latency_min = 20;
+      model.read_latency_max = 60;
+    end
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
   // background traffic for the reset runs
   task automatic start_traffic();
     model.read_latency_min = 10;
@@ -2767,6 +2809,7 @@ module sac_tb;
       "race":      test_race();
       "slverr": begin
         test_slverr();
+        retry_while_draining();
         one_beat_read_errors();
       end
       "reset_clk": test_reset_clk();
