@@ -401,7 +401,14 @@ module sac_intake #(
 
   wire [9:0] rows_reserved = {6'd0, unresolved_count, 1'b0} + {7'd0, park_count} + ROW_MARGIN;
 
-  // room is judged one cycle ahead, with margin for one more dispatch and one slot taken by a probe
+  // Room is judged one cycle ahead. After a lookup dispatch at this edge it must also cover that
+  // lookup and the slot that a probe may take beside it. Otherwise one entry and one slot beyond
+  // the unresolved lookups are enough, since a probe never takes the last such slot.
+  wire n_lookup;
+  wire [5:0] unresolved_wide = {3'd0, unresolved_count};
+  wire room_now = ({1'b0, free_entries} > unresolved_wide) & (free_slots > unresolved_wide);
+  wire room_after_dispatch = ({1'b0, free_entries} > unresolved_wide + 6'd1)
+                           & (free_slots > unresolved_wide + 6'd2);
   reg lookup_room;
   reg park_room;
 
@@ -410,8 +417,7 @@ module sac_intake #(
       lookup_room <= 1'b0;
       park_room <= 1'b0;
     end else begin
-      lookup_room <= ({1'b0, free_entries} > {3'd0, unresolved_count} + 6'd1)
-                   & (free_slots > {3'd0, unresolved_count} + 6'd2)
+      lookup_room <= (n_lookup ? room_after_dispatch : room_now)
                    & ({1'b0, free_rows} >= rows_reserved + 10'd4);
       park_room <= {1'b0, free_rows} >= rows_reserved + 10'd3;
     end
@@ -672,7 +678,7 @@ module sac_intake #(
   wire n_install = n_slice_op & (n_kind == KIND_INSTALL);
   wire n_wb_user = n_slice_op & ((n_kind == KIND_INSTALL) | (n_kind == KIND_INVAL) | (n_kind == KIND_FLUSH));
   wire n_b_read = n_data_op & ~(n_counter_op & n_forward);
-  wire n_lookup = n_slice_op & (n_kind == KIND_LOOKUP);
+  assign n_lookup = n_slice_op & (n_kind == KIND_LOOKUP);
 
   // window and op register
   always @(posedge clk) begin : window_shift

@@ -1213,6 +1213,7 @@ module sac_tb;
   task automatic test_race();
     logic [31:0] dropped;
     logic [31:0] dropped_after;
+    logic [31:0] misses;
     logic [31:0] status;
     logic [19:0] sa;
     logic [19:0] first;
@@ -1395,6 +1396,46 @@ module sac_tb;
             $sformatf("SAs %h and %h read %0d and %0d times", first, second,
                       model.association(first).reads, model.association(second).reads));
     end
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+
+    // Doorbell fetches hold 31 slots, and a 32nd doorbell must leave the last one alone. A
+    // lookup miss then takes it. Later, 25 misses of other SAs take all 24 park entries.
+    step("lookup misses into the last fetch slot and the last park entry");
+    wait_writes_idle();
+    model.read_latency_min = 800;
+    model.read_latency_max = 800;
+    reads_before = model.reads_issued;
+    apb_read(REG_DB_DROPPED, dropped);
+    apb_read(REG_MISSES, misses);
+    for (int f = 0; f < 32; f++) begin
+      doorbell(sa_of(f % 4, f / 4, 400));
+      wait_cycles(2);
+    end
+    for (int i = 0; i < 100 && model.reads_issued < reads_before + 31; i++)
+      @(posedge clk);
+    wait_cycles(30);
+    check(u_host.reads.size() == 31, $sformatf("32 doorbells of missing SAs hold %0d fetch slots, expected 31",
+                                               u_host.reads.size()));
+    apb_expect(REG_DB_DROPPED, 32'hFFFF_FFFF, dropped + 1, "the doorbell that found one slot free");
+    lookup(sa_of(1, 40, 401), STATUS_OK);
+    for (int i = 0; i < 100 && u_host.reads.size() < 32; i++)
+      @(posedge clk);
+    check(u_host.reads.size() == 32, $sformatf("a lookup miss with one fetch slot free left %0d reads outstanding",
+                                               u_host.reads.size()));
+    apb_expect(REG_MISSES, 32'hFFFF_FFFF, misses + 1, "STAT_MISSES after a miss into the last free slot");
+    wait_drained();
+    for (int i = 0; i < 2000 && u_host.reads.size() > 0; i++)
+      @(posedge clk);
+
+    for (int i = 0; i < 25; i++)
+      lookup(sa_of(i % 4, 10 + i / 4, 402), STATUS_OK);
+    for (int i = 0; i < 200 && u_host.reads.size() < 24; i++)
+      @(posedge clk);
+    wait_cycles(30);
+    check(u_host.reads.size() == 24, $sformatf("25 lookup misses of distinct SAs have %0d reads outstanding, expected 24",
+                                               u_host.reads.size()));
+    wait_drained();
     model.read_latency_min = 30;
     model.read_latency_max = 30;
 
