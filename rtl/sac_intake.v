@@ -263,7 +263,9 @@ module sac_intake #(
   reg [11:0] lkp_q_tag;
   wire lkp_accept = lkp_valid & lkp_ready_q;
 
-  assign lkp_ready = lkp_ready_q;
+  // The readies are gated with rst, because a registered ready would lag rst by one edge at
+  // each end of the reset while the input registers behind it follow rst at once.
+  assign lkp_ready = lkp_ready_q & ~rst;
   assign lkp_match_sa = lkp_q_sa;
 
   // per-slice lookup queues, entry 0 is the head
@@ -277,7 +279,6 @@ module sac_intake #(
   reg [2:0] queue_count [0:3];
 
   // doorbell input register and probe queue
-  reg db_ready_q;
   reg db_q_valid;
   reg [19:0] db_q_sa;
   reg [3:0] probe_valid;
@@ -286,7 +287,7 @@ module sac_intake #(
   reg [3:0] probe_old;
   reg [2:0] probe_count;
 
-  assign db_ready = db_ready_q;
+  assign db_ready = ~rst;
   assign db_match_sa = db_q_sa;
 
   // window of dispatched ops, stage 0 is the op register and stage 4 is processed
@@ -945,14 +946,6 @@ module sac_intake #(
   wire probe_push = db_q_valid & ~db_drop_now;
   reg db_drop_q;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      db_ready_q <= 1'b0;
-    end else begin
-      db_ready_q <= 1'b1;
-    end
-  end
-
   always @(posedge clk) begin : probe_update
     integer i;
     if (clear) begin
@@ -967,7 +960,7 @@ module sac_intake #(
         probe_track[i] <= 12'd0;
       end
     end else begin
-      db_q_valid <= db_valid & db_ready_q;
+      db_q_valid <= db_valid & db_ready;
       db_q_sa <= db_sa;
       db_drop_q <= db_drop_now | probe_drop;
       begin : probe_queue

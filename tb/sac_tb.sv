@@ -1810,6 +1810,7 @@ module sac_tb;
 
   task automatic test_reset_clk();
     logic [31:0] data;
+    logic [3:0] readies [1:16];
     longint doorbells_before;
     longint reads_before;
     request_t request;
@@ -1856,6 +1857,38 @@ module sac_tb;
     start_traffic();
     wait_cycles(1500);
     stop_traffic();
+    wait_drained();
+
+    // A lookup and a doorbell are offered at every edge while rst_n falls just after edge 0 and
+    // rises just after edge 10. rst is high from edge 2 to edge 12, so no transfer may take
+    // place at edges 3 to 12, and db_ready is high again from edge 13.
+    step("lkp_ready and db_ready at the edges of rst");
+    for (int i = 0; i < 40; i++) begin
+      lookup(sa_of(i % 4, 33, 0));
+      doorbell(sa_of(i % 4, 33, 1));
+    end
+    wait_cycles(8);
+    fork
+      clk_reset(10);
+      for (int k = 1; k <= 16; k++) begin
+        @(posedge clk);
+        readies[k] = {lkp_valid, lkp_ready, db_valid, db_ready};
+      end
+    join
+    check(readies[2] == 4'b1111, $sformatf("lookup and doorbell not taken at the edge before rst rose (valid, ready: %b)",
+                                           readies[2]));
+    for (int k = 3; k <= 12; k++)
+      check(!readies[k][2] && !readies[k][0],
+            $sformatf("lkp_ready %0d, db_ready %0d at edge %0d after rst_n fell, where rst is high",
+                      readies[k][2], readies[k][0], k));
+    for (int k = 13; k <= 16; k++)
+      check(readies[k][0] && !readies[k][2],
+            $sformatf("lkp_ready %0d, db_ready %0d at edge %0d after rst_n fell, once rst is low with enable clear",
+                      readies[k][2], readies[k][0], k));
+    lookup_queue.delete();
+    doorbell_queue.delete();
+    wait_cycles(40);
+    configure();
     wait_drained();
 
     // the slots of reads lost in the reset must not hold back the same SAs afterwards
