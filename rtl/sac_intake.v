@@ -250,6 +250,9 @@ module sac_intake #(
   wire maint_holding = (maint_state != MAINT_IDLE) & (maint_state != MAINT_DONE);
   wire maint_done = maint_state == MAINT_DONE;
 
+  // a retry waits for nothing, so only an invalidate or a flush marks the work before it
+  wire cmd_drain = cmd_valid & ((cmd_op == CMD_INVAL) | (cmd_op == CMD_FLUSH));
+
   // lookup input register
   reg lkp_ready_q;
   reg lkp_q_valid;
@@ -260,7 +263,9 @@ module sac_intake #(
   reg [11:0] lkp_q_tag;
   wire lkp_accept = lkp_valid & lkp_ready_q;
 
-  assign lkp_ready = lkp_ready_q;
+  // The readies are gated with rst, because a registered ready would lag rst by one edge at
+  // each end of the reset while the input registers behind it follow rst at once.
+  assign lkp_ready = lkp_ready_q & ~rst;
   assign lkp_match_sa = lkp_q_sa;
 
   // per-slice lookup queues, entry 0 is the head
@@ -274,7 +279,6 @@ module sac_intake #(
   reg [2:0] queue_count [0:3];
 
   // doorbell input register and probe queue
-  reg db_ready_q;
   reg db_q_valid;
   reg [19:0] db_q_sa;
   reg [3:0] probe_valid;
@@ -283,7 +287,7 @@ module sac_intake #(
   reg [3:0] probe_old;
   reg [2:0] probe_count;
 
-  assign db_ready = db_ready_q;
+  assign db_ready = ~rst;
   assign db_match_sa = db_q_sa;
 
   // window of dispatched ops, stage 0 is the op register and stage 4 is processed
@@ -398,7 +402,14 @@ module sac_intake #(
 
   wire [9:0] rows_reserved = {6'd0, unresolved_count, 1'b0} + {7'd0, park_count} + ROW_MARGIN;
 
-  // room is judged one cycle ahead, with margin for one more dispatch and one slot taken by a probe
+  // Room is judged one cycle ahead. After a lookup dispatch at this edge it must also cover that
+  // lookup and the slot that a probe may take beside it. Otherwise one entry and one slot beyond
+  // the unresolved lookups are enough, since a probe never takes the last such slot.
+  wire n_lookup;
+  wire [5:0] unresolved_wide = {3'd0, unresolved_count};
+  wire room_now = ({1'b0, free_entries} > unresolved_wide) & (free_slots > unresolved_wide);
+  wire room_after_dispatch = ({1'b0, free_entries} > unresolved_wide + 6'd1)
+                           & (free_slots > unresolved_wide + 6'd2);
   reg lookup_room;
   reg park_room;
 
@@ -407,8 +418,7 @@ module sac_intake #(
       lookup_room <= 1'b0;
       park_room <= 1'b0;
     end else begin
-      lookup_room <= ({1'b0, free_entries} > {3'd0, unresolved_count} + 6'd1)
-                   & (free_slots > {3'd0, unresolved_count} + 6'd2)
+      lookup_room <= (n_lookup ? room_after_dispatch : room_now)
                    & ({1'b0, free_rows} >= rows_reserved + 10'd4);
       park_room <= {1'b0, free_rows} >= rows_reserved + 10'd3;
     end
@@ -669,7 +679,7 @@ module sac_intake #(
   wire n_install = n_slice_op & (n_kind == KIND_INSTALL);
   wire n_wb_user = n_slice_op & ((n_kind == KIND_INSTALL) | (n_kind == KIND_INVAL) | (n_kind == KIND_FLUSH));
   wire n_b_read = n_data_op & ~(n_counter_op & n_forward);
-  wire n_lookup = n_slice_op & (n_kind == KIND_LOOKUP);
+  assign n_lookup = n_slice_op & (n_kind == KIND_LOOKUP);
 
   // window and op register
   always @(posedge clk) begin : window_shift
@@ -701,7 +711,7 @@ module sac_intake #(
       w_park <= {w_park[3:0], n_park};
       w_skip <= {w_skip[3:0], n_skip};
       w_fail <= {w_fail[3:0], n_fail};
-      w_old <= {w_old[3:0], n_old} | {5{cmd_valid}} & {w_valid[3:0], n_valid};
+      w_old <= {w_old[3:0], n_old} | {5{cmd_drain}} & {w_valid[3:0], n_valid};
       w_lock <= {w_lock[3:0], n_lock};
       w_epoch <= {w_epoch[3:0], n_epoch};
       w_kind[0] <= n_kind;
@@ -809,7 +819,7 @@ module sac_intake #(
       if (lkp_accept) begin
         lkp_q_valid <= 1'b1;
         lkp_q_inject <= 1'b0;
-        lkp_q_old <= cmd_valid;
+        lkp_q_old <= cmd_drain;
         lkp_q_sa <= lkp_sa;
         lkp_q_len <= lkp_len;
         lkp_q_tag <= lkp_tag;
@@ -860,15 +870,15 @@ module sac_intake #(
         for (i = 0; i < 4; i = i + 1) begin
           if (push & (slot == i[2:0])) begin
             queue_track[4*s+i] <= arrival_track;
-            queue_old[4*s+i] <= lkp_q_old | cmd_valid;
+            queue_old[4*s+i] <= lkp_q_old | cmd_drain;
             queue_hold[4*s+i] <= write_hold;
           end else if (pop & (i < 3)) begin
             queue_track[4*s+i] <= track_next(queue_track[4*s+i+1], queue_sa[4*s+i+1] == ev_alloc_sa, table_events);
-            queue_old[4*s+i] <= (queue_old[4*s+i+1] | cmd_valid) & ~maint_done;
+            queue_old[4*s+i] <= (queue_old[4*s+i+1] | cmd_drain) & ~maint_done;
             queue_hold[4*s+i] <= queue_hold[4*s+i+1] & ~maint_done;
           end else begin
             queue_track[4*s+i] <= track_next(queue_track[4*s+i], queue_sa[4*s+i] == ev_alloc_sa, table_events);
-            queue_old[4*s+i] <= (queue_old[4*s+i] | cmd_valid) & ~maint_done;
+            queue_old[4*s+i] <= (queue_old[4*s+i] | cmd_drain) & ~maint_done;
             queue_hold[4*s+i] <= queue_hold[4*s+i] & ~maint_done;
           end
         end
@@ -936,14 +946,6 @@ module sac_intake #(
   wire probe_push = db_q_valid & ~db_drop_now;
   reg db_drop_q;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      db_ready_q <= 1'b0;
-    end else begin
-      db_ready_q <= 1'b1;
-    end
-  end
-
   always @(posedge clk) begin : probe_update
     integer i;
     if (clear) begin
@@ -958,7 +960,7 @@ module sac_intake #(
         probe_track[i] <= 12'd0;
       end
     end else begin
-      db_q_valid <= db_valid & db_ready_q;
+      db_q_valid <= db_valid & db_ready;
       db_q_sa <= db_sa;
       db_drop_q <= db_drop_now | probe_drop;
       begin : probe_queue
@@ -968,14 +970,14 @@ module sac_intake #(
           if (probe_push & (slot == i[2:0])) begin
             probe_sa[i] <= db_q_sa;
             probe_track[i] <= doorbell_track;
-            probe_old[i] <= cmd_valid;
+            probe_old[i] <= cmd_drain;
           end else if (probe_pop & (i < 3)) begin
             probe_sa[i] <= probe_sa[i+1];
             probe_track[i] <= probe_track_next[i+1];
-            probe_old[i] <= (probe_old[i+1] | cmd_valid) & ~maint_done;
+            probe_old[i] <= (probe_old[i+1] | cmd_drain) & ~maint_done;
           end else begin
             probe_track[i] <= probe_track_next[i];
-            probe_old[i] <= (probe_old[i] | cmd_valid) & ~maint_done;
+            probe_old[i] <= (probe_old[i] | cmd_drain) & ~maint_done;
           end
         end
         probe_count <= probe_count - {2'd0, probe_pop} + {2'd0, probe_push};

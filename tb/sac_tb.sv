@@ -1213,6 +1213,7 @@ module sac_tb;
   task automatic test_race();
     logic [31:0] dropped;
     logic [31:0] dropped_after;
+    logic [31:0] misses;
     logic [31:0] status;
     logic [19:0] sa;
     logic [19:0] first;
@@ -1395,6 +1396,46 @@ module sac_tb;
             $sformatf("SAs %h and %h read %0d and %0d times", first, second,
                       model.association(first).reads, model.association(second).reads));
     end
+    model.read_latency_min = 30;
+    model.read_latency_max = 30;
+
+    // Doorbell fetches hold 31 slots, and a 32nd doorbell must leave the last one alone. A
+    // lookup miss then takes it. Later, 25 misses of other SAs take all 24 park entries.
+    step("lookup misses into the last fetch slot and the last park entry");
+    wait_writes_idle();
+    model.read_latency_min = 800;
+    model.read_latency_max = 800;
+    reads_before = model.reads_issued;
+    apb_read(REG_DB_DROPPED, dropped);
+    apb_read(REG_MISSES, misses);
+    for (int f = 0; f < 32; f++) begin
+      doorbell(sa_of(f % 4, f / 4, 400));
+      wait_cycles(2);
+    end
+    for (int i = 0; i < 100 && model.reads_issued < reads_before + 31; i++)
+      @(posedge clk);
+    wait_cycles(30);
+    check(u_host.reads.size() == 31, $sformatf("32 doorbells of missing SAs hold %0d fetch slots, expected 31",
+                                               u_host.reads.size()));
+    apb_expect(REG_DB_DROPPED, 32'hFFFF_FFFF, dropped + 1, "the doorbell that found one slot free");
+    lookup(sa_of(1, 40, 401), STATUS_OK);
+    for (int i = 0; i < 100 && u_host.reads.size() < 32; i++)
+      @(posedge clk);
+    check(u_host.reads.size() == 32, $sformatf("a lookup miss with one fetch slot free left %0d reads outstanding",
+                                               u_host.reads.size()));
+    apb_expect(REG_MISSES, 32'hFFFF_FFFF, misses + 1, "STAT_MISSES after a miss into the last free slot");
+    wait_drained();
+    for (int i = 0; i < 2000 && u_host.reads.size() > 0; i++)
+      @(posedge clk);
+
+    for (int i = 0; i < 25; i++)
+      lookup(sa_of(i % 4, 10 + i / 4, 402), STATUS_OK);
+    for (int i = 0; i < 200 && u_host.reads.size() < 24; i++)
+      @(posedge clk);
+    wait_cycles(30);
+    check(u_host.reads.size() == 24, $sformatf("25 lookup misses of distinct SAs have %0d reads outstanding, expected 24",
+                                               u_host.reads.size()));
+    wait_drained();
     model.read_latency_min = 30;
     model.read_latency_max = 30;
 
@@ -1702,6 +1743,48 @@ module sac_tb;
                                      $sformatf("its write-back failed in entry %0d", failed_entries[i])));
   endtask
 
+  // An invalidate, and then a flush, waits for a fetch that the subordinate holds while the
+  // lookups accepted after the command are held. A retry written during that wait is taken,
+  // and the command must still complete once the fetch returns.
+  task automatic retry_while_draining();
+    logic [19:0] cached[$];
+    logic [19:0] missing;
+    longint reads_before;
+
+    cached = {sa_of(0, 3, 1), sa_of(1, 3, 1), sa_of(2, 3, 1), sa_of(3, 3, 1), sa_of(1, 3, 2)};
+    for (int round = 0; round < 2; round++) begin
+      step(round == 0 ? "retry written while an invalidate waits for a fetch"
+                      : "retry written while a flush waits for a fetch");
+      foreach (cached[i])
+        lookup(cached[i], STATUS_OK);
+      wait_drained();
+      missing = sa_of(0, 3, 7 + round);
+      model.read_latency_min = 400;
+      model.read_latency_max = 400;
+      reads_before = model.reads_issued;
+      lookup(missing, STATUS_OK);
+      wait_reads(reads_before + 1);
+      for (int i = 0; i < 200; i++)
+        lookup(i % 2 == 0 ? missing : cached[i / 2 % 5], STATUS_OK);
+      wait_cycles(20);
+      if (round == 0)
+        command(2'd1, missing);
+      else
+        command(2'd2);
+      command(2'd3);
+      apb_expect(REG_STATUS, 32'h1, 32'h1, "command busy while the fetch it waits for is held");
+      wait_command();
+      wait_drained();
+      wait_writes_idle();
+      model.read_latency_min = 20;
+      model.read_latency_max = 60;
+    end
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+  endtask
+
   // background traffic for the reset runs
   task automatic start_traffic();
     model.read_latency_min = 10;
@@ -1727,6 +1810,7 @@ module sac_tb;
 
   task automatic test_reset_clk();
     logic [31:0] data;
+    logic [3:0] readies [1:16];
     longint doorbells_before;
     longint reads_before;
     request_t request;
@@ -1773,6 +1857,38 @@ module sac_tb;
     start_traffic();
     wait_cycles(1500);
     stop_traffic();
+    wait_drained();
+
+    // A lookup and a doorbell are offered at every edge while rst_n falls just after edge 0 and
+    // rises just after edge 10. rst is high from edge 2 to edge 12, so no transfer may take
+    // place at edges 3 to 12, and db_ready is high again from edge 13.
+    step("lkp_ready and db_ready at the edges of rst");
+    for (int i = 0; i < 40; i++) begin
+      lookup(sa_of(i % 4, 33, 0));
+      doorbell(sa_of(i % 4, 33, 1));
+    end
+    wait_cycles(8);
+    fork
+      clk_reset(10);
+      for (int k = 1; k <= 16; k++) begin
+        @(posedge clk);
+        readies[k] = {lkp_valid, lkp_ready, db_valid, db_ready};
+      end
+    join
+    check(readies[2] == 4'b1111, $sformatf("lookup and doorbell not taken at the edge before rst rose (valid, ready: %b)",
+                                           readies[2]));
+    for (int k = 3; k <= 12; k++)
+      check(!readies[k][2] && !readies[k][0],
+            $sformatf("lkp_ready %0d, db_ready %0d at edge %0d after rst_n fell, where rst is high",
+                      readies[k][2], readies[k][0], k));
+    for (int k = 13; k <= 16; k++)
+      check(readies[k][0] && !readies[k][2],
+            $sformatf("lkp_ready %0d, db_ready %0d at edge %0d after rst_n fell, once rst is low with enable clear",
+                      readies[k][2], readies[k][0], k));
+    lookup_queue.delete();
+    doorbell_queue.delete();
+    wait_cycles(40);
+    configure();
     wait_drained();
 
     // the slots of reads lost in the reset must not hold back the same SAs afterwards
@@ -2767,6 +2883,7 @@ module sac_tb;
       "race":      test_race();
       "slverr": begin
         test_slverr();
+        retry_while_draining();
         one_beat_read_errors();
       end
       "reset_clk": test_reset_clk();
