@@ -184,6 +184,23 @@ module sac_park #(
     end
   endfunction
 
+  // round-robin choice: the first request above the last one taken, else the first of all
+  function [4:0] next24;
+    input [23:0] vector;
+    input [23:0] above;
+    begin
+      next24 = |(vector & above) ? first24(vector & above) : first24(vector);
+    end
+  endfunction
+
+  function [4:0] next32;
+    input [31:0] vector;
+    input [31:0] above;
+    begin
+      next32 = |(vector & above) ? first32(vector & above) : first32(vector);
+    end
+  endfunction
+
   // write-back bits at {slice, entry}, four places per slice
   reg [15:0] live_map;
   reg [15:0] failed_map;
@@ -367,8 +384,9 @@ module sac_park #(
   wire proc_structural = lookup_miss | is_park | is_replay_op | is_skip | is_probe | is_install | is_fail;
 
   // entries waiting for a slot
+  reg [ENTRIES-1:0] need_above;
   wire need_pending = |entry_need_slot;
-  wire [4:0] need_idx = first24(entry_need_slot);
+  wire [4:0] need_idx = next24(entry_need_slot, need_above);
   wire need_run = need_pending & ~proc_structural & slot_spare;
 
   wire slot_alloc = proc_slot_alloc | need_run;
@@ -440,8 +458,9 @@ module sac_park #(
   reg queue_unlock [0:1];
 
   wire [ENTRIES-1:0] replay_waiting = entry_valid & entry_replay & ~entry_started;
+  reg [ENTRIES-1:0] start_above;
   wire reader_start = ~reader_active & (|replay_waiting);
-  wire [4:0] start_idx = first24(replay_waiting);
+  wire [4:0] start_idx = next24(replay_waiting, start_above);
 
   wire abort_reader = replay_miss & reader_active & (reader_entry == replay_idx);
   wire [1:0] queue_used = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]} + {1'b0, read_pending};
@@ -545,12 +564,14 @@ module sac_park #(
   reg [4:0] fail_slot_q;
   reg [19:0] fail_sa_q;
 
+  reg [SLOTS-1:0] inst_above;
+  reg [SLOTS-1:0] fail_above;
   wire fail_take = inst_take & fail_valid_q;
   wire install_take = inst_take & ~fail_valid_q;
   wire inst_load = (~inst_valid_q | install_take) & (|slot_filled);
-  wire [4:0] inst_pick = first32(slot_filled);
+  wire [4:0] inst_pick = next32(slot_filled, inst_above);
   wire fail_load = (~fail_valid_q | fail_take) & (|slot_failed);
-  wire [4:0] fail_pick = first32(slot_failed);
+  wire [4:0] fail_pick = next32(slot_failed, fail_above);
   wire [4:0] head_slot = fail_valid_q ? fail_slot_q : inst_slot_q;
 
   assign inst_ready = fail_valid_q | (inst_valid_q & lock_room_q & lock_fresh_q);
@@ -564,8 +585,9 @@ module sac_park #(
   reg fetch_valid_q;
   reg [4:0] fetch_slot_q;
   reg [19:0] fetch_sa_q;
+  reg [SLOTS-1:0] fetch_above;
   wire fetch_load = (~fetch_valid_q | fetch_ready) & (|slot_fetch);
-  wire [4:0] fetch_pick = first32(slot_fetch);
+  wire [4:0] fetch_pick = next32(slot_fetch, fetch_above);
 
   assign fetch_valid = fetch_valid_q;
   assign fetch_slot = fetch_slot_q;
@@ -960,6 +982,33 @@ module sac_park #(
       end
       lock_room_q <= lock_count < 5'd4;
       lock_fresh_q <= inst_valid_q & ~install_take;
+    end
+  end
+
+  // round-robin places, kept as masks of the requests above the last one taken
+  always @(posedge clk) begin
+    if (clear) begin
+      inst_above <= {SLOTS{1'b0}};
+      fail_above <= {SLOTS{1'b0}};
+      fetch_above <= {SLOTS{1'b0}};
+      start_above <= {ENTRIES{1'b0}};
+      need_above <= {ENTRIES{1'b0}};
+    end else begin
+      if (inst_load) begin
+        inst_above <= {{SLOTS-1{1'b1}}, 1'b0} << inst_pick;
+      end
+      if (fail_load) begin
+        fail_above <= {{SLOTS-1{1'b1}}, 1'b0} << fail_pick;
+      end
+      if (fetch_load) begin
+        fetch_above <= {{SLOTS-1{1'b1}}, 1'b0} << fetch_pick;
+      end
+      if (reader_start) begin
+        start_above <= {{ENTRIES-1{1'b1}}, 1'b0} << start_idx;
+      end
+      if (need_run) begin
+        need_above <= {{ENTRIES-1{1'b1}}, 1'b0} << need_idx;
+      end
     end
   end
 

@@ -296,6 +296,53 @@ module sac_tb;
     if (aw_log_on && rst_n && axi_awvalid && axi_awready)
       aw_log.push_back(axi_awid);
 
+  // wait from a fill to the answer of the oldest lookup of its SA that was pending at the fill,
+  // checked against fill_wait_limit while it is nonzero
+  typedef struct {
+    logic [19:0] sa;
+    longint accept_cycle;
+    longint fill_cycle;
+  } fill_wait_t;
+
+  int fill_wait_limit = 0;
+  longint fill_wait_worst = 0;
+  logic [19:0] fetch_sa_of_slot [32];
+  fill_wait_t fill_waits[$];
+
+  always @(posedge clk) begin
+    sac_association entry;
+    fill_wait_t waiting;
+    bit in_range;
+    bit answered;
+
+    if (rst_n && axi_arvalid && axi_arready && axi_arid < 6'd32)
+      fetch_sa_of_slot[axi_arid[4:0]] = 20'(model.host_sa(axi_araddr, in_range));
+    if (fill_wait_limit > 0 && rst_n && axi_rvalid && axi_rready && axi_rlast && axi_rid < 6'd32) begin
+      entry = model.association(fetch_sa_of_slot[axi_rid[4:0]]);
+      if (entry.pending.size() > 0) begin
+        waiting.sa = fetch_sa_of_slot[axi_rid[4:0]];
+        waiting.accept_cycle = entry.pending[0].accept_cycle;
+        waiting.fill_cycle = cycle;
+        fill_waits.push_back(waiting);
+      end
+    end
+    for (int i = fill_waits.size() - 1; i >= 0; i--) begin
+      entry = model.association(fill_waits[i].sa);
+      answered = entry.pending.size() == 0 || entry.pending[0].accept_cycle != fill_waits[i].accept_cycle;
+      if (cycle - fill_waits[i].fill_cycle > fill_wait_worst && !answered)
+        fill_wait_worst = cycle - fill_waits[i].fill_cycle;
+      if (answered) begin
+        fill_waits.delete(i);
+      end
+      else if (fill_wait_limit > 0 && cycle - fill_waits[i].fill_cycle > longint'(fill_wait_limit)) begin
+        model.fail($sformatf("lookup of SA %h accepted at cycle %0d unanswered %0d cycles after the fill %s %0d",
+                             fill_waits[i].sa, fill_waits[i].accept_cycle, cycle - fill_waits[i].fill_cycle,
+                             "of its fetch at cycle", fill_waits[i].fill_cycle));
+        fill_waits.delete(i);
+      end
+    end
+  end
+
   // readies in reset
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -1202,6 +1249,44 @@ module sac_tb;
     aw_log_on = 0;
     check(aw_log.size() == 3 && aw_log[0] == 6'd40 && aw_log[1] == 6'd44 && aw_log[2] == 6'd32,
           $sformatf("write-backs issued as AWID %p, expected 40, 44, 32", aw_log));
+
+    command(2'd2);
+    wait_command();
+    wait_writes_idle();
+    check_flushed();
+
+    crowded_set();
+  endtask
+
+  // Thirty-two SAs of one set miss at one lookup per cycle, a quarter of the lookups to one of
+  // them, so that the fetch slots refill while others wait for their installs. Every lookup that
+  // is still pending when a fill of its SA returns must be answered within the limit.
+  task automatic crowded_set();
+    logic [19:0] hot;
+
+    step("thirty-two associations of one set with random AXI latencies");
+    model.read_latency_min = 0;
+    model.read_latency_max = 60;
+    model.write_latency_min = 0;
+    model.write_latency_max = 40;
+    hot = sa_of(0, 4, 63);
+    feed_sas.delete();
+    for (int tag = 0; tag < 31; tag++)
+      feed_sas.push_back(sa_of(0, 4, 1 + 3 * tag));
+    for (int i = 0; i < 10; i++)
+      feed_sas.push_back(hot);
+    fill_wait_worst = 0;
+    fill_waits.delete();
+    fill_wait_limit = 1000;
+    feed(1, 3000);
+    wait_drained(40000);
+    $display("longest wait from a fill to its answer %0d cycles", fill_wait_worst);
+    fill_wait_limit = 0;
+    fill_waits.delete();
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+    model.write_latency_min = 20;
+    model.write_latency_max = 60;
 
     command(2'd2);
     wait_command();
