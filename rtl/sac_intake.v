@@ -127,6 +127,7 @@ module sac_intake #(
   input             park_inst_lock,
   input      [4:0]  park_inst_entry,
   output            park_inst_take,
+  output     [3:0]  park_inst_room,
   input             replay_valid,
   input      [1:0]  replay_kind,
   input      [19:0] replay_sa,
@@ -496,6 +497,22 @@ module sac_intake #(
                      & ~group_a_busy[inst_slice][5]
                      & ~group_b_busy[inst_slice][5]
                      & (wb_free[inst_slice] != 2'd0);
+
+  // slices with a free write-back entry, where the park may choose its install head
+  reg [3:0] install_room;
+
+  always @(posedge clk) begin : install_rooms
+    integer s;
+    if (clear) begin
+      install_room <= 4'b1111;
+    end else begin
+      for (s = 0; s < 4; s = s + 1) begin
+        install_room[s] <= wb_free[s] != 2'd0;
+      end
+    end
+  end
+
+  assign park_inst_room = install_room;
 
   // probe candidate
   wire [1:0] probe_slice = probe_sa[0][1:0];

@@ -66,6 +66,7 @@ module sac_park #(
   input      [4*WB_DEPTH-1:0] wb_failed,
 
   // install queue head
+  input      [3:0]  inst_room,
   output            inst_ready,
   output            inst_fail,
   output     [4:0]  inst_slot,
@@ -564,12 +565,27 @@ module sac_park #(
   reg [4:0] fail_slot_q;
   reg [19:0] fail_sa_q;
 
+  // A filled slot whose slice has no free write-back entry is passed over. A head whose slice
+  // has none goes back to FILLED when a slot of another slice can be installed, so that only
+  // its own slice waits, and otherwise stays and keeps its turn. A head held by the lock check
+  // always stays, because only replays, which never wait for an install, end that wait.
+  reg [SLOTS-1:0] slot_room;
+
+  always @* begin : room_decode
+    integer i;
+    for (i = 0; i < SLOTS; i = i + 1) begin
+      slot_room[i] = inst_room[slot_sa[i][1:0]];
+    end
+  end
+
   reg [SLOTS-1:0] inst_above;
   reg [SLOTS-1:0] fail_above;
+  wire [SLOTS-1:0] inst_wanted = slot_filled & slot_room;
   wire fail_take = inst_take & fail_valid_q;
   wire install_take = inst_take & ~fail_valid_q;
-  wire inst_load = (~inst_valid_q | install_take) & (|slot_filled);
-  wire [4:0] inst_pick = next32(slot_filled, inst_above);
+  wire inst_drop = inst_valid_q & ~install_take & ~inst_room[inst_sa_q[1:0]] & (|inst_wanted);
+  wire inst_load = (~inst_valid_q | install_take | inst_drop) & (|inst_wanted);
+  wire [4:0] inst_pick = next32(inst_wanted, inst_above);
   wire fail_load = (~fail_valid_q | fail_take) & (|slot_failed);
   wire [4:0] fail_pick = next32(slot_failed, fail_above);
   wire [4:0] head_slot = fail_valid_q ? fail_slot_q : inst_slot_q;
@@ -637,6 +653,8 @@ module sac_park #(
           SLOT_QUEUED: begin
             if (inst_take & (head_slot == i[4:0])) begin
               slot_state[i] <= SLOT_ISSUED;
+            end else if (inst_drop & (inst_slot_q == i[4:0])) begin
+              slot_state[i] <= SLOT_FILLED;
             end
           end
           SLOT_ISSUED: begin
@@ -970,7 +988,7 @@ module sac_park #(
         inst_valid_q <= 1'b1;
         inst_slot_q <= inst_pick;
         inst_sa_q <= slot_sa[inst_pick];
-      end else if (install_take) begin
+      end else if (install_take | inst_drop) begin
         inst_valid_q <= 1'b0;
       end
       if (fail_load) begin
@@ -981,7 +999,7 @@ module sac_park #(
         fail_valid_q <= 1'b0;
       end
       lock_room_q <= lock_count < 5'd4;
-      lock_fresh_q <= inst_valid_q & ~install_take;
+      lock_fresh_q <= inst_valid_q & ~install_take & ~inst_drop;
     end
   end
 

@@ -156,6 +156,7 @@ module sac_top (
   wire [4:0] park_inst_entry;
   wire park_inst_lock;
   wire park_inst_ready;
+  wire [3:0] park_inst_room;
   wire [19:0] park_inst_sa;
   wire [4:0] park_inst_slot;
   wire park_inst_take;
@@ -381,6 +382,7 @@ module sac_top (
     .park_inst_lock     (park_inst_lock),
     .park_inst_entry    (park_inst_entry),
     .park_inst_take     (park_inst_take),
+    .park_inst_room     (park_inst_room),
     .replay_valid       (replay_valid),
     .replay_kind        (replay_kind),
     .replay_sa          (replay_sa),
@@ -457,6 +459,7 @@ module sac_top (
     .inst_lock          (park_inst_lock),
     .inst_entry         (park_inst_entry),
     .inst_take          (park_inst_take),
+    .inst_room          (park_inst_room),
     .replay_valid       (replay_valid),
     .replay_kind        (replay_kind),
     .replay_sa          (replay_sa),

@@ -1694,6 +1694,8 @@ module sac_tb;
       lookup(sa_of(0, 59, tag), STATUS_OK);
     wait_drained();
 
+    miss_beside_failed_slice();
+
     // Earlier dirty victims of the slice hold the lower write-back entries with slow writes,
     // so the failing write lands in entry 0, 1 or 2.
     step("doorbells while a write-back is failing, then failed");
@@ -1785,6 +1787,51 @@ module sac_tb;
       check(drops[i] == 2, $sformatf("STAT_DB_DROPPED rose by %0d for two doorbells of SA %h at cycle %0d, %s",
                                      drops[i], failed_sas[i], doorbell_cycles[i],
                                      $sformatf("its write-back failed in entry %0d", failed_entries[i])));
+  endtask
+
+  // Three dirty victims of slice 2 fail their write-backs, which leaves no usable entry in that
+  // slice, and a miss of slice 2 then waits for the retry. A miss of slice 3 that follows it
+  // must still be installed and answered at once.
+  task automatic miss_beside_failed_slice();
+    logic [19:0] waiting;
+    logic [19:0] other;
+    longint errors_before;
+    longint queued;
+    int waited;
+
+    step("a miss of slice 3 while every write-back entry of slice 2 is failed");
+    for (int tag = 1; tag < 5; tag++) begin
+      lookup(sa_of(2, 61, tag));
+      model.write_error_sa[int'(sa_of(2, 61, tag))] = 1;
+    end
+    wait_drained();
+    errors_before = model.write_errors;
+    for (int tag = 5; tag < 8; tag++)
+      lookup(sa_of(2, 61, tag));
+    wait_write_errors(errors_before + 3);
+    wait_drained();
+    waiting = sa_of(2, 62, 1);
+    other = sa_of(3, 62, 1);
+    lookup(waiting, STATUS_OK);
+    wait_cycles(50);
+    queued = cycle;
+    lookup(other, STATUS_OK);
+    waited = 0;
+    while (model.association(other).served == 0 && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.association(other).served > 0)
+      $display("slice 3 miss answered %0d cycles after it was queued", cycle - queued);
+    check(model.association(other).served > 0 && cycle - queued <= 200,
+          $sformatf("the slice 3 miss was %s %0d cycles after it was queued, with slice 2's write-back entries failed",
+                    model.association(other).served > 0 ? "answered only" : "still unanswered", cycle - queued));
+    check(model.association(waiting).pending.size() == 1, "the slice 2 miss was answered before the retry");
+    model.write_error_sa.delete();
+    command(2'd3);
+    wait_command();
+    wait_writes_idle();
+    wait_drained();
   endtask
 
   // background traffic for the reset runs
