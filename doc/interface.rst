@@ -291,7 +291,7 @@ listed for two requests of different SAs, their order is free.
    * - AXI read error on a doorbell's fetch
      - The read error interrupt is raised and ERR_SA holds the SA, with no other effect.
    * - AXI write error
-     - The write-back entry is kept as failed, the write error interrupt is raised and ERR_SA holds the SA. While all entries of a slice are failed, misses of that slice wait until a retry succeeds.
+     - The write-back entry is kept as failed, the write error interrupt is raised and ERR_SA holds the SA. While all entries of a slice are failed, misses of that slice wait until a retry succeeds. Misses of other slices are installed and answered as usual.
    * - Tag parity error
      - The lookup is answered ERROR, the parity interrupt is raised and ERR_SA holds an SA of the set. The set answers ERROR until an invalidate of any SA of that set or a flush, which discards the whole set.
    * - MBIST start while enabled or busy

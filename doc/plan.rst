@@ -318,8 +318,12 @@ Replays come first, then the ERROR_REPLAY answers of failed fetch slots, then
 installs, then lookups, then probes, then maintenance ops. Failed slots have a
 head of their own, because an install that waits for a write-back entry or a
 locked set must not hold back their answers until a retry has cleared the
-failure. Intake takes the first op in this order that its port check allows, so
-an op that the check stops does not hold back the others. Among the four lookup
+failure. The install head passes over filled slots of a slice that has no free
+write-back entry, so only that slice's installs wait. Filled and failed slots,
+fetch requests, replay starts and the park entries that need a slot are each
+taken in round-robin order of slot or entry. Intake takes the first op in this
+order that its port check allows, so an op that the check stops does not hold
+back the others. Among the four lookup
 queues, intake takes the next queue in round-robin order whose head can be
 dispatched in that cycle. A probe or maintenance op that has been passed over
 for 32 cycles in a row is dispatched ahead of lookups (still after replays and
@@ -556,7 +560,9 @@ hold uncertainty 8 ps in all modes, with 5% OCV derates. Timing closes at SS,
 0.63 V, 100 C for setup and hold, and at FF for hold.
 
 The port budgets come from the requirements. The first or last flip-flop of each
-top port sits in the band with only wire and buffers to the pin.
+top port sits in the band with only wire and buffers to the pin. lkp_ready is
+its register gated with rst, and db_ready is the inverse of rst, so that both
+follow rst at the same edge as the input registers behind them.
 
 =======================  =========  ======================  ==============================
 Interface                Side       External delay          Left inside (1.0 ns, 30 ps)
@@ -793,7 +799,10 @@ test=evict              Random misses and dirty evictions with doorbells and slo
                         with five newcomers and lookups of the victims, and a
                         flush with host memory compared after it. From release
                         1.1 it ends with lookups whose tag has bit 11 set, in
-                        each slice.
+                        each slice, and from release 1.2 with 32 SAs of one set
+                        missing at one lookup per cycle with random AXI
+                        latencies, each lookup pending at a fill of its SA
+                        answered within 1,000 cycles of it.
 test=race               Doorbells with enable clear, doorbells and lookups at
                         every offset around the fetch, doorbells of cached SAs,
                         invalidate racing a prefetch after host memory was
@@ -801,7 +810,9 @@ test=race               Doorbells with enable clear, doorbells and lookups at
                         misses beyond the park entries, rows and fetch slots
                         with doorbells competing for the slots, a doorbell and
                         two lookups arriving together with few free slots, and
-                        a flush with lookups arriving.
+                        a flush with lookups arriving. From release 1.2 it has
+                        lookup misses into the last fetch slot and the last park
+                        entry.
 test=slverr             Read errors on both beats, on the last beat and on a
                         prefetch, a failing write-back of a dirty line with its
                         ERROR answers, STATUS, interrupt, ERR_SA and retry,
@@ -811,10 +822,14 @@ test=slverr             Read errors on both beats, on the last beat and on a
                         retry written while an invalidate waits on failed
                         write-backs. From release 1.1 it ends with read errors on
                         beat 1 alone and on beat 0 alone, each with its interrupt
-                        and ERR_SA.
+                        and ERR_SA. From release 1.2 it also has a slice 3 miss
+                        answered at once while every write-back entry of slice 2
+                        is failed, and a retry written while an invalidate, and
+                        then a flush, waits for a held fetch.
 test=reset_clk          rst_n alone in mid-traffic, with an APB access during the
                         reset and a lookup and a doorbell waiting at the ports
-                        when it ends.
+                        when it ends, and from release 1.2 lkp_ready and
+                        db_ready checked at every edge around rst.
 test=reset_apb          presetn alone in mid-traffic, cutting one APB access and
                         holding another across the reset.
 test=reset_tap          trst_n alone inside a TAP shift in mid-traffic, with
