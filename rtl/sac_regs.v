@@ -18,6 +18,7 @@ module sac_regs (
   output        cmd_valid,
   output [1:0]  cmd_op,
   output [19:0] cmd_sa,
+  output        cmd_pending,
   input         cmd_busy,
   input         wb_failed,
 
@@ -239,7 +240,8 @@ module sac_regs (
   reg        irq_c;
 
   // a retry is taken while another command is busy, since that command may wait on a failed entry
-  wire        cmd_refused = cmd_valid_q | (cmd_busy & (req_wdata[1:0] != 2'd3));
+  wire        cmd_refused = cmd_valid_q | mbist_running | (cmd_busy & (req_wdata[1:0] != 2'd3));
+  wire        cmd_issue = do_write & (req_index == REG_CMD) & !cmd_refused & (req_wdata[1:0] != 2'd0);
   wire [5:0]  irq_events = {ev_db_drop, ev_mbist_done, ev_cmd_done, ev_parity, ev_read_err, ev_wb_err};
   wire [5:0]  irq_clear = (do_write && req_index == REG_IRQ_STATUS) ? req_wdata[5:0] : 6'd0;
   reg  [31:0] read_value;
@@ -307,7 +309,7 @@ module sac_regs (
             base_q[57:26] <= req_wdata;
           end
           REG_CMD: begin
-            if (!cmd_refused && req_wdata[1:0] != 2'd0) begin
+            if (cmd_issue) begin
               cmd_valid_q <= 1'b1;
               cmd_op_q <= req_wdata[1:0];
             end
@@ -338,6 +340,11 @@ module sac_regs (
   assign cmd_valid = cmd_valid_q;
   assign cmd_op = cmd_op_q;
   assign cmd_sa = cmd_sa_q;
+
+  // The MBIST idle check is a registered copy of the command state and shows a command only from
+  // the third cycle after its write is acted on. cmd_pending refuses a start until then, and a
+  // command written once a start is accepted is refused through mbist_running.
+  assign cmd_pending = cmd_issue | cmd_valid_q | cmd_busy;
 
   // interrupt into pclk
   wire irq_p;

@@ -87,6 +87,7 @@ module sac_top (
   wire [25:0] bist_fail;
   wire bist_we;
   wire cmd_busy;
+  wire cmd_pending;
   wire [1:0] cmd_op;
   wire [19:0] cmd_sa;
   wire cmd_valid;
@@ -266,8 +267,8 @@ module sac_top (
     .rst_out   (prst)
   );
 
-  // mbist needs the whole block quiet
-  assign mbist_idle_all = intake_idle & ~axi_busy;
+  // mbist needs the whole block quiet, with no command on its way
+  assign mbist_idle_all = intake_idle & ~axi_busy & ~cmd_pending;
   assign wb_failed_any = |wb_failed;
   assign err_sa = (ev_read_err | ev_wb_err) ? axi_err_sa : parity_sa;
 
@@ -613,6 +614,7 @@ module sac_top (
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_sa           (cmd_sa),
+    .cmd_pending      (cmd_pending),
     .cmd_busy         (cmd_busy),
     .wb_failed        (wb_failed_any),
     .ev_lookup        (ev_lookup),

@@ -50,9 +50,19 @@ module sac_tb;
     forever #2.5 pclk = pclk_held ? 1'b1 : !pclk;
   end
 
+  // tck_stretch_ns holds tck low that much longer after its next falling edge, which moves
+  // the TAP's edges against clk and pclk
+  real tck_stretch_ns = 0.0;
+
   initial begin
     #3.7;
-    forever #10.0 tck = !tck;
+    forever begin
+      #10.0 tck = !tck;
+      if (!tck && tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ports
@@ -2058,6 +2068,195 @@ module sac_tb;
         lookup(sa_of(i % 4, 61, i));
       wait_drained();
     end
+
+    commands_during_mbist();
+    starts_against_command();
+  endtask
+
+  // CMD writes of every op while MBIST runs over dirty lines, which the run must discard
+  task automatic commands_during_mbist();
+    logic [1:0] ops [3];
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [63:0] shifted;
+    longint reads_before;
+    longint writes_before;
+    bit error;
+    bit busy_seen;
+    int polls;
+
+    step("commands while MBIST runs");
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(1 + i % 3, 40 + i / 3, 3));
+    wait_drained();
+    apb_write(REG_CMD_SA, {12'd0, sa_of(1, 40, 3)});
+    set_enable(0);
+    wait_cycles(100);
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    reads_before = model.reads_issued;
+    writes_before = model.writes_issued;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, shifted);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 50);
+    check(status[2], "STATUS.mbist_running not set after the MBIST start");
+
+    // the writes come once the march has left ones in the macros
+    wait_cycles(800);
+    ops = '{2'd2, 2'd1, 2'd3};
+    busy_seen = 0;
+    for (int k = 0; k < 3; k++) begin
+      apb_transfer(1'b1, REG_CMD, {30'd0, ops[k]}, unused, error);
+      register_checks++;
+      check(error, $sformatf("CMD write of op %0d while MBIST runs completed without apb_pslverr", ops[k]));
+      apb_read(REG_STATUS, status);
+      busy_seen |= status[0];
+      check(status[2], $sformatf("MBIST no longer running after the CMD write of op %0d", ops[k]));
+      apb_expect(REG_IRQ_STATUS, 32'h8, 32'h0, $sformatf("command done event after a CMD write of op %0d during MBIST",
+                                                         ops[k]));
+    end
+
+    // cmd_busy polled until the run ends
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      busy_seen |= status[0];
+      polls++;
+    end while (!status[3] && polls < 1000);
+    register_checks++;
+    check(status[3], "MBIST did not finish after the CMD writes");
+    check(!busy_seen, "STATUS.cmd_busy set while MBIST ran");
+    check(model.reads_issued == reads_before && model.writes_issued == writes_before,
+          $sformatf("%0d AXI reads and %0d writes issued while MBIST ran", model.reads_issued - reads_before,
+                    model.writes_issued - writes_before));
+    apb_expect(REG_IRQ_STATUS, 32'h18, 32'h10, "command done and MBIST done events after the run");
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    tap_dr(1, 64'h0, shifted);
+    model.cache_discarded();
+
+    // the dirty lines were discarded, so lookups see host memory
+    configure();
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(1 + i % 3, 40 + i / 3, 3), STATUS_OK);
+    wait_drained();
+  endtask
+
+  // The start level rises at the tck edge that leaves Update-DR. tck is held low before that
+  // edge so that it comes offset ns after the pclk edge that begins the access phase of a CMD
+  // write, five pclk edges on. Exactly one of the two may take effect.
+  task automatic start_near_command(input int offset, input logic [1:0] op, input logic [19:0] sa,
+                                    output bit started);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] unused;
+    logic [63:0] shifted;
+    longint reads_before;
+    longint writes_before;
+    realtime update_edge;
+    realtime access_edge;
+    realtime start_edge;
+    bit error;
+    bit busy_seen;
+    bit tdo;
+    int polls;
+
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    reads_before = model.reads_issued;
+    writes_before = model.writes_issued;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    update_edge = $realtime;
+    @(posedge pclk);
+    access_edge = $realtime + 25.0;
+    tck_stretch_ns = access_edge + real'(offset) - (update_edge + 20.0);
+    fork
+      begin
+        tap_step(1'b0, 1'b0, tdo);
+        start_edge = $realtime;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        apb_transfer(1'b1, REG_CMD, {30'd0, op}, unused, error);
+      end
+    join
+    check(start_edge - access_edge > real'(offset) - 0.01 && start_edge - access_edge < real'(offset) + 0.01,
+          $sformatf("MBIST start edge %0.2f ns after the access phase, %0d ns intended", start_edge - access_edge,
+                    offset));
+
+    wait_cycles(20);
+    apb_read(REG_STATUS, status);
+    started = status[2];
+    busy_seen = 0;
+    if (started) begin
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, status);
+        busy_seen |= status[0];
+        polls++;
+      end while (!status[3] && polls < 1000);
+      check(status[3], $sformatf("MBIST started %0d ns after a CMD write did not finish", offset));
+      model.cache_discarded();
+    end
+    else begin
+      check(!status[3], $sformatf("MBIST done still set after a start refused %0d ns after a CMD write", offset));
+      wait_command();
+      wait_writes_idle();
+      if (op == 2'd1)
+        model.invalidated(sa, 0);
+      else if (op == 2'd2)
+        void'(model.flushed());
+      else
+        model.retries++;
+    end
+    apb_read(REG_IRQ_STATUS, events);
+    register_checks++;
+    check(error == started && events[4] == started && events[3] == !started && !busy_seen
+          && (!started || (model.reads_issued == reads_before && model.writes_issued == writes_before)),
+          $sformatf("%s %0d ns after the access phase of a CMD write of op %0d: %s, %s, %s, %s, %s, %0d AXI reads and %0d writes",
+                    "MBIST start", offset, op, started ? "MBIST ran" : "MBIST refused",
+                    error ? "the write got apb_pslverr" : "the write completed without apb_pslverr",
+                    events[3] ? "command done event" : "no command done event",
+                    events[4] ? "MBIST done event" : "no MBIST done event",
+                    busy_seen ? "cmd_busy set during the run" : "cmd_busy clear during the run",
+                    model.reads_issued - reads_before, model.writes_issued - writes_before));
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    tap_dr(1, 64'h0, shifted);
+  endtask
+
+  // Starts go from late to early. The command wins while it is ahead, and MBIST wins from the
+  // first offset at which it runs.
+  task automatic starts_against_command();
+    logic [19:0] sa;
+    bit started;
+    int first_started;
+
+    step("MBIST starts against a CMD write at every clk cycle");
+    sa = sa_of(2, 46, 3);
+    set_enable(0);
+    wait_cycles(100);
+    apb_write(REG_CMD_SA, {12'd0, sa});
+    tap_instruction(IR_MBIST_CTRL);
+    first_started = -1;
+    for (int offset = 10; offset >= 0; offset--) begin
+      start_near_command(offset, 2'(1 + offset % 3), sa, started);
+      if (started && first_started < 0)
+        first_started = offset;
+      check(started || first_started < 0,
+            $sformatf("MBIST start %0d ns after a CMD write refused, one %0d ns after it ran", offset, first_started));
+    end
+    $display("MBIST wins against a CMD write from a start %0d ns after its access phase", first_started);
+    check(first_started > 0 && first_started < 10,
+          $sformatf("the starts did not cross the command: MBIST ran from offset %0d", first_started));
+    configure();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 46, i), STATUS_OK);
+    wait_drained();
   endtask
 
   // Ways 0 and 1 of a set share a word of tag SRAM 0, and ways 2 and 3 one of tag SRAM 1.
