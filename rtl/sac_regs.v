@@ -153,7 +153,8 @@ module sac_regs (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= 32'd0;
-      clk_reset_seen <= 1'b0;
+      // set, because clk may have been reset unseen while pclk was
+      clk_reset_seen <= 1'b1;
     end else begin
       pready_q <= 1'b0;
       clk_reset_seen <= clk_in_reset | (clk_reset_seen & !seen_clear);

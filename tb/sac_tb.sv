@@ -1870,6 +1870,22 @@ module sac_tb;
     check_flushed();
     apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done after presetn");
 
+    // the pclk side cannot know whether clk was reset meanwhile
+    step("presetn alone sets clk_reset_seen");
+    for (int low = 4; low <= 11; low += 7) begin
+      apb_write(REG_STATUS, 32'h2);
+      apb_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS before presetn");
+      @(posedge pclk);
+      #1.1;
+      presetn = 1'b0;
+      repeat (low) @(posedge pclk);
+      #0.9;
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      apb_expect(REG_STATUS, 32'h3F, 32'h2, $sformatf("STATUS after presetn low for %0d pclk cycles", low));
+    end
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "enable after presetn alone");
+
     // The mode changes while clk and pclk are both high, so that the register block's clock
     // has no extra edge.
     step("APB on clk in scan capture mode with pclk held high");
