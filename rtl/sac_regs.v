@@ -221,8 +221,8 @@ module sac_regs (
     .q   (ack_p)
   );
 
-  // after a clk reset, requests are answered with an error and no effect until pclk has
-  // seen the reset and a low request has followed, because pclk may abort them meanwhile
+  // after a clk reset, requests are acknowledged with no effect until pclk has seen the reset
+  // and a low request has followed, because pclk may abort them meanwhile
   wire execute = req_c & !ack_c & armed_c;
   wire do_write = execute & req_write;
 
@@ -264,20 +264,23 @@ module sac_regs (
     endcase
   end
 
+  // The answer has no reset and is loaded only by a request that is acted on. A clk reset
+  // clears ack_c while pclk may still be taking the last answer, and pclk aborts a request that
+  // is acknowledged before it has seen the reset, so that acknowledge leaves the answer alone.
   always @(posedge clk) begin
     if (handshake_reset_c) begin
       ack_c <= 1'b0;
       armed_c <= 1'b0;
-      ack_err_c <= 1'b0;
-      ack_rdata_c <= 32'd0;
     end else begin
       if (!req_c) begin
         armed_c <= armed_c | !clk_reset_hold;
         ack_c <= 1'b0;
       end else if (!ack_c) begin
         ack_c <= 1'b1;
-        ack_err_c <= !armed_c | (req_write & (req_index == REG_CMD) & cmd_refused);
-        ack_rdata_c <= req_write ? 32'd0 : read_value;
+        if (armed_c) begin
+          ack_err_c <= req_write & (req_index == REG_CMD) & cmd_refused;
+          ack_rdata_c <= req_write ? 32'd0 : read_value;
+        end
       end
     end
   end

@@ -1807,6 +1807,68 @@ module sac_tb;
     wait_command();
     wait_writes_idle();
     check_flushed();
+    reads_across_clk_reset();
+  endtask
+
+  // rst_n falls from 2 ns before to 22 ns after the pclk edge that begins the access phase of a
+  // read of CTX_BASE_HI, in steps of a quarter clk cycle. A read that completes without
+  // apb_pslverr was acted on before rst rose and must return the register, and a read whose
+  // access phase began after rst_n fell cannot have been acted on.
+  task automatic reads_across_clk_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime fall_time;
+    realtime done_time;
+    real offset;
+    bit error;
+    int refused;
+    int held;
+
+    step("rst_n falling across a read of a clk-domain register");
+    set_enable(0);
+    refused = 0;
+    held = 0;
+    for (int quarter = -8; quarter <= 88; quarter++) begin
+      offset = 0.25 * real'(quarter);
+      value = 32'hC35A_0000 | 32'(quarter + 8);
+      apb_write(REG_BASE_HI, value);
+      repeat (2) @(posedge pclk);
+      fork
+        begin
+          apb_transfer(1'b0, REG_BASE_HI, '0, data, error);
+          done_time = $realtime;
+        end
+        begin
+          wait (apb_psel);
+          #(5.0 + offset);
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          repeat (10) @(posedge clk);
+          #(period_ns * 0.37);
+          model.clk_reset();
+          rst_n = 1'b1;
+        end
+      join
+      register_checks++;
+      if (error)
+        refused++;
+      else if (done_time > fall_time)
+        held++;
+      check(error || data == value,
+            $sformatf("read with rst_n falling %0.2f ns after its access phase began: no apb_pslverr, data %h, register %h",
+                      offset, data, value));
+      check(error || offset > 0.0,
+            $sformatf("read with rst_n falling %0.2f ns after its access phase began completed without apb_pslverr",
+                      offset));
+      repeat (6) @(posedge pclk);
+    end
+    $display("reads across a clk reset: %0d with apb_pslverr, %0d returned the register after rst_n fell", refused,
+             held);
+    check(refused > 0 && held > 0, "no read in flight at the fall of rst_n both failed and completed");
+    configure();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 35, i), STATUS_OK);
+    wait_drained();
   endtask
 
   task automatic test_reset_apb();
