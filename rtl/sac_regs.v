@@ -18,6 +18,7 @@ module sac_regs (
   output        cmd_valid,
   output [1:0]  cmd_op,
   output [19:0] cmd_sa,
+  output        cmd_pending,
   input         cmd_busy,
   input         wb_failed,
 
@@ -152,7 +153,8 @@ module sac_regs (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= 32'd0;
-      clk_reset_seen <= 1'b0;
+      // set, because clk may have been reset unseen while pclk was
+      clk_reset_seen <= 1'b1;
     end else begin
       pready_q <= 1'b0;
       clk_reset_seen <= clk_in_reset | (clk_reset_seen & !seen_clear);
@@ -219,8 +221,8 @@ module sac_regs (
     .q   (ack_p)
   );
 
-  // after a clk reset, requests are answered with an error and no effect until pclk has
-  // seen the reset and a low request has followed, because pclk may abort them meanwhile
+  // after a clk reset, requests are acknowledged with no effect until pclk has seen the reset
+  // and a low request has followed, because pclk may abort them meanwhile
   wire execute = req_c & !ack_c & armed_c;
   wire do_write = execute & req_write;
 
@@ -239,7 +241,8 @@ module sac_regs (
   reg        irq_c;
 
   // a retry is taken while another command is busy, since that command may wait on a failed entry
-  wire        cmd_refused = cmd_valid_q | (cmd_busy & (req_wdata[1:0] != 2'd3));
+  wire        cmd_refused = cmd_valid_q | mbist_running | (cmd_busy & (req_wdata[1:0] != 2'd3));
+  wire        cmd_issue = do_write & (req_index == REG_CMD) & !cmd_refused & (req_wdata[1:0] != 2'd0);
   wire [5:0]  irq_events = {ev_db_drop, ev_mbist_done, ev_cmd_done, ev_parity, ev_read_err, ev_wb_err};
   wire [5:0]  irq_clear = (do_write && req_index == REG_IRQ_STATUS) ? req_wdata[5:0] : 6'd0;
   reg  [31:0] read_value;
@@ -261,20 +264,23 @@ module sac_regs (
     endcase
   end
 
+  // The answer has no reset and is loaded only by a request that is acted on. A clk reset
+  // clears ack_c while pclk may still be taking the last answer, and pclk aborts a request that
+  // is acknowledged before it has seen the reset, so that acknowledge leaves the answer alone.
   always @(posedge clk) begin
     if (handshake_reset_c) begin
       ack_c <= 1'b0;
       armed_c <= 1'b0;
-      ack_err_c <= 1'b0;
-      ack_rdata_c <= 32'd0;
     end else begin
       if (!req_c) begin
         armed_c <= armed_c | !clk_reset_hold;
         ack_c <= 1'b0;
       end else if (!ack_c) begin
         ack_c <= 1'b1;
-        ack_err_c <= !armed_c | (req_write & (req_index == REG_CMD) & cmd_refused);
-        ack_rdata_c <= req_write ? 32'd0 : read_value;
+        if (armed_c) begin
+          ack_err_c <= req_write & (req_index == REG_CMD) & cmd_refused;
+          ack_rdata_c <= req_write ? 32'd0 : read_value;
+        end
       end
     end
   end
@@ -307,7 +313,7 @@ module sac_regs (
             base_q[57:26] <= req_wdata;
           end
           REG_CMD: begin
-            if (!cmd_refused && req_wdata[1:0] != 2'd0) begin
+            if (cmd_issue) begin
               cmd_valid_q <= 1'b1;
               cmd_op_q <= req_wdata[1:0];
             end
@@ -338,6 +344,11 @@ module sac_regs (
   assign cmd_valid = cmd_valid_q;
   assign cmd_op = cmd_op_q;
   assign cmd_sa = cmd_sa_q;
+
+  // The MBIST idle check is a registered copy of the command state and shows a command only from
+  // the third cycle after its write is acted on. cmd_pending refuses a start until then, and a
+  // command written once a start is accepted is refused through mbist_running.
+  assign cmd_pending = cmd_issue | cmd_valid_q | cmd_busy;
 
   // interrupt into pclk
   wire irq_p;

@@ -50,9 +50,19 @@ module sac_tb;
     forever #2.5 pclk = pclk_held ? 1'b1 : !pclk;
   end
 
+  // tck_stretch_ns holds tck low that much longer after its next falling edge, which moves
+  // the TAP's edges against clk and pclk
+  real tck_stretch_ns = 0.0;
+
   initial begin
     #3.7;
-    forever #10.0 tck = !tck;
+    forever begin
+      #10.0 tck = !tck;
+      if (!tck && tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+    end
   end
 
   // ports
@@ -2045,6 +2055,68 @@ module sac_tb;
     wait_command();
     wait_writes_idle();
     check_flushed();
+    reads_across_clk_reset();
+  endtask
+
+  // rst_n falls from 2 ns before to 22 ns after the pclk edge that begins the access phase of a
+  // read of CTX_BASE_HI, in steps of a quarter clk cycle. A read that completes without
+  // apb_pslverr was acted on before rst rose and must return the register, and a read whose
+  // access phase began after rst_n fell cannot have been acted on.
+  task automatic reads_across_clk_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime fall_time;
+    realtime done_time;
+    real offset;
+    bit error;
+    int refused;
+    int held;
+
+    step("rst_n falling across a read of a clk-domain register");
+    set_enable(0);
+    refused = 0;
+    held = 0;
+    for (int quarter = -8; quarter <= 88; quarter++) begin
+      offset = 0.25 * real'(quarter);
+      value = 32'hC35A_0000 | 32'(quarter + 8);
+      apb_write(REG_BASE_HI, value);
+      repeat (2) @(posedge pclk);
+      fork
+        begin
+          apb_transfer(1'b0, REG_BASE_HI, '0, data, error);
+          done_time = $realtime;
+        end
+        begin
+          wait (apb_psel);
+          #(5.0 + offset);
+          fall_time = $realtime;
+          rst_n = 1'b0;
+          repeat (10) @(posedge clk);
+          #(period_ns * 0.37);
+          model.clk_reset();
+          rst_n = 1'b1;
+        end
+      join
+      register_checks++;
+      if (error)
+        refused++;
+      else if (done_time > fall_time)
+        held++;
+      check(error || data == value,
+            $sformatf("read with rst_n falling %0.2f ns after its access phase began: no apb_pslverr, data %h, register %h",
+                      offset, data, value));
+      check(error || offset > 0.0,
+            $sformatf("read with rst_n falling %0.2f ns after its access phase began completed without apb_pslverr",
+                      offset));
+      repeat (6) @(posedge pclk);
+    end
+    $display("reads across a clk reset: %0d with apb_pslverr, %0d returned the register after rst_n fell", refused,
+             held);
+    check(refused > 0 && held > 0, "no read in flight at the fall of rst_n both failed and completed");
+    configure();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 35, i), STATUS_OK);
+    wait_drained();
   endtask
 
   task automatic test_reset_apb();
@@ -2107,6 +2179,22 @@ module sac_tb;
     wait_writes_idle();
     check_flushed();
     apb_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "command done after presetn");
+
+    // the pclk side cannot know whether clk was reset meanwhile
+    step("presetn alone sets clk_reset_seen");
+    for (int low = 4; low <= 11; low += 7) begin
+      apb_write(REG_STATUS, 32'h2);
+      apb_expect(REG_STATUS, 32'h3F, 32'h0, "STATUS before presetn");
+      @(posedge pclk);
+      #1.1;
+      presetn = 1'b0;
+      repeat (low) @(posedge pclk);
+      #0.9;
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      apb_expect(REG_STATUS, 32'h3F, 32'h2, $sformatf("STATUS after presetn low for %0d pclk cycles", low));
+    end
+    apb_expect(REG_CTRL, 32'h1, 32'h1, "enable after presetn alone");
 
     // The mode changes while clk and pclk are both high, so that the register block's clock
     // has no extra edge.
@@ -2306,6 +2394,195 @@ module sac_tb;
         lookup(sa_of(i % 4, 61, i));
       wait_drained();
     end
+
+    commands_during_mbist();
+    starts_against_command();
+  endtask
+
+  // CMD writes of every op while MBIST runs over dirty lines, which the run must discard
+  task automatic commands_during_mbist();
+    logic [1:0] ops [3];
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [63:0] shifted;
+    longint reads_before;
+    longint writes_before;
+    bit error;
+    bit busy_seen;
+    int polls;
+
+    step("commands while MBIST runs");
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(1 + i % 3, 40 + i / 3, 3));
+    wait_drained();
+    apb_write(REG_CMD_SA, {12'd0, sa_of(1, 40, 3)});
+    set_enable(0);
+    wait_cycles(100);
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    reads_before = model.reads_issued;
+    writes_before = model.writes_issued;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, shifted);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 50);
+    check(status[2], "STATUS.mbist_running not set after the MBIST start");
+
+    // the writes come once the march has left ones in the macros
+    wait_cycles(800);
+    ops = '{2'd2, 2'd1, 2'd3};
+    busy_seen = 0;
+    for (int k = 0; k < 3; k++) begin
+      apb_transfer(1'b1, REG_CMD, {30'd0, ops[k]}, unused, error);
+      register_checks++;
+      check(error, $sformatf("CMD write of op %0d while MBIST runs completed without apb_pslverr", ops[k]));
+      apb_read(REG_STATUS, status);
+      busy_seen |= status[0];
+      check(status[2], $sformatf("MBIST no longer running after the CMD write of op %0d", ops[k]));
+      apb_expect(REG_IRQ_STATUS, 32'h8, 32'h0, $sformatf("command done event after a CMD write of op %0d during MBIST",
+                                                         ops[k]));
+    end
+
+    // cmd_busy polled until the run ends
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      busy_seen |= status[0];
+      polls++;
+    end while (!status[3] && polls < 1000);
+    register_checks++;
+    check(status[3], "MBIST did not finish after the CMD writes");
+    check(!busy_seen, "STATUS.cmd_busy set while MBIST ran");
+    check(model.reads_issued == reads_before && model.writes_issued == writes_before,
+          $sformatf("%0d AXI reads and %0d writes issued while MBIST ran", model.reads_issued - reads_before,
+                    model.writes_issued - writes_before));
+    apb_expect(REG_IRQ_STATUS, 32'h18, 32'h10, "command done and MBIST done events after the run");
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    tap_dr(1, 64'h0, shifted);
+    model.cache_discarded();
+
+    // the dirty lines were discarded, so lookups see host memory
+    configure();
+    for (int i = 0; i < 16; i++)
+      lookup(sa_of(1 + i % 3, 40 + i / 3, 3), STATUS_OK);
+    wait_drained();
+  endtask
+
+  // The start level rises at the tck edge that leaves Update-DR. tck is held low before that
+  // edge so that it comes offset ns after the pclk edge that begins the access phase of a CMD
+  // write, five pclk edges on. Exactly one of the two may take effect.
+  task automatic start_near_command(input int offset, input logic [1:0] op, input logic [19:0] sa,
+                                    output bit started);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] unused;
+    logic [63:0] shifted;
+    longint reads_before;
+    longint writes_before;
+    realtime update_edge;
+    realtime access_edge;
+    realtime start_edge;
+    bit error;
+    bit busy_seen;
+    bit tdo;
+    int polls;
+
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    reads_before = model.reads_issued;
+    writes_before = model.writes_issued;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    update_edge = $realtime;
+    @(posedge pclk);
+    access_edge = $realtime + 25.0;
+    tck_stretch_ns = access_edge + real'(offset) - (update_edge + 20.0);
+    fork
+      begin
+        tap_step(1'b0, 1'b0, tdo);
+        start_edge = $realtime;
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        apb_transfer(1'b1, REG_CMD, {30'd0, op}, unused, error);
+      end
+    join
+    check(start_edge - access_edge > real'(offset) - 0.01 && start_edge - access_edge < real'(offset) + 0.01,
+          $sformatf("MBIST start edge %0.2f ns after the access phase, %0d ns intended", start_edge - access_edge,
+                    offset));
+
+    wait_cycles(20);
+    apb_read(REG_STATUS, status);
+    started = status[2];
+    busy_seen = 0;
+    if (started) begin
+      polls = 0;
+      do begin
+        apb_read(REG_STATUS, status);
+        busy_seen |= status[0];
+        polls++;
+      end while (!status[3] && polls < 1000);
+      check(status[3], $sformatf("MBIST started %0d ns after a CMD write did not finish", offset));
+      model.cache_discarded();
+    end
+    else begin
+      check(!status[3], $sformatf("MBIST done still set after a start refused %0d ns after a CMD write", offset));
+      wait_command();
+      wait_writes_idle();
+      if (op == 2'd1)
+        model.invalidated(sa, 0);
+      else if (op == 2'd2)
+        void'(model.flushed());
+      else
+        model.retries++;
+    end
+    apb_read(REG_IRQ_STATUS, events);
+    register_checks++;
+    check(error == started && events[4] == started && events[3] == !started && !busy_seen
+          && (!started || (model.reads_issued == reads_before && model.writes_issued == writes_before)),
+          $sformatf("%s %0d ns after the access phase of a CMD write of op %0d: %s, %s, %s, %s, %s, %0d AXI reads and %0d writes",
+                    "MBIST start", offset, op, started ? "MBIST ran" : "MBIST refused",
+                    error ? "the write got apb_pslverr" : "the write completed without apb_pslverr",
+                    events[3] ? "command done event" : "no command done event",
+                    events[4] ? "MBIST done event" : "no MBIST done event",
+                    busy_seen ? "cmd_busy set during the run" : "cmd_busy clear during the run",
+                    model.reads_issued - reads_before, model.writes_issued - writes_before));
+    apb_write(REG_IRQ_STATUS, 32'h18);
+    tap_dr(1, 64'h0, shifted);
+  endtask
+
+  // Starts go from late to early. The command wins while it is ahead, and MBIST wins from the
+  // first offset at which it runs.
+  task automatic starts_against_command();
+    logic [19:0] sa;
+    bit started;
+    int first_started;
+
+    step("MBIST starts against a CMD write at every clk cycle");
+    sa = sa_of(2, 46, 3);
+    set_enable(0);
+    wait_cycles(100);
+    apb_write(REG_CMD_SA, {12'd0, sa});
+    tap_instruction(IR_MBIST_CTRL);
+    first_started = -1;
+    for (int offset = 10; offset >= 0; offset--) begin
+      start_near_command(offset, 2'(1 + offset % 3), sa, started);
+      if (started && first_started < 0)
+        first_started = offset;
+      check(started || first_started < 0,
+            $sformatf("MBIST start %0d ns after a CMD write refused, one %0d ns after it ran", offset, first_started));
+    end
+    $display("MBIST wins against a CMD write from a start %0d ns after its access phase", first_started);
+    check(first_started > 0 && first_started < 10,
+          $sformatf("the starts did not cross the command: MBIST ran from offset %0d", first_started));
+    configure();
+    for (int i = 0; i < 8; i++)
+      lookup(sa_of(i % 4, 46, i), STATUS_OK);
+    wait_drained();
   endtask
 
   // Ways 0 and 1 of a set share a word of tag SRAM 0, and ways 2 and 3 one of tag SRAM 1.
