@@ -187,13 +187,11 @@ module sac_regs (
     end
   end
 
-  // request fields
+  // The request fields have no reset and load only with a new request, so that a pclk reset
+  // never changes them while clk may be acting on them. req_p, which the reset clears,
+  // qualifies them.
   always @(posedge pclk) begin
-    if (prst) begin
-      req_index <= 4'd0;
-      req_write <= 1'b0;
-      req_wdata <= 32'd0;
-    end else if (start) begin
+    if (start) begin
       req_index <= index;
       req_write <= apb_pwrite;
       req_wdata <= apb_pwdata;
