@@ -295,7 +295,7 @@ listed for two requests of different SAs, their order is free.
    * - Tag parity error
      - The lookup is answered ERROR, the parity interrupt is raised and ERR_SA holds an SA of the set. The set answers ERROR until an invalidate of any SA of that set or a flush, which discards the whole set.
    * - MBIST start while enabled or busy
-     - Refused. MBIST_STATUS shows running 0 and done 0, and the other fields keep their values.
+     - Refused, also in the clk cycle in which a CMD write is acted on and in the two after it. MBIST_STATUS shows running 0 and done 0, and the other fields keep their values.
    * - MBIST start while a run is active
      - Ignored.
    * - Enable cleared under traffic
@@ -435,7 +435,8 @@ An access to a clk-domain register whose access phase begins while the pclk side
 sees the clk domain in reset completes after one wait state with apb_pslverr set
 and no effect. STATUS still reads normally, with its clk-domain bits at 0. An
 access in flight when rst_n falls completes with apb_pslverr set, or without it
-if the clk side acted on it before rst rose, in which case a read returns 0.
+if the clk side acted on it before rst rose, in which case a read returns the
+register as it stood in the cycle in which it was acted on.
 The register holds its reset value afterwards. After rst_n rises, an access
 whose access phase begins at the first pclk edge gets apb_pslverr, one that
 begins at the second to fourth edge may get it or complete normally, and one

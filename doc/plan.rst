@@ -482,8 +482,8 @@ macros and the functional logic is idle.
 
 MBIST is started by a rising edge of the TAP's start level, synchronized into
 clk. It is accepted only when enable is clear and the block is idle (nothing
-queued, in flight, parked or fetching, no AXI transaction outstanding and no
-live write-back entry). Otherwise the start is refused. A start level that is
+queued, in flight, parked or fetching, no AXI transaction outstanding, no
+live write-back entry and no command written or running). Otherwise the start is refused. A start level that is
 already high when a clk reset ends does not start a run, because the edge
 detector looks only after its synchronizer has refilled. A start edge during a
 run is ignored. At the end the controller pulses mbist_clear, which clears all
@@ -595,9 +595,10 @@ figures below are the requirements' values, not measured ones.
 Every flip-flop outside the TAP has a synchronous reset or none, because no
 ASAP7 scan flip-flop has an asynchronous reset. Each domain has a separate reset
 input and a two-stage synchronizer, and the slices take the synchronized clk
-reset as rst. Crossings are request and acknowledge handshakes through sac_sync,
-and their flip-flops on both sides are reset by both domains' synchronized
-resets. The MBIST start from the TAP is a level. MBIST status reaches the TAP as
+reset as rst. Crossings are request and acknowledge handshakes through sac_sync.
+Their toggles and synchronizers are reset by both domains' synchronized resets.
+The held request in pclk and the held answer in clk have no reset, so that a
+reset of one domain never changes them while the other may be taking them. The MBIST start from the TAP is a level. MBIST status reaches the TAP as
 a synchronized done and running level, and the other fields are stable while
 done is set.
 
@@ -829,9 +830,12 @@ test=slverr             Read errors on both beats, on the last beat and on a
 test=reset_clk          rst_n alone in mid-traffic, with an APB access during the
                         reset and a lookup and a doorbell waiting at the ports
                         when it ends, and from release 1.2 lkp_ready and
-                        db_ready checked at every edge around rst.
+                        db_ready checked at every edge around rst, and rst_n
+                        falling across a read of a clk-domain register in
+                        0.25 ns steps.
 test=reset_apb          presetn alone in mid-traffic, cutting one APB access and
-                        holding another across the reset.
+                        holding another across the reset, and from release 1.2
+                        STATUS after presetn alone for 4 and 11 pclk cycles.
 test=reset_tap          trst_n alone inside a TAP shift in mid-traffic, with
                         IDCODE from the first tck edge after it.
 test=regs               The APB register map, unmapped addresses, the statistics
@@ -845,7 +849,9 @@ test=regs               The APB register map, unmapped addresses, the statistics
                         drop in the cycle of the W1C write (the write's cycle
                         found by reads first), and rst_n alone in traffic, with
                         an access in the first pclk cycle after it and doorbells
-                        dropped after it.
+                        dropped after it. From release 1.2 it has CMD writes of
+                        ops 1 to 3 while MBIST runs, and MBIST starts against a
+                        CMD write at every clk cycle around it.
 test=bistfault          MBIST with one read bit of a macro inverted at one
                         address, chosen by +sram_fault (part of the instance
                         path, such as u_slice3) and +sram_fault_addr, checking

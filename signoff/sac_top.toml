@@ -116,12 +116,12 @@ reason = "single-bit toggles and levels between clk, pclk and tck, each through 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.req_index", "u_regs.req_write", "u_regs.req_wdata"]
-reason = "the APB request is held in pclk registers until the clk side has taken it, which it does only after the request toggle has passed its synchronizer"
+reason = "the APB request is held in pclk registers, which have no reset and load only with a new request, until the clk side has taken it, which it does only after the request toggle has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata_c", "u_regs.ack_err_c"]
-reason = "read data and error are held in clk registers until the pclk side has taken them, after the acknowledge toggle has passed its synchronizer"
+reason = "read data and error are held in clk registers, which have no reset and load only when the clk side acts on a request, until the pclk side has taken them after the acknowledge toggle has passed its synchronizer, across a clk reset as well"
 
 [[crossing]]
 scheme = "qualified"
