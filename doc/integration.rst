@@ -5,9 +5,8 @@ Bilberry-SAC is delivered as the hardened block sac_top, which holds four
 instances of the hardened block sac_slice. It sits in the RDMA transmit pipeline
 of one DPU port. Lookups and doorbells arrive on the west side and contexts
 leave on the east side. Host memory is reached through the AXI4 manager port on
-the north side, where clk, rst_n, scan_en and scan_mode enter as well. Software
-and the chip's test controller use the APB and TAP ports and the scan inputs and
-outputs on the south side. The ports and registers are specified in
+the north side, where clk and rst_n enter as well. Software and the chip's test
+controller use the APB and TAP ports and the scan ports on the south side. The ports and registers are specified in
 :doc:`interface`, and the design, floorplan and clocking in :doc:`plan`.
 
 The DPU holds two instances, one per port. The instances keep no coherence with
@@ -538,12 +537,12 @@ Ports                             Edge   Place
 ================================  =====  ==================================================
 lkp_*, db_*                       west   along the band, M4 and M6
 ctx_*                             east   along the band, M4 and M6
-axi_*, clk, rst_n, scan_en,       north  M7, with clk, rst_n, scan_en and scan_mode at the
-scan_mode                                middle
+axi_*, clk, rst_n                 north  M7, with clk and rst_n at the middle
 apb_*, jtag_*, pclk, presetn,     south  between slice 0 and the keep-out, M3 and M5
 tck, trst_n
 scan_in[k], scan_out[k],          south  M7 under slice s, with double spacing
 k = 4s to 4s+3
+scan_en, scan_mode                south  M7, in the channel between slices 1 and 2
 ================================  =====  ==================================================
 
 The scan wires cross their slice on M7, the only layer free over it. The

@@ -722,11 +722,12 @@ Pins                               Side    Placement
 =================================  ======  ============================================
 Lookup, doorbell                   west    within the band's height, M4 and M6
 Context out                        east    within the band's height, M4 and M6
-AXI4, clk, rst_n, scan_en,         north   M7, one stretch of 742 pins at 0.128 um,
-scan_mode                                  centred on the die, none within 0.3 um of
-                                           an M7 strap pair; clk, rst_n, scan_en and
-                                           scan_mode at the middle
+AXI4, clk, rst_n                   north   M7, one stretch of 740 pins at 0.128 um,
+                                           centred on the die, none within 0.3 um of
+                                           an M7 strap pair; clk and rst_n at the
+                                           middle
 APB, TAP, pclk, tck and resets     south   between slice 0 and the keep-out, M3 and M5
+scan_en, scan_mode                 south   M7, in the channel between slices 1 and 2
 scan_in, scan_out of chains        south   M7 under slice s, three tracks apart, with
 4s to 4s+3                                 double spacing on M7
 =================================  ======  ============================================
