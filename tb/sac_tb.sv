@@ -3263,6 +3263,29 @@ module sac_tb;
     wait_drained();
   endtask
 
+  // every bit of ERR_SA at 1 and at 0
+  task automatic err_sa_bits();
+    logic [19:0] pattern[2];
+
+    step("ERR_SA after read errors of SAs 55555 and AAAAA");
+    pattern[0] = 20'h5_5555;
+    pattern[1] = 20'hA_AAAA;
+    foreach (pattern[i]) begin
+      model.read_error_sa[int'(pattern[i])] = 1;
+      lookup(pattern[i], STATUS_ERROR);
+      wait_drained();
+      model.read_error_sa.delete();
+      apb_expect(REG_ERR_SA, 32'hF_FFFF, {12'd0, pattern[i]},
+                 $sformatf("ERR_SA after a read error of SA %h", pattern[i]));
+      apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2, $sformatf("read error interrupt for SA %h", pattern[i]));
+      apb_write(REG_IRQ_STATUS, 32'h2);
+    end
+    wait_cycles(70);
+    foreach (pattern[i])
+      lookup(pattern[i], STATUS_OK);
+    wait_drained();
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -3294,6 +3317,7 @@ module sac_tb;
         test_slverr();
         retry_while_draining();
         one_beat_read_errors();
+        err_sa_bits();
       end
       "reset_clk": test_reset_clk();
       "reset_apb": test_reset_apb();
