@@ -866,48 +866,51 @@ levels' final netlists. MBIST with a fault in each macro, the TAP sequence and a
 shift through every chain run on the final netlists too (make netlist-checks).
 
 Surviving mutants
-  Sign-off's mutation check of run 15 left four survivors of 30 at the top and
-  five of 20 in its control draw, and two and two in the slice. Six are caught by
-  steps added to the runs named below, each shown to pass on the RTL and to fail
-  on sign-off's mutated netlist of that mutant. Six change nothing that the
-  plan allows to be seen, for the reasons given; for top 24 the reason is an
-  argument from the RTL's admission rule (below), not a proof by a tool.
+  Sign-off's mutation check of the release 1.2 RTL and bench left three
+  survivors of 30 at the top and two of 20 in its control draw. Top 19 is caught
+  by a step added to test=slverr, which passes on the RTL and fails on the
+  mutant. The other four change nothing that the plan allows to be seen at the
+  ports, for the reasons given. These reasons were found by reading the RTL and
+  the mutated netlist of the check, and no formal tool has checked them. The
+  slice's own check of run 15 left two and two, answered as shown.
 
 ==========  ============================  =============================================
 Survivor    Mutation                      Outcome
 ==========  ============================  =============================================
-top 20      pclk mux select stuck at 0    caught, test=reset_apb (APB on clk in capture
-                                          mode with pclk held high)
-top 100     pick_go stuck at 0            caught, test=evict (write-backs of three
-                                          slices in round-robin order)
-top 91      new-entry need stuck at 1     caught, test=hot (a replay miss with no fetch
-                                          slot spare, park entry 10)
-top 26      replay index bit inverted     caught, test=hot (a tail at park row 200
-            at row 200                    beside entries that come and go)
-top 95      tag-busy hold stuck at 1      caught, test=slverr (error answers between
-                                          installs of one slice)
+top 19      ERR_SA bit 6 of an AXI error  caught, test=slverr (read errors of SAs 55555
+            stuck at 0                    and AAAAA, ERR_SA after each)
+top 2       pick_any_head stuck at 1      equivalent: n_ref changes only for a probe or
+            for n_ref                     an empty op, and every reader of it is gated
+                                          off for both
+top 110     FREE test of the SA write of  equivalent at the top: intake dispatches no
+            slice 1's write-back entry 0  op that may evict while the slice has no free
+            stuck at 1                    entry, so the entry written is always free
+top 97      slot 6 taken for the op in    differs only for a one-cycle clear, by the
+            stage 4 while clear is high   argument below
+top 25      write-back entry of park      equivalent at the ports, by the argument
+            entry 23 never written        below
 slice 15    way 3 unlocked stuck at 1     caught, test=directed (a locked way passed
                                           over while its replays wait)
-top 2       pick_any_head stuck at 1      equivalent: n_ref changes only for a probe or
-                                          an empty op, and every reader of it is gated
-                                          off for both
-top 98      clear dropped from one slot   differs only for a one-cycle reset; rst_n is
-            write                         low for 8 cycles at least, and MBIST's
-                                          one-cycle clear meets no filled slot
-top 110     FREE test of a write-back     equivalent at the top: intake dispatches no
-            entry stuck at 1              op that may evict while the slice has no free
-                                          entry
 slice 24    p1_ref bit 3 stuck at 1       reaches only rpt_ref, which the top never
                                           reads
 slice 101   p1_valid stuck at 1 in        reaches only rpt_parity while rpt_valid is
             poisoned                      low, which the top never reads
 slice 103   ~poisoned inverted in p2_hit  reaches only rpt_hit of a FLUSH, which the top
                                           never reads
-top 24      write-back entry of park      equivalent at the ports, by the argument
-            entry 23 never written        below
 ==========  ============================  =============================================
 
-Top 24 changes only the write-back entry that park entry 23 keeps for a
+Top 97 adds one write to the slot table. At an edge where clear is high, slot 6
+takes the allocation of the op in stage 4 after the clear has written it free,
+and goes to WAIT_WB or FETCH. Every other write of the table is still gated by
+clear, and the same edge clears the window and entry_need_slot, so nothing
+allocates a slot at the next edge and clear frees slot 6 again. The mutant
+therefore differs only when clear is high for one cycle. rst_n is low for 8
+cycles at least, so rst is never that short. mbist_clear is a one-cycle pulse,
+but it comes at the end of an MBIST run. The run starts only with the block
+idle, and while it is active no lookup, doorbell or command is taken, so no op
+is in the window when the pulse comes.
+
+Top 25 changes only the write-back entry that park entry 23 keeps for a
 refetch (entry_wb_entry). It is read once: when a replay of entry 23 has
 missed with no fetch slot spare and the miss report named a live write-back
 entry of the SA (entry_wb_valid), and a slot frees later. That needs a replay
@@ -915,14 +918,16 @@ miss on entry 23 while the SA's own line is dirty in the write-back buffer.
 
 * A replay misses only where the install was not locked, which is only the
   case of a lookup that joins a prefetch's slot after the install was issued
-  (test=hot, park entry 10). Every other entry exists before its install,
-  which therefore locks the line until the last replay.
-* Intake dispatches a lookup only if free park entries exceeded unresolved
-  lookups by more than one on the cycle before. With one dispatch a cycle,
-  free entries minus unresolved lookups never falls below zero: a dispatch
-  lowers it by one, a new entry and its report leave it as it is, and hits,
-  appends and released entries raise it. When entry 23 is taken, the last
-  one free, its own lookup is therefore the only one unresolved, so the entry
+  (test=hot, park entries 10 and 19). Every other entry exists before its
+  install, which therefore locks the line until the last replay.
+* From release 1.2 a lookup may take the last free park entry and the last
+  free fetch slot. Intake dispatches a lookup only if, on the cycle before,
+  free park entries exceeded unresolved lookups, or exceeded them by more than
+  one when a lookup was dispatched at that edge (lookup_room). Free entries
+  minus unresolved lookups therefore never falls below zero: a dispatch lowers
+  it by one, a new entry and its report leave it as it is, and hits, appends
+  and released entries raise it. Entry 23 is taken only when it is the last
+  one free, so its own lookup is then the only one unresolved. The entry
   starts with that one lookup, and later lookups of the SA are held while its
   install is issued (entry_hold).
 * So entry 23, when its replay can miss, holds one lookup, and nothing has
@@ -933,9 +938,12 @@ miss on entry 23 while the SA's own line is dirty in the write-back buffer.
   0, and the mutated value is never used.
 
 The argument was made by reading sac_intake.v (lookup_room, unresolved_count)
-and sac_park.v (entry_free_count, new_entry, entry_hold, the slot table); no
-formal tool has checked it. A bench step that tried to reach the case would
-fail its own reach check, so none was added.
+and sac_park.v (entry_free_count, new_entry, entry_hold, the slot table), and
+re-checked against the admission rule of release 1.2, under which it still
+holds. Counters in a copy of the RTL saw entry 23 taken 37 times in the 12
+runs, each time with one lookup unresolved, and no replay miss that named a
+write-back entry. They are evidence, not a proof. A bench step that tried to
+reach the case would fail its own reach check, so none was added.
 
 Two Murphi models check the rules for misses, parking, write-back and ordering.
 They run under Rumur, whose C is compiled with -O2 -mcx16, with make check
