@@ -822,12 +822,14 @@ test=slverr             Read errors on both beats, on the last beat and on a
                         of one SA across its failing write-back, doorbells while
                         a write-back is outstanding and while it fails, and a
                         retry written while an invalidate waits on failed
-                        write-backs. From release 1.1 it ends with read errors on
-                        beat 1 alone and on beat 0 alone, each with its interrupt
-                        and ERR_SA. From release 1.2 it also has a slice 3 miss
+                        write-backs. From release 1.1 it has read errors on beat
+                        1 alone and on beat 0 alone, each with its interrupt and
+                        ERR_SA. From release 1.2 it also has a slice 3 miss
                         answered at once while every write-back entry of slice 2
                         is failed, and a retry written while an invalidate, and
-                        then a flush, waits for a held fetch.
+                        then a flush, waits for a held fetch, and it ends with
+                        read errors of SAs 55555 and AAAAA, with ERR_SA checked
+                        after each.
 test=reset_clk          rst_n alone in mid-traffic, with an APB access during the
                         reset and a lookup and a doorbell waiting at the ports
                         when it ends, and from release 1.2 lkp_ready and
