@@ -25,19 +25,19 @@ sac_top,bench_hot_sa_mpps,1000
 sac_top,bench_lookup_mpps,756.2
 sac_top,bench_mbist_end_ns,4454
 sac_top,bench_mbist_start_ns,1194
-sac_top,cell_area_um2,10403.7
+sac_top,cell_area_um2,10784.1
 sac_top,core_area_um2,90180.2
 sac_top,die_area_um2,90180.2
-sac_top,excepted_endpoints,1890
+sac_top,excepted_endpoints,1986
 sac_top,exceptions,26
-sac_top,hold_slack_ns,0.002675
+sac_top,hold_slack_ns,0.001204
 sac_top,max_delays_ns,1
 sac_top,period_ns,1
-sac_top,power_mw,226.028
-sac_top,setup_slack_ns,0.026638
-sac_top,synth_cells,46968
-sac_top,timed_endpoints,167558
-sac_top,wire_length_um,1.20422e+06
+sac_top,power_mw,226.906
+sac_top,setup_slack_ns,0.027694
+sac_top,synth_cells,48376
+sac_top,timed_endpoints,169192
+sac_top,wire_length_um,1.27329e+06
 sac_top-eco1,bench_alternating_mpps,1000
 sac_top-eco1,bench_cycles,5220
 sac_top-eco1,bench_hit_latency_cycles,11
