@@ -2909,6 +2909,85 @@ module sac_tb;
   // Way 3 of a set holds a line that three parked lookups have locked, and their replays wait
   // for output credits. Probes of ways 2 and 0 turn the pseudo-LRU tree to way 3, so the
   // install of a fifth SA must pass over the locked line and take way 2.
+  // the way that the three LRU bits of a full, unlocked set name: bit 0 chooses ways 2 and 3,
+  // bit 1 way 1 over way 0 and bit 2 way 3 over way 2
+  function automatic int lru_victim(input logic [2:0] bits);
+    return bits[0] ? (bits[2] ? 3 : 2) : (bits[1] ? 1 : 0);
+  endfunction
+
+  // a hit or an install points the bits away from its way
+  function automatic logic [2:0] lru_touch(input logic [2:0] bits, input int way);
+    logic [2:0] next;
+    next = bits;
+    if (way < 2) begin
+      next[0] = 1'b1;
+      next[1] = way == 0;
+    end else begin
+      next[0] = 1'b0;
+      next[2] = way == 2;
+    end
+    return next;
+  endfunction
+
+  // Four lines fill a set in ways 0 to 3, hits touch some of them, and a fifth SA then evicts
+  // the way that the LRU bits name. Every line is dirty, so the victim is the one written back.
+  task automatic lru_victims();
+    int slices[6] = '{0, 1, 2, 3, 1, 3};
+    int sets[6] = '{56, 56, 56, 56, 0, 63};
+    int touches[4][2] = '{'{-1, -1}, '{0, -1}, '{0, 2}, '{2, 0}};
+    logic [2:0] bits[6];
+    longint written[6][4];
+    int victim;
+    int evicted;
+
+    model.read_latency_min = 20;
+    model.read_latency_max = 20;
+    for (int round = 0; round < 4; round++) begin
+      step($sformatf("pseudo-LRU victim after touches %0d, %0d in six sets", touches[round][0], touches[round][1]));
+      for (int way = 0; way < 4; way++) begin
+        foreach (sets[i]) begin
+          lookup(sa_of(slices[i], sets[i], 50 + 8 * round + way), STATUS_OK);
+          bits[i] = lru_touch(way == 0 ? 3'b000 : bits[i], way);
+        end
+        wait_drained();
+      end
+      for (int touch = 0; touch < 2; touch++) begin
+        if (touches[round][touch] < 0)
+          continue;
+        foreach (sets[i]) begin
+          lookup(sa_of(slices[i], sets[i], 50 + 8 * round + touches[round][touch]), STATUS_OK);
+          bits[i] = lru_touch(bits[i], touches[round][touch]);
+        end
+        wait_drained();
+      end
+      foreach (sets[i])
+        for (int way = 0; way < 4; way++)
+          written[i][way] = model.association(sa_of(slices[i], sets[i], 50 + 8 * round + way)).write_cycle;
+      foreach (sets[i])
+        lookup(sa_of(slices[i], sets[i], 50 + 8 * round + 4), STATUS_OK);
+      wait_drained();
+      wait_writes_idle();
+      foreach (sets[i]) begin
+        victim = lru_victim(bits[i]);
+        evicted = -1;
+        for (int way = 0; way < 4; way++)
+          if (model.association(sa_of(slices[i], sets[i], 50 + 8 * round + way)).write_cycle != written[i][way])
+            evicted = evicted == -1 ? way : 4;
+        check(evicted == victim,
+              $sformatf("set %0d of slice %0d, LRU bits %b: the fifth SA evicted %s, expected way %0d",
+                        sets[i], slices[i], bits[i],
+                        evicted < 0 ? "no way" : evicted > 3 ? "several ways" : $sformatf("way %0d", evicted),
+                        victim));
+      end
+      command(2'd2);
+      wait_command();
+      wait_writes_idle();
+      check_flushed();
+    end
+    model.read_latency_min = 20;
+    model.read_latency_max = 60;
+  endtask
+
   task automatic locked_way_kept();
     logic [19:0] locked;
     logic [19:0] newcomer;
@@ -2974,6 +3053,7 @@ module sac_tb;
     doorbells_behind_lookups();
     invalidate_in_stream();
     full_sets();
+    lru_victims();
     locked_way_kept();
 
     // last, because the MBIST writes would count towards the upset
