@@ -864,7 +864,8 @@ test=bistfault          MBIST with one read bit of a macro inverted at one
 ======================  ==========================================================
 
 test=directed flips a stored bit and a read of the tag SRAM model for the parity
-cases. The bench runs on the RTL and, in sign-off's gate-level check, on both
+cases, and from release 1.2 checks the pseudo-LRU victim in six sets after four
+orders of hits. The bench runs on the RTL and, in sign-off's gate-level check, on both
 levels' final netlists. MBIST with a fault in each macro, the TAP sequence and a
 shift through every chain run on the final netlists too (make netlist-checks).
 
@@ -875,7 +876,9 @@ Surviving mutants
   mutant. The other four change nothing that the plan allows to be seen at the
   ports, for the reasons given. These reasons were found by reading the RTL and
   the mutated netlist of the check, and no formal tool has checked them. The
-  slice's own check of run 15 left two and two, answered as shown.
+  slice's own check of the release 1.2 bench left two and two. Slice 30 is
+  caught by a step added to test=directed, and the others are answered as shown
+  (slice 15 is from the check of run 15).
 
 ==========  ============================  =============================================
 Survivor    Mutation                      Outcome
@@ -892,6 +895,8 @@ top 97      slot 6 taken for the op in    differs only for a one-cycle clear, by
             stage 4 while clear is high   argument below
 top 25      write-back entry of park      equivalent at the ports, by the argument
             entry 23 never written        below
+slice 30    LRU bit 1 of set 56 inverted  caught, test=directed (the pseudo-LRU victim
+            at every update               in six sets)
 slice 15    way 3 unlocked stuck at 1     caught, test=directed (a locked way passed
                                           over while its replays wait)
 slice 24    p1_ref bit 3 stuck at 1       reaches only rpt_ref, which the top never

@@ -59,6 +59,8 @@ Run  Level      Stage reached        Cells    WNS ps    TNS ns    Hold ps    Ove
 22   sac_slice  routed, sign-off     17,865   +52.6     0         +10.0      0          0     3,440   r22
 22   sac_top    routed, sign-off     46,974   +26.6     0         +2.7       3,041      0     10,404  r22
 23   sac_top    ECO 1, sign-off      47,002   +26.6     0         +1.6       0 **       0     10,406  r23
+24   sac_slice  routed, sign-off     17,865   +52.6     0         +10.0      89         0     3,440   r24
+24   sac_top    routed, sign-off     48,376   +27.7     0         +1.2       5,775      0     10,784  r24
 ===  =========  ===================  =======  ========  ========  =========  =========  ====  ======  ======
 
 \* a trial global route outside the flow, on run 02's placement.
