@@ -188,14 +188,16 @@ start (edge leaving Update-DR) to the first            132 tck edges
 Capture-DR that reads done, at 1.0 GHz and 50 MHz
 =====================================================  ======================
 
-In general the first Capture-DR that reads done is ceil(2,572 x clk period /
-tck period) + 3 tck edges after the start. The IR scan of step 2 and the way to
-Capture-DR take 13 of the 132 edges, so 119 tck in Run-Test/Idle are the least,
-and the 120 of step 2 leave one edge for the synchronizer. running falls one tck
-edge before done shows, so one capture can read both as 0, and a tester that
-polls waits for done. A start that is refused, because enable was set or the
-block was busy, leaves running and done at 0 and the other fields unchanged,
-and is repeated once the block is idle.
+In general the first Capture-DR that reads done is at most ceil(2,572 x clk
+period / tck period) + 3 tck edges after the start. It is one edge earlier at
+some phases when a tck edge falls between 2,571 and 2,572 clk periods after the
+start. The IR scan of step 2 and the way to Capture-DR take 13 of the 132 edges,
+so 119 tck in Run-Test/Idle are the least, and the 120 of step 2 leave one edge
+for the synchronizer. running falls one tck edge before done shows, so one
+capture can read both as 0, and a tester that polls waits for done. A start that
+is refused, because enable was set or the block was busy, leaves running and
+done at 0 and the other fields unchanged, and is repeated once the block is
+idle.
 
 The TAP is outside the scan chains and is held in reset in the scan modes (see
 Scan). The hand-off carries the TAP's description for the tester as plain

@@ -253,7 +253,7 @@ listed for two requests of different SAs, their order is free.
    * - Lookup of an SA whose line an install is evicting
      - Served from the line if it reached the slice before the install, and its counter update goes into the write-back. Otherwise it misses and its fetch waits for the write response.
    * - Lookup of an SA with a failed write-back
-     - Answered ERROR until a retry gets OKAY, in order with the other lookups of the SA. Lookups accepted after that fetch the SA again.
+     - Answered ERROR, in order with the other lookups of the SA, until a retry's CMD write (see Retry and lookups of the failed SA).
    * - Lookups waiting for a write-back that fails
      - Answered ERROR in order.
    * - Install to a set with four lines locked by parked requests
@@ -275,7 +275,7 @@ listed for two requests of different SAs, their order is free.
    * - Invalidate of a dirty S
      - S is written back, and the command completes after the write response. STATUS.wb_failed shows an error.
    * - Invalidate of S with a failed write-back
-     - The command completes. Lookups of S stay ERROR until a retry gets OKAY.
+     - The command completes. Lookups of S are answered as for a failed write-back.
    * - Flush and any traffic
      - Work accepted before the command finishes first. Lookups accepted later are held until it completes, and doorbells are dropped. It completes when all write-backs are freed or failed, with the cache empty.
    * - Two maintenance commands
@@ -283,7 +283,7 @@ listed for two requests of different SAs, their order is free.
    * - Retry while another command is busy
      - Taken. An invalidate or flush that waits for a failed write-back entry then completes once the repeated write gets OKAY.
    * - Retry and lookups of the failed SA
-     - Lookups accepted before the retry's CMD write are answered ERROR. Lookups accepted after it wait for the repeated write. They are fetched again after its OKAY, or answered ERROR if it fails again.
+     - Lookups accepted before the retry's CMD write starts are answered ERROR. Lookups accepted after it completes wait for the repeated write, and are served from one new fetch after its OKAY, or answered ERROR if it fails again. Lookups in between fall on either side.
    * - Command during MBIST
      - The CMD write completes with apb_pslverr and is ignored.
    * - AXI read error on a lookup's fetch
@@ -305,15 +305,13 @@ listed for two requests of different SAs, their order is free.
    * - W1C of an interrupt bit and a new event of that bit in the same cycle
      - The bit stays set.
 
-ERROR answers have two bounds in time. A lookup accepted up to 64 cycles after a
+ERROR answers have a bound in time. A lookup accepted up to 64 cycles after a
 read error or a write error of its SA may be answered ERROR, because it can join
-the failing fetch before the slot is released. A lookup accepted up to 16 cycles
-after the OKAY write response that clears a failed write-back may still be
-answered ERROR, because clearing the failure takes a few cycles. A lookup is
-resolved when it leaves intake's queue, not when it is accepted, so a lookup
-that is still unanswered when the failure ends (the OKAY of the repeated write,
-or the release of the failed fetch's slot) may be answered ERROR or served from
-a new fetch. Outside these windows the outcomes above apply.
+the failing fetch before the slot is released. A lookup is resolved when it
+leaves intake's queue, not when it is accepted, so a lookup that is still
+unanswered when the failure ends (a retry's CMD write, or the release of the
+failed fetch's slot) may be answered ERROR or served from a new fetch. Outside
+these windows the outcomes above apply.
 
 AXI4 transactions
 -----------------
