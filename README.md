@@ -130,6 +130,14 @@ Weaknesses found and not mended:
 - lkp_ready and db_ready are no longer registered at the port: each is gated with, or is,
   the synchronized clk reset, so that both follow rst at the same edge as the registers
   behind them.
+- The bench's reference model accepts ERROR for a lookup of an SA with a failed write-back
+  until 16 cycles after the repeated write's OKAY, looser than the interface specification,
+  where lookups accepted after the retry's CMD write completes wait and are served; its comment
+  still gives a clearing delay at the OKAY as the reason, which the RTL does not have. No bench
+  step holds a repeated write while lookups wait. A simulator run outside the bench (not
+  committed; seeds 1 to 20) held one for 400 cycles with four lookups waiting, and sent a
+  lookup in every cycle from the CMD write's completion to 40 cycles after the OKAY: each was
+  answered OK from one fetch, and with the repeated write failing again the four were ERROR.
 - The interface specification's bound on the error interrupt while the fill buffer reads
   for installs (the 65th edge) was derived by reading the RTL; no bench step stalls the read
   path to reach it.
